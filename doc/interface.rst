@@ -148,6 +148,7 @@ port               dir   bits   edge        meaning
 ``fd_seq``         in    7      S west      sequence number, with ``fd_start``
 ``fd_bank``        in    1      S west      matrix bank, with ``fd_start``
 ``fd_mark``        in    1      S west      last block of its epoch, with ``fd_start``
+``fd_free``        out   8      S west      one bit per slot: the slot's next entry is free for a new block
 ``mx_valid``       in    1      N west      a bank command
 ``mx_dump``        in    1      N west      0: write row ``mx_row`` of bank ``mx_bank``; 1: dump and clear the bank's counts
 ``mx_bank``        in    1      N west      bank
@@ -165,6 +166,8 @@ port               dir   bits   edge        meaning
 ``scan_out``       out   1      N           scan chain output
 =================  ====  =====  ==========  ==============================================================================
 
+The feeder starts a block in a slot only while that slot's ``fd_free`` bit is set, allowing for the registers on the way.
+Because the feeder writes one word per cycle, a tile takes at most one block in any 16 cycles.
 A dump sends rows 0 to 5 on six consecutive cycles and clears the counters it sent.
 The combiner issues at most one command per cycle, and no command to a bank while a dump of it is running.
 Counts that a block adds in the cycle its bank is dumped cannot occur, because a bank is dumped only after its epoch has left the sequencer.

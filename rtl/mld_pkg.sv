@@ -28,6 +28,18 @@ package mld_pkg;
   parameter int RESULT_W = DECIDED * SYMBOL_W;
   parameter int COUNT_ROW_W = WIRES * COUNT_W;
 
+  // tile datapath
+  parameter int SLOT_W = 3;
+  parameter int STEP_W = 4;
+  parameter int WORD_ADDR_W = SLOT_W + STEP_W;
+  parameter int ROW_INDEX_W = 3;
+  parameter int FILTER_SUM_W = 15;
+  parameter int POST_TERM_W = 6;
+  parameter int TERM_W = 8;
+  parameter int LEVELS = 4;
+  parameter int PARENT_W = (SURVIVORS > 2) ? 2 : 1;
+  parameter int WRITE_COUNT_W = STEP_W + 1;
+
   // wire level (-3, -1, 1 or 3) of codeword symbol on wire
   function automatic logic signed [2:0] level(input logic [4:0] symbol, input int wire_index);
     logic signed [2:0] s0;
@@ -47,6 +59,16 @@ package mld_pkg;
       3: level = -s0 - s1 - s3;
       4: level = s1 + s2 + s4;
       default: level = -s1 - s2 - s4;
+    endcase
+  endfunction
+
+  // position of a level in the order -3, -1, 1, 3
+  function automatic logic [1:0] level_index(input logic [4:0] symbol, input int wire_index);
+    case (level(symbol, wire_index))
+      -3'sd3: level_index = 2'd0;
+      -3'sd1: level_index = 2'd1;
+      3'sd1: level_index = 2'd2;
+      default: level_index = 2'd3;
     endcase
   endfunction
 

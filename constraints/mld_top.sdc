@@ -1,0 +1,84 @@
+# mld_top, functional mode (ps, fF)
+
+# Compute clock
+create_clock -name clk -period 888.8 [get_ports clk]
+set_clock_uncertainty -setup 25 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# Register port clock
+create_clock -name reg_clk -period 5000 [get_ports reg_clk]
+set_clock_uncertainty -setup 150 [get_clocks reg_clk]
+set_clock_uncertainty -hold 8 [get_clocks reg_clk]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Scan enable is held low in functional operation, which deselects SI at
+# every scan flop and leaves each clock gate to its functional enable.
+set_case_analysis 0 [get_ports scan_en]
+
+# Electrical limits
+set_max_transition 200 [current_design]
+set_max_fanout 32 [current_design]
+
+# Neighbours at the package edge, clocks included
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# Port budgets
+source /opt/signoff/sdc.tcl
+
+set compute [at_mean_arrival clk]
+set samples [get_ports {smp_valid smp_data[*]}]
+set decisions [get_ports {dec_valid dec_data[*]}]
+set_input_delay {*}$compute -max 355 $samples
+set_input_delay {*}$compute -min 0 $samples
+set_output_delay {*}$compute -max 440 $decisions
+set_output_delay {*}$compute -min 0 $decisions
+
+set register [at_mean_arrival reg_clk]
+set requests [get_ports {reg_rst_n reg_req reg_write reg_addr[*] reg_wdata[*]}]
+set answers [get_ports {reg_ack reg_rdata[*]}]
+set_input_delay {*}$register -max 2250 $requests
+set_input_delay {*}$register -min 0 $requests
+set_output_delay {*}$register -max 2250 $answers
+set_output_delay {*}$register -min 0 $answers
+
+# The scan chains idle in functional operation. Their ports keep a small
+# budget on the clock of their chain so that the paths stay timed.
+set compute_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8]}]
+set compute_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8]}]
+set_input_delay {*}$compute -max 200 $compute_scan_in
+set_input_delay {*}$compute -min 0 $compute_scan_in
+set_output_delay {*}$compute -max 200 $compute_scan_out
+set_output_delay {*}$compute -min 0 $compute_scan_out
+set_input_delay {*}$register -max 200 [get_ports {scan_in[9]}]
+set_input_delay {*}$register -min 0 [get_ports {scan_in[9]}]
+set_output_delay {*}$register -max 200 [get_ports {scan_out[9]}]
+set_output_delay {*}$register -min 0 [get_ports {scan_out[9]}]
+
+# Asynchronous compute reset
+#
+# rst_n may fall at any time and enters through its own two-flop
+# synchronizer, so it has no input delay. Its path to the first stage is
+# bounded by one compute cycle instead, and its hold check is dropped
+# because the synchronizer absorbs any arrival.
+set_max_delay 888.8 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+
+# Crossings between clk and reg_clk
+#
+# The request and acknowledge levels, and the compute side's reset, cross
+# through two-flop synchronizers. Address, write data and read data cross
+# alongside them and are held stable until their level has been
+# synchronized. Every such path is bounded by one compute cycle, so that
+# the bits of a bus arrive within one cycle of each other and ahead of the
+# level that qualifies them. Hold checks between the two clocks are dropped
+# because the receiving side never samples a bit while it changes.
+set_max_delay 888.8 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+set_max_delay 888.8 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
+set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]

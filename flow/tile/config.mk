@@ -1,0 +1,101 @@
+# mld_tile on OpenROAD-flow-scripts, ASAP7
+
+TILE_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_ROOT := $(abspath $(TILE_FLOW)/../..)
+FLOW_SCRIPTS := $(PROJECT_ROOT)/flow/scripts
+
+export PLATFORM = asap7
+export DESIGN_NAME = mld_tile
+export DESIGN_NICKNAME = mld_tile
+
+# Synthesis
+
+TILE_RTL ?= $(PROJECT_ROOT)/rtl/mld_pkg.sv $(filter-out %/mld_pkg.sv,$(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv)))
+export VERILOG_FILES = $(TILE_RTL)
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(PROJECT_ROOT)/constraints/mld_tile.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 888.8
+
+# The slow corner drives mapping. Flops and clock buffers come from the
+# first Vt, and SLVT is added only by timing repair after placement.
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+
+# Mapping for speed without the stock full and half adders. Before
+# placement at the slow corner this gave -87 ps and 55,159 cells; the stock
+# adders gave -284 ps (50,067 cells) and the ABC area script -24 ps but
+# 67,746 cells, over the tile's ceiling.
+export ADDER_MAP_FILE :=
+export SYNTH_ARGS = -noabc
+export ABC_AREA = 0
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+
+# The SRAM is a black box with the platform's views. The same Liberty
+# stands in at both corners because the platform has only a typical view,
+# which the constraints derate by 10%.
+SRAM_LEF = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export ADDITIONAL_LEFS = $(SRAM_LEF)
+export ADDITIONAL_LIBS = $(SRAM_LIB)
+export GDS_ALLOW_EMPTY = fakeregfile.*
+
+# Timing corners for every stage after synthesis
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIB)
+
+# Floorplan
+#
+# First synthesis of the tile: 55,159 cells (about 4,100 of them ABC
+# buffers), 6,040 flops and 7,109 um2 of standard cells beside the SRAM.
+# Scan swaps each DFFHQNx1 (0.2916 um2) for an SDFHx1 (0.3645 um2), so the
+# cells come to 7,109 + 6,040 * 0.0729 = 7,549 um2, or 13,980 um2 at 54%.
+# The SRAM takes 338 um2 with its 1.08 um keep-out and the half-filled strip
+# in front of its pins another 73 um2, so the core needs 14,390 um2.
+# A 2:1 outline of 172.8 by 86.4 um gives a core of 171.72 by 85.32 um
+# (14,651 um2, 53% utilization). The width is a whole number of 3.456 um
+# steps, where sites (0.054 um) and M5 band periods (1.152 um) line up, and
+# the height a whole number of 2.16 um steps, where rows (0.27 um) and M4
+# tracks (0.048 um) do.
+export DIE_AREA = 0 0 172.800 86.400
+export CORE_AREA = 0.540 0.540 172.260 85.860
+
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M5
+export MIN_CLK_ROUTING_LAYER = M4
+
+# One third of the M5 tracks, 8 of every 24, in vertical bands for the
+# top level's buses. Power straps go in every fourth gap.
+export M5_BAND_PERIOD = 24
+export M5_BAND_TRACKS = 8
+export M5_STRAP_EVERY = 4
+
+export FOOTPRINT_TCL = $(TILE_FLOW)/pins.tcl
+export POST_FLOORPLAN_TCL = $(TILE_FLOW)/post_floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(TILE_FLOW)/macro_place.tcl
+export MACRO_PLACE_HALO = 1.08 1.08
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export PDN_TCL = $(TILE_FLOW)/pdn.tcl
+
+# Placement
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(TILE_FLOW)/post_global_place.tcl
+export PRE_RESIZE_TCL = $(TILE_FLOW)/pre_resize.tcl
+export POST_RESIZE_TCL = $(TILE_FLOW)/post_resize.tcl
+export TNS_END_PERCENT = 100
+
+# Clock tree and repair after it
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(TILE_FLOW)/pre_cts.tcl
+export POST_CTS_TCL = $(TILE_FLOW)/post_cts.tcl
+export TILE_SDC = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 15
+export SETUP_SLACK_MARGIN = 0
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+
+export FLOW_SCRIPTS
+export SKIP_REPORT_METRICS ?= 1

@@ -1,0 +1,41 @@
+# SRAM at the west edge, mirrored so its pins face east into the core
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeregfile_128x64"} {
+    lappend srams $inst
+  }
+}
+if {[llength $srams] != 1} {
+  error "macro placement: expected one fakeregfile_128x64, found [llength $srams]"
+}
+set sram [lindex $srams 0]
+set master [$sram getMaster]
+
+# Centred on the core height, on a 2.16 um step so that its M4 pins stay on
+# track and its edges on the row grid.
+set step [expr {round(2.16 * $dbu)}]
+set centre [expr {([$core yMin] + [$core yMax]) / 2}]
+set y [expr {(($centre - [$master getHeight] / 2) / $step) * $step}]
+set x [$core xMin]
+
+place_macro -macro_name [$sram getName] \
+  -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+  -orientation MY -exact
+$sram setPlacementStatus FIRM
+
+puts "SRAM [$sram getName] at [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] MY"
+
+# Keep the strip in front of the SRAM pins half empty, so the hold buffers
+# that its inputs need can sit next to them. It starts clear of the row
+# end caps, which the placement check otherwise counts as blocked.
+set halo [expr {round(1.62 * $dbu)}]
+set strip [expr {round(4.32 * $dbu)}]
+set box [$sram getBBox]
+set x_low [expr {[$box xMax] + $halo}]
+create_blockage -region [list [expr {double($x_low) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
+  [expr {double($x_low + $strip) / $dbu}] [expr {double([$box yMax]) / $dbu}]] -max_density 50

@@ -1,0 +1,79 @@
+# mld_top on OpenROAD-flow-scripts, ASAP7
+
+TOP_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_ROOT := $(abspath $(TOP_FLOW)/../..)
+FLOW_SCRIPTS := $(PROJECT_ROOT)/flow/scripts
+
+export PLATFORM = asap7
+export DESIGN_NAME = mld_top
+export DESIGN_NICKNAME = mld_top
+
+# Synthesis
+#
+# The tile is a hard macro here. Its RTL and the SRAM wrapper stay out of
+# the file list, and its early abstract stands in for it.
+TOP_RTL ?= $(PROJECT_ROOT)/rtl/mld_pkg.sv \
+  $(filter-out %/mld_pkg.sv %/mld_sram.sv $(PROJECT_ROOT)/rtl/mld_tile%,$(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv)))
+export VERILOG_FILES = $(TOP_RTL)
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(PROJECT_ROOT)/constraints/mld_top.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 888.8
+
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDER_MAP_FILE :=
+export SYNTH_ARGS = -noabc
+export ABC_AREA ?= 0
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+
+TILE_VIEWS ?= $(PROJECT_ROOT)/build/mld_top/views
+export TILE_VIEWS
+export ADDITIONAL_LEFS = $(TILE_VIEWS)/mld_tile.lef
+export ADDITIONAL_LIBS = $(TILE_VIEWS)/mld_tile_slow.lib
+
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TILE_VIEWS)/mld_tile_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TILE_VIEWS)/mld_tile_fast.lib
+
+# Floorplan
+#
+# Two rows of four tiles, all R0, flush with the core's west and east edges.
+# A column is one tile plus a 6.912 um channel (138.24 um), and the rows are
+# 8.64 um apart. Tile corners sit on a 0.432 um step in x (sites of 0.054 um
+# and M5 tracks of 0.048 um) and a 2.16 um step in y (rows of 0.27 um and M4
+# tracks of 0.048 um), so the tiles' pins and bands stay on the top's tracks.
+# The south strip (16.2 um) takes the feeder and the north strip (12.96 um)
+# the sequencer, the combiner and the register port, each at about 40% after
+# scan from the first synthesis. The outline comes to 547.8 by 169.6 um.
+export DIE_AREA = 0 0 547.776 169.560
+export CORE_AREA = 0.864 1.080 546.912 168.480
+export TILE_ORIGIN = 0.864 17.280
+export TILE_PITCH = 138.240 73.440
+
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export MIN_CLK_ROUTING_LAYER = M4
+
+export FOOTPRINT_TCL = $(TOP_FLOW)/pins.tcl
+export POST_FLOORPLAN_TCL = $(TOP_FLOW)/post_floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/macro_place.tcl
+export MACRO_PLACE_HALO = 1.08 1.08
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export PDN_TCL = $(TOP_FLOW)/pdn.tcl
+
+# M8 and M9 carry only the mesh, and the platform gives them no resistance.
+export LAYER_PARASITICS_FILE = $(TOP_FLOW)/layer_rc.tcl
+
+# Placement
+export PLACE_DENSITY = 0.55
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/post_global_place.tcl
+export POST_RESIZE_TCL = $(TOP_FLOW)/post_resize.tcl
+export TNS_END_PERCENT = 100
+
+export FLOW_SCRIPTS
+export TOP_FLOW
+export SKIP_REPORT_METRICS ?= 1

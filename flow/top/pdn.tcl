@@ -1,0 +1,38 @@
+# Top power grid: M1/M2 rails, M5 straps between the tiles, an M8/M9 mesh, and stacks onto the tiles' M5 straps
+
+add_global_connection -net {VDD} -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net {VSS} -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name {CORE} -power {VDD} -ground {VSS}
+
+# Strips and channels
+#
+# The rails are too thin to carry a stack up to M9 on their own, so M5
+# straps cross them first. pdngen cuts these straps back at the tiles,
+# leaving the tiles' reserved M5 bands free. A pitch of 4.32 um puts a
+# VDD and a VSS strap into each 4.75 um of rows between two tiles.
+define_pdn_grid -name {top} -voltage_domains {CORE} -pins {M9}
+add_pdn_stripe -grid {top} -layer {M1} -width {0.018} -pitch {0.54} -offset {0} -followpins
+add_pdn_stripe -grid {top} -layer {M2} -width {0.018} -pitch {0.54} -offset {0} -followpins
+add_pdn_stripe -grid {top} -layer {M5} -width {0.12} -spacing {0.456} -pitch {4.32} -offset {1.08}
+
+# Mesh
+#
+# VDD and VSS straps of 1.6 um on M8 and M9 repeat every 8.64 um, so each
+# tile column of 138.24 um holds exactly 16 pairs. The M9 straps are the
+# top's supply pins.
+add_pdn_stripe -grid {top} -layer {M8} -width {1.6} -spacing {1.6} -pitch {8.64} -offset {2.784}
+add_pdn_stripe -grid {top} -layer {M9} -width {1.6} -spacing {1.6} -pitch {8.64} -offset {2.784}
+
+# The cut pitch keeps the V6 and V8 arrays at the spacing that the rule
+# deck wants, which pdngen's default arrays break.
+add_pdn_connect -grid {top} -layers {M1 M2}
+add_pdn_connect -grid {top} -layers {M2 M5}
+add_pdn_connect -grid {top} -layers {M5 M8} -cut_pitch {0.114}
+add_pdn_connect -grid {top} -layers {M8 M9} -cut_pitch {0.114}
+
+# Tiles, fed from M8 through stacks onto their M5 straps
+define_pdn_grid -name {tiles} -voltage_domains {CORE} -macro -cells {mld_tile} \
+  -halo {1.08 1.08 1.08 1.08} -grid_over_boundary
+add_pdn_connect -grid {tiles} -layers {M5 M8} -cut_pitch {0.114}

@@ -1,0 +1,186 @@
+// Sequencer: returns block results in sequence-number order.
+// Every tile's results wait in a two-entry holding, and the entry whose number
+// is the next one due is moved to the output stage, which sends the block's
+// decisions in two dec_valid cycles, or one when its second half is padding.
+// Leaving the last block of an epoch is reported to the combiner.
+module mld_sequencer
+  import mld_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+  input  logic scan_en,
+
+  // tile results
+  input  logic [TILES-1:0] rs_valid,
+  input  logic [TILES-1:0][SEQ_W-1:0] rs_seq,
+  input  logic [TILES-1:0] rs_mark,
+  input  logic [TILES-1:0][RESULT_W-1:0] rs_data,
+
+  // from the feeder
+  input  logic block_accepted,
+  input  logic [SEQ_W-1:0] accepted_seq,
+  input  logic half_valid,
+  input  logic [SEQ_W-1:0] half_seq,
+  input  logic [SEQ_W-1:0] next_seq,
+
+  // decisions
+  output logic dec_valid,
+  output logic [LANES*SYMBOL_W-1:0] dec_data,
+
+  output logic epoch_done,
+  output logic busy
+);
+
+  localparam int ENTRIES = 2 * TILES;
+  localparam int NUMBERS = 1 << SEQ_W;
+  localparam int GROUP = 16;
+  localparam int HALF_W = LANES * SYMBOL_W;
+
+  logic [ENTRIES-1:0] entry_valid;
+  logic [ENTRIES-1:0][SEQ_W-1:0] entry_seq;
+  logic [ENTRIES-1:0] entry_mark;
+  logic [ENTRIES-1:0][RESULT_W-1:0] entry_data;
+  logic [ENTRIES-1:0] match;
+  logic [ENTRIES-1:0] taken;
+  logic [RESULT_W-1:0] picked_data;
+  logic picked_mark;
+  logic [NUMBERS-1:0] single;
+  logic [SEQ_W-1:0] load_seq;
+  logic out_valid;
+  logic out_upper;
+  logic out_single;
+  logic out_mark;
+  logic [RESULT_W-1:0] out_data;
+  logic out_last;
+  logic out_free;
+  logic load;
+  logic out_clk;
+  logic dec_clk;
+
+  // holding per tile
+  for (genvar t = 0; t < TILES; t++) begin : holding
+    mld_sequencer_holding entries (
+      .clk(clk),
+      .rst_n(rst_n),
+      .scan_en(scan_en),
+      .rs_valid(rs_valid[t]),
+      .rs_seq(rs_seq[t]),
+      .rs_mark(rs_mark[t]),
+      .rs_data(rs_data[t]),
+      .taken(taken[2*t +: 2]),
+      .entry_valid(entry_valid[2*t +: 2]),
+      .entry_seq(entry_seq[2*t +: 2]),
+      .entry_mark(entry_mark[2*t +: 2]),
+      .entry_data(entry_data[2*t +: 2])
+    );
+  end
+
+  // find the block that is due
+  always_comb begin
+    picked_data = '0;
+    picked_mark = 1'b0;
+    for (int k = 0; k < ENTRIES; k++) begin
+      match[k] = entry_valid[k] & (entry_seq[k] == load_seq);
+      if (match[k]) begin
+        picked_data = picked_data | entry_data[k];
+        picked_mark = picked_mark | entry_mark[k];
+      end
+    end
+  end
+
+  assign out_last = out_valid & (out_upper | out_single);
+  assign out_free = !out_valid | out_last;
+  assign load = out_free & (|match);
+  assign taken = out_free ? match : '0;
+
+  // output stage
+  mld_clock_gate out_gate (
+    .clk(clk),
+    .enable(load | !rst_n),
+    .test_enable(scan_en),
+    .gated_clk(out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    out_data <= picked_data;
+    out_mark <= picked_mark;
+    out_single <= single[load_seq];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+      out_upper <= 1'b0;
+      load_seq <= '0;
+    end else if (load) begin
+      out_valid <= 1'b1;
+      out_upper <= 1'b0;
+      load_seq <= load_seq + 7'd1;
+    end else if (out_last) begin
+      out_valid <= 1'b0;
+    end else if (out_valid) begin
+      out_upper <= 1'b1;
+    end
+  end
+
+  // decision register
+  mld_clock_gate dec_gate (
+    .clk(clk),
+    .enable(out_valid | !rst_n),
+    .test_enable(scan_en),
+    .gated_clk(dec_clk)
+  );
+
+  always_ff @(posedge dec_clk) begin
+    if (!rst_n) begin
+      dec_data <= '0;
+    end else begin
+      dec_data <= out_upper ? out_data[2*HALF_W-1:HALF_W] : out_data[HALF_W-1:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      dec_valid <= 1'b0;
+      epoch_done <= 1'b0;
+    end else begin
+      dec_valid <= out_valid;
+      epoch_done <= out_last & out_mark;
+    end
+  end
+
+  // Second-half padding per sequence number. A bit is cleared when its number
+  // is handed out and set when that block turns out to end an odd burst.
+  for (genvar g = 0; g < NUMBERS / GROUP; g++) begin : padding
+    logic touched;
+    logic group_clk;
+    logic [GROUP-1:0] bits;
+
+    assign touched = (block_accepted & (accepted_seq[SEQ_W-1:4] == 3'(g))) | (half_valid & (half_seq[SEQ_W-1:4] == 3'(g)));
+
+    mld_clock_gate gate (
+      .clk(clk),
+      .enable(touched | !rst_n),
+      .test_enable(scan_en),
+      .gated_clk(group_clk)
+    );
+
+    always_ff @(posedge group_clk) begin
+      for (int k = 0; k < GROUP; k++) begin
+        bits[k] <= (half_valid & (half_seq == SEQ_W'(GROUP * g + k))) | (bits[k] & !(block_accepted & (accepted_seq == SEQ_W'(GROUP * g + k))));
+      end
+    end
+
+    assign single[GROUP*g +: GROUP] = bits;
+  end
+
+  // Anything accepted and not yet sent, and an epoch report on its way, keeps a load out.
+  assign busy = (load_seq != next_seq) | out_valid | epoch_done;
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      assert ((match & (match - 1'b1)) == '0);
+    end
+  end
+
+endmodule

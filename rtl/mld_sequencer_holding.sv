@@ -1,0 +1,79 @@
+// Result holding of one tile: the capture register at this end of rs_* and one entry behind it
+module mld_sequencer_holding
+  import mld_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+  input  logic scan_en,
+
+  input  logic rs_valid,
+  input  logic [SEQ_W-1:0] rs_seq,
+  input  logic rs_mark,
+  input  logic [RESULT_W-1:0] rs_data,
+
+  input  logic [1:0] taken,
+  output logic [1:0] entry_valid,
+  output logic [1:0][SEQ_W-1:0] entry_seq,
+  output logic [1:0] entry_mark,
+  output logic [1:0][RESULT_W-1:0] entry_data
+);
+
+  logic move;
+  logic [SEQ_W-1:0] capture_seq;
+  logic capture_mark;
+  logic [RESULT_W-1:0] capture_data;
+  logic [SEQ_W-1:0] hold_seq;
+  logic hold_mark;
+  logic [RESULT_W-1:0] hold_data;
+  logic capture_clk;
+  logic hold_clk;
+
+  // A result still waiting in the capture register moves back when the next one arrives.
+  assign move = rs_valid & entry_valid[0] & !taken[0];
+
+  mld_clock_gate capture_gate (
+    .clk(clk),
+    .enable(rs_valid | !rst_n),
+    .test_enable(scan_en),
+    .gated_clk(capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
+    capture_seq <= rs_seq;
+    capture_mark <= rs_mark;
+    capture_data <= rs_data;
+  end
+
+  mld_clock_gate hold_gate (
+    .clk(clk),
+    .enable(move | !rst_n),
+    .test_enable(scan_en),
+    .gated_clk(hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    hold_seq <= capture_seq;
+    hold_mark <= capture_mark;
+    hold_data <= capture_data;
+  end
+
+  assign entry_seq = {hold_seq, capture_seq};
+  assign entry_mark = {hold_mark, capture_mark};
+  assign entry_data = {hold_data, capture_data};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      entry_valid <= '0;
+    end else begin
+      entry_valid[0] <= rs_valid | (entry_valid[0] & !taken[0]);
+      entry_valid[1] <= move | (entry_valid[1] & !taken[1]);
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(move & entry_valid[1] & !taken[1]));
+    end
+  end
+
+endmodule

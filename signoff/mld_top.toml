@@ -1,0 +1,25 @@
+include = "signoff/mld_top.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/mld_top/results/asap7/mld_top/base/1_2_yosys.v"
+odb = "build/mld_top/results/asap7/mld_top/base/6_final.odb"
+gds = "build/mld_top/results/asap7/mld_top/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mld_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mld_top_shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by the flow after synthesis"
