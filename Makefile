@@ -14,7 +14,8 @@ TILE_RTL = $(wildcard rtl/*.sv)
 TILE_SDC = constraints/mld_tile.sdc
 SHARED_SCRIPTS = $(wildcard flow/scripts/*.tcl flow/scripts/*.py)
 TILE_FLOOR_SCRIPTS = flow/tile/pins.tcl flow/tile/post_floorplan.tcl flow/tile/macro_place.tcl flow/tile/pdn.tcl
-TILE_PLACE_SCRIPTS = flow/tile/post_global_place.tcl flow/tile/pre_resize.tcl flow/tile/post_resize.tcl
+TILE_PLACE_SCRIPTS = flow/tile/post_global_place.tcl flow/tile/pre_resize.tcl flow/tile/post_resize.tcl \
+  flow/tile/post_detail_place.tcl
 
 # The platform overwrites DONT_USE_CELLS, so it goes on the command line.
 # DFFHQx4 has no scan twin. Synthesis also leaves out SDFH and SLVT, which
@@ -25,7 +26,7 @@ DONT_USE_SYNTH = $(DONT_USE_BASE) SDF* *_ASAP7_75t_SL
 TILE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TILE_CONFIG) \
   WORK_HOME=$(TILE_WORK) NUM_CORES=$(NUM_CORES)
 
-.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-image tile-clean
+.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-image tile-abstract tile-clean
 
 tile-synth: $(TILE_RESULTS)/1_synth.odb
 tile-floorplan: $(TILE_RESULTS)/2_floorplan.odb
@@ -70,6 +71,16 @@ $(TILE_WORK)/placed.png: $(TILE_WORK)/placed.odb
 $(TILE_RESULTS)/4_cts.odb: $(TILE_RESULTS)/3_place.odb flow/tile/pre_cts.tcl flow/tile/post_cts.tcl
 	$(TILE_ORFS) clean_cts
 	$(TILE_ORFS) DONT_USE_CELLS="$(DONT_USE_BASE)" do-cts
+
+# LEF and one timing view per corner, each corner in a session of its own
+TILE_ABSTRACT_SOURCE ?= 6_final
+
+tile-abstract: $(TILE_RESULTS)/$(TILE_ABSTRACT_SOURCE).odb flow/tile/abstract.tcl flow/scripts/write_abstract.tcl
+	for corner in slow fast; do \
+	  $(TILE_ORFS) DONT_USE_CELLS="$(DONT_USE_BASE)" CORNERS=$$corner ABSTRACT_SOURCE=$(TILE_ABSTRACT_SOURCE) \
+	    RUN_SCRIPT=$(CURDIR)/flow/tile/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner run || exit 1; \
+	  test -f $(TILE_RESULTS)/mld_tile_$$corner.lib || exit 1; \
+	done
 
 tile-clean:
 	rm -rf $(TILE_WORK)

@@ -47,38 +47,48 @@ set_input_delay {*}$register -min 0 $requests
 set_output_delay {*}$register -max 2250 $answers
 set_output_delay {*}$register -min 0 $answers
 
-# The scan chains idle in functional operation. Their ports keep a small
-# budget on the clock of their chain so that the paths stay timed.
+# Scan ports
+#
+# The chains idle in functional operation. scan_en holds SI deselected at
+# every flop and no scan output is sampled, so these ports get no budget.
+# A zero port delay anchors each path, a bound of one compute cycle keeps
+# it timed, and its hold check is dropped.
 set compute_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8]}]
 set compute_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8]}]
-set_input_delay {*}$compute -max 200 $compute_scan_in
-set_input_delay {*}$compute -min 0 $compute_scan_in
-set_output_delay {*}$compute -max 200 $compute_scan_out
-set_output_delay {*}$compute -min 0 $compute_scan_out
-set_input_delay {*}$register -max 200 [get_ports {scan_in[9]}]
-set_input_delay {*}$register -min 0 [get_ports {scan_in[9]}]
-set_output_delay {*}$register -max 200 [get_ports {scan_out[9]}]
-set_output_delay {*}$register -min 0 [get_ports {scan_out[9]}]
+set_input_delay {*}$compute 0 $compute_scan_in
+set_output_delay {*}$compute 0 $compute_scan_out
+set_input_delay {*}$register 0 [get_ports {scan_in[9]}]
+set_output_delay {*}$register 0 [get_ports {scan_out[9]}]
+set_max_delay 888.8 -ignore_clock_latency -from [get_ports {scan_in[*]}]
+set_max_delay 888.8 -ignore_clock_latency -to [get_ports {scan_out[*]}]
+set_false_path -hold -from [get_ports {scan_in[*]}]
+set_false_path -hold -to [get_ports {scan_out[*]}]
 
 # Asynchronous compute reset
 #
 # rst_n may fall at any time and enters through its own two-flop
-# synchronizer, so it has no input delay. Its path to the first stage is
+# synchronizer. Its zero input delay only anchors the path, which is
 # bounded by one compute cycle instead, and its hold check is dropped
 # because the synchronizer absorbs any arrival.
+set_input_delay {*}$compute 0 [get_ports rst_n]
 set_max_delay 888.8 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # Crossings between clk and reg_clk
 #
-# The request and acknowledge levels, and the compute side's reset, cross
-# through two-flop synchronizers. Address, write data and read data cross
-# alongside them and are held stable until their level has been
-# synchronized. Every such path is bounded by one compute cycle, so that
-# the bits of a bus arrive within one cycle of each other and ahead of the
-# level that qualifies them. Hold checks between the two clocks are dropped
-# because the receiving side never samples a bit while it changes.
-set_max_delay 888.8 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+# The request level crosses into clk through a two-flop synchronizer, and
+# address, write flag and write data cross beside it, held since the same
+# reg_clk edge. clk samples them no earlier than two compute cycles after
+# that edge (1777.6 ps), so these paths are bounded at 1700 ps, which
+# leaves room for uncertainty and skew within clk.
+set_max_delay 1700 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+
+# The acknowledge level and the compute side's reset cross into reg_clk
+# through two-flop synchronizers, and the read data beside them, held
+# since the acknowledge rose. These are bounded by one compute cycle.
 set_max_delay 888.8 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
+
+# Hold checks between the two clocks are dropped because the receiving
+# side never samples a bit while it changes.
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]

@@ -46,15 +46,15 @@ set_output_delay {*}$register -max 4000 $register_outputs
 set_output_delay {*}$register -min 0 $register_outputs
 
 # Asynchronous compute reset, bounded as in functional mode
+set_input_delay {*}$compute 0 [get_ports rst_n]
 set_max_delay 888.8 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # Crossings between clk and reg_clk
 #
 # The chains never cross between the clocks. The functional crossings keep
-# the bound of one compute cycle that they have in functional mode, and
-# their hold checks are dropped for the same reason.
-set_max_delay 888.8 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+# their functional bounds and have no hold checks, for the same reasons.
+set_max_delay 1700 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
 set_max_delay 888.8 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]

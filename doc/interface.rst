@@ -55,6 +55,7 @@ phase  what happens
 4      the port drops ``reg_ack``; a new request may be raised once it is low
 =====  ===================================================================================================
 
+After a write, ``reg_rdata`` carries the register's value from before the write.
 Writes to read-only addresses, and reads or writes of unlisted addresses, are acknowledged and do nothing; a read of them returns 0.
 Fields narrower than 32 bits read back zero in the unused bits.
 
@@ -81,51 +82,64 @@ address    name              access  reset       fields
 
 Identity means 32 on the diagonal (``i = j``) and 0 elsewhere.
 Signed fields read back sign-extended to 32 bits.
-``IN_FLIGHT`` is set while any accepted block has not yet left ``dec_data`` (or been found all padding), while a block is open or staged, and while a warm-up pair is held.
+``IN_FLIGHT`` is set while a burst is open, while any accepted block has not yet left ``dec_data`` (or been found all padding), while a block is open or staged, and while a warm-up pair is held.
 
 Where requests meet
 -------------------
 
-================================================  ===================================================================================
-case                                              outcome
-================================================  ===================================================================================
-``CTRL.LOAD`` with ENABLE set, a block in flight  refused: ``STATUS.LOAD_REFUSED`` set, nothing else changes
-or the combiner busy
-``CTRL.LOAD`` accepted                            shadows copied to the master and both banks of all tiles, counts cleared,
-                                                  epoch count restarted; ``LOAD_BUSY`` set until the last tile is written
-ENABLE set while ``LOAD_BUSY``                    the register takes the value; samples are ignored until ``LOAD_BUSY`` clears
-ENABLE cleared during a burst                     from the next cycle the samples are ignored, so the burst ends ``IDLE_GAP``
-                                                  cycles later and its last block is padded as usual
-``COEF`` or ``POSTCURSOR`` write                  shadow only; never races an epoch update
-``EPOCH_LEN`` write in traffic                    takes effect at the first block of the next epoch that is accepted after the write
-                                                  reaches the ``clk`` domain. A write that reaches it within a few cycles of an
-                                                  epoch's first block may take effect there or one epoch later: the order is free
-``LMS_STEP`` or ADAPT change in traffic           used by the next epoch update that starts after the write; against an update that
-                                                  is starting, the order is free
-``TILE_EN`` change in traffic                     applies from the next block choice; blocks already in a tile finish there;
-                                                  decisions are unchanged
-``TILE_EN`` too sparse for the offered rate       blocks whose tile is busy are dropped: ``DROP_COUNT`` counts, ``OVERRUN`` is set,
-                                                  the block gets no sequence number and no place in the epoch count
-``MASTER`` read during an epoch update            returns the old or the new value of each coefficient: the order is free
-``STATUS`` write 1 in the cycle a flag is set     the flag stays set (setting wins)
-================================================  ===================================================================================
+The round-robin pointer of the tile choice moves on every offered block, dropped ones included, and after a compute reset the first choice is the lowest enabled tile.
+``DROP_COUNT`` counts blocks dropped for either cause, and ``OVERRUN`` and ``BANK_LATE`` are set each by its own cause.
+A burst ends in its ``IDLE_GAP``-th consecutive cycle without a valid cycle, and its open block is padded then.
+
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - case
+     - outcome
+   * - ``CTRL.LOAD`` with ENABLE set as the same write leaves it, a block in flight or the combiner busy
+     - refused: ``STATUS.LOAD_REFUSED`` set, nothing else changes
+   * - ``CTRL.LOAD`` accepted (a write that clears ENABLE and sets LOAD is judged with ENABLE clear)
+     - shadows copied to the master and both banks of all tiles, counts cleared, epoch count restarted. ``LOAD_BUSY`` is set until the last bank write is issued
+   * - ENABLE set while ``LOAD_BUSY``
+     - the register takes the value, and samples are ignored until ``LOAD_BUSY`` clears
+   * - ENABLE cleared during a burst
+     - from the next cycle the samples are ignored, so the burst ends ``IDLE_GAP`` cycles later and its last block is padded as usual
+   * - ``COEF`` or ``POSTCURSOR`` write
+     - shadow only, so it never races an epoch update
+   * - ``EPOCH_LEN`` write in traffic
+     - takes effect at the first block of the next epoch that is accepted after the write reaches the ``clk`` domain. A write that reaches it within a few cycles of an epoch's first block may take effect there or one epoch later (the order is free)
+   * - ``LMS_STEP`` or ADAPT change in traffic
+     - used by the next epoch update that starts after the write. Against an update that is starting, the order is free
+   * - ``TILE_EN`` change in traffic
+     - applies from the next block choice at least one cycle after the write. Blocks already in a tile finish there, and decisions are unchanged
+   * - ``TILE_EN`` too sparse for the offered rate
+     - blocks whose tile is busy are dropped. ``DROP_COUNT`` counts them, ``OVERRUN`` is set, and the block gets no sequence number and no place in the epoch count
+   * - ``MASTER`` read during an epoch update
+     - returns the old or the new value of each coefficient (the order is free)
+   * - ``STATUS`` write 1 in the cycle a flag is set
+     - the flag stays set (setting wins)
 
 Resets
 ------
 
-=========================  ============================================================================================
-event                      outcome
-=========================  ============================================================================================
-``rst_n`` low              every ``clk`` register to its reset value, blocks in flight lost, ``dec_valid`` low, samples ignored;
-                           ``reg_ack`` held low; register accesses wait
-``rst_n`` during an access an access already done keeps its acknowledge and read data, seen once ``reg_ack`` is released;
-                           a write done before the reset is then overwritten by the reset; an access not yet done is
-                           performed exactly once after the reset ends
-``reg_rst_n`` low          the register side's handshake cleared, ``reg_ack`` low; nothing on ``clk`` changes
-``reg_rst_n`` during an    the access may or may not have been performed; after the reset the port forwards no request
-access                     until its acknowledge has been seen low
-both together              as ``rst_n``; the port is ready once both resets have ended and the acknowledge is low
-=========================  ============================================================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - event
+     - outcome
+   * - ``rst_n`` low
+     - every ``clk`` register goes to its reset value, blocks in flight are lost, ``dec_valid`` is low and samples are ignored. ``reg_ack`` is held low and register accesses wait
+   * - ``rst_n`` during an access
+     - an access already done keeps its acknowledge and read data, seen once ``reg_ack`` is released, and a write done before the reset is then overwritten by the reset. An access not yet done is performed exactly once after the reset ends
+   * - ``reg_rst_n`` low
+     - the register side's handshake is cleared and ``reg_ack`` is low. Nothing on ``clk`` changes
+   * - ``reg_rst_n`` during an access
+     - the access may or may not have been performed. After the reset the port forwards no request until its acknowledge has been seen low, and a request still held then is performed again
+   * - both together
+     - as ``rst_n``. The port is ready once both resets have ended and the acknowledge is low
 
 Minimum lengths: ``rst_n`` at least 32 ``clk`` cycles and four ``reg_clk`` cycles; ``reg_rst_n`` at least four ``reg_clk`` cycles.
 After ``rst_n`` rises, samples are taken from the 8th ``clk`` cycle on, and a register request is acknowledged once the synchronizers have passed the end of the reset.

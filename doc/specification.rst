@@ -264,12 +264,12 @@ That covers its synchronizer (2), the reset pipeline to the tiles (3), the clock
 Clocking and modes
 ------------------
 
-==========  ===================  ==================  =======================
-clock       source               period              uncertainty setup/hold
-==========  ===================  ==================  =======================
-``clk``     port, south edge     888.8 ps            25 ps / 8 ps
-``reg_clk`` port, north edge     5 ns                150 ps / 8 ps
-==========  ===================  ==================  =======================
+============  ===================  ==================  =======================
+clock         source               period              uncertainty setup/hold
+============  ===================  ==================  =======================
+``clk``       port, south edge     888.8 ps            25 ps / 8 ps
+``reg_clk``   port, north edge     5 ns                150 ps / 8 ps
+============  ===================  ==================  =======================
 
 The two clocks are asynchronous.
 There is no divided or generated clock.

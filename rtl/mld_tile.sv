@@ -143,9 +143,10 @@ module mld_tile
   logic root_enable;
   logic slots_busy;
   logic dump_busy;
+  logic count_busy;
   logic [STAGES:F1] stage_valid;
 
-  assign root_enable = ~rst_n_q | fd_valid_q | mx_valid_q | slots_busy | (|stage_valid) | rs_valid | dump_busy | lc_valid;
+  assign root_enable = ~rst_n_q | fd_valid_q | mx_valid_q | slots_busy | (|stage_valid) | count_busy | rs_valid | dump_busy | lc_valid;
 
   mld_clock_gate root_gate (
     .clk(clk),
@@ -238,7 +239,7 @@ module mld_tile
   mld_tile_filter filter (
     .clk(datapath_clk),
     .read_data(read_data),
-    .product_bank(stage_bank[F2]),
+    .digit_bank(stage_bank[F1]),
     .coefficient_rows(coefficient_rows),
     .sample_nonzero(sample_nonzero),
     .sample_negative(sample_negative),
@@ -247,17 +248,21 @@ module mld_tile
 
   // R1 post-cursor cancellation
   logic [SURVIVORS-1:0][SYMBOL_W-1:0] cancel_previous;
+  logic [SURVIVORS-1:0][WIRES-1:0][CANCEL_W-1:0] cancelled_d;
   logic [SURVIVORS-1:0][WIRES-1:0][CANCEL_W-1:0] cancelled;
 
   mld_tile_cancel cancel (
-    .clk(datapath_clk),
     .first_step(stage_step[R1] == '0),
     .filtered(filtered),
     .post_term_one(post_term_one[stage_bank[R1]]),
     .post_term_three(post_term_three[stage_bank[R1]]),
     .previous(cancel_previous),
-    .cancelled(cancelled)
+    .cancelled(cancelled_d)
   );
+
+  always_ff @(posedge datapath_clk) begin
+    cancelled <= cancelled_d;
+  end
 
   // R2 and R3 branch terms
   logic [SURVIVORS-1:0][PATH_METRIC_W-1:0] branch_metric;
@@ -299,18 +304,20 @@ module mld_tile
     .best_parent(best_parent)
   );
 
-  // R7 cancellation again for the LMS error
+  // R7 LMS error signs
   logic [SURVIVORS-1:0][SYMBOL_W-1:0] error_previous;
-  logic [SURVIVORS-1:0][WIRES-1:0][CANCEL_W-1:0] error_cancelled;
+  logic [SURVIVORS-1:0][WIRES-1:0][LEVELS-1:0] level_nonzero;
+  logic [SURVIVORS-1:0][WIRES-1:0][LEVELS-1:0] level_negative;
 
-  mld_tile_cancel error_cancel (
+  mld_tile_error error (
     .clk(datapath_clk),
     .first_step(stage_step[R7] == '0),
     .filtered(stage_filtered[R7]),
     .post_term_one(post_term_one[stage_bank[R7]]),
     .post_term_three(post_term_three[stage_bank[R7]]),
     .previous(error_previous),
-    .cancelled(error_cancelled)
+    .error_nonzero(level_nonzero),
+    .error_negative(level_negative)
   );
 
   // R8 survivor state and result
@@ -322,6 +329,7 @@ module mld_tile
     .cancel_previous(cancel_previous),
     .branch_metric(branch_metric),
     .error_previous(error_previous),
+    .coming_step(stage_step[R7]),
     .update_valid(stage_valid[R8]),
     .update_step(stage_step[R8]),
     .update_seq(stage_seq[R8]),
@@ -336,23 +344,25 @@ module mld_tile
   );
 
   // R8 LMS counts and dump
-  logic count_update;
+  logic count_step;
 
-  assign count_update = stage_valid[R8] & (stage_step[R8] >= FIRST_DECIDED) & (stage_step[R8] <= LAST_DECIDED);
+  assign count_step = stage_valid[R8] & (stage_step[R8] >= FIRST_DECIDED) & (stage_step[R8] <= LAST_DECIDED);
 
   mld_tile_counts counts (
     .clk(datapath_clk),
     .rst_n(rst_n_q),
     .scan_en(scan_en),
-    .update_valid(count_update),
-    .update_bank(stage_bank[R8]),
-    .cancelled(error_cancelled),
+    .step_valid(count_step),
+    .step_bank(stage_bank[R8]),
+    .level_nonzero(level_nonzero),
+    .level_negative(level_negative),
     .best_codeword(best_codeword[0]),
     .best_parent(best_parent[0]),
     .sample_nonzero(stage_nonzero[R8]),
     .sample_negative(stage_negative[R8]),
     .dump_start(mx_valid_q & mx_dump_q),
     .dump_request_bank(mx_bank_q),
+    .update_valid(count_busy),
     .dump_busy(dump_busy),
     .lc_valid(lc_valid),
     .lc_row(lc_row),

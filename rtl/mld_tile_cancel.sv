@@ -1,8 +1,10 @@
-// Post-cursor cancellation for every survivor, one registered stage
+// Post-cursor cancellation for every survivor.
+// The four possible results per wire, y minus or plus the level 1 or level 3
+// term, are formed while the previous codewords are read from the store, and
+// each survivor then only picks one by the level of its previous codeword.
 module mld_tile_cancel
   import mld_pkg::*;
 (
-  input  logic clk,
   input  logic first_step,
   input  logic [WIRES-1:0][FILTER_W-1:0] filtered,
   input  logic [POST_TERM_W-1:0] post_term_one,
@@ -11,27 +13,26 @@ module mld_tile_cancel
   output logic [SURVIVORS-1:0][WIRES-1:0][CANCEL_W-1:0] cancelled
 );
 
-  for (genvar s = 0; s < SURVIVORS; s++) begin : survivor
-    for (genvar w = 0; w < WIRES; w++) begin : wire_term
-      logic signed [2:0] wire_level;
-      logic [POST_TERM_W-1:0] term;
-      logic [CANCEL_W-1:0] operand;
-      logic subtract;
-      logic carry_in;
-      logic [CANCEL_W-1:0] difference;
+  for (genvar w = 0; w < WIRES; w++) begin : wire_choice
+    logic [CANCEL_W-1:0] sample;
+    logic [CANCEL_W-1:0] term_one;
+    logic [CANCEL_W-1:0] term_three;
+    logic [LEVELS-1:0][CANCEL_W-1:0] choice;
 
-      assign wire_level = level(previous[s], w);
-      assign term = (wire_level == 3'sd3 || wire_level == -3'sd3) ? post_term_three : post_term_one;
+    assign sample = CANCEL_W'(signed'(filtered[w]));
+    assign term_one = CANCEL_W'(signed'(post_term_one));
+    assign term_three = CANCEL_W'(signed'(post_term_three));
 
-      // y - t for a positive level, y + t for a negative one, y alone at step 0
-      assign subtract = ~wire_level[2];
-      assign operand = first_step ? '0 : CANCEL_W'(signed'(term)) ^ {CANCEL_W{subtract}};
-      assign carry_in = subtract & ~first_step;
-      assign difference = CANCEL_W'(signed'(filtered[w])) + operand + CANCEL_W'(carry_in);
+    // in level order -3, -1, 1, 3
+    assign choice[0] = sample + term_three;
+    assign choice[1] = sample + term_one;
+    assign choice[2] = sample - term_one;
+    assign choice[3] = sample - term_three;
 
-      always_ff @(posedge clk) begin
-        cancelled[s][w] <= difference;
-      end
+    for (genvar s = 0; s < SURVIVORS; s++) begin : survivor
+      logic [1:0] index;
+      assign index = level_index(previous[s], w);
+      assign cancelled[s][w] = first_step ? sample : choice[index];
     end
   end
 

@@ -31,7 +31,6 @@ module mld_tile_control
   localparam logic [WRITE_COUNT_W-1:0] FULL_COUNT = WRITE_COUNT_W'(BLOCK_STEPS);
 
   logic [SLOTS-1:0] current_valid;
-  logic [SLOTS-1:0][WRITE_COUNT_W-1:0] current_count;
   logic [SLOTS-1:0][STEP_W-1:0] current_step;
   logic [SLOTS-1:0][SEQ_W-1:0] current_seq;
   logic [SLOTS-1:0] current_bank;
@@ -44,9 +43,11 @@ module mld_tile_control
   assign write_slot = write_address[WORD_ADDR_W-1:STEP_W];
   assign write_step = write_address[STEP_W-1:0];
 
-  // F0 read of the visited slot
+  // F0 read of the visited slot, each slot judging its own step
+  logic [SLOTS-1:0] slot_issue;
+
   assign read_step = current_step[phase];
-  assign read_enable = current_valid[phase] & (current_count[phase] > {1'b0, read_step});
+  assign read_enable = |slot_issue;
   assign read_address = {phase, read_step};
   assign read_seq = current_seq[phase];
   assign read_bank = current_bank[phase];
@@ -86,7 +87,8 @@ module mld_tile_control
     logic next_mark_q;
 
     assign visit = phase == SLOT_W'(s);
-    assign issue = visit & read_enable;
+    assign issue = visit & current_valid_q & (current_count_q > {1'b0, current_step_q});
+    assign slot_issue[s] = issue;
     assign last_read = issue & (current_step_q == LAST_STEP);
     assign write = write_valid & (write_slot == SLOT_W'(s));
 
@@ -173,7 +175,6 @@ module mld_tile_control
     end
 
     assign current_valid[s] = current_valid_q;
-    assign current_count[s] = current_count_q;
     assign current_step[s] = current_step_q;
     assign current_seq[s] = current_seq_q;
     assign current_bank[s] = current_bank_q;

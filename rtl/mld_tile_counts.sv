@@ -1,25 +1,29 @@
-// LMS sign counts, stage R8, and the bank dump.
+// LMS sign counts and the bank dump.
 // At a decided step every counter of the block's bank moves by the sign of
 // the error of the best codeword's parent times the sign of the raw sample.
-// One adder per counter serves both banks, and a bank's counters are clocked
-// only when that bank is counted into. A dump does not write the counters:
-// it marks each row it sends as cleared, a cleared row reads as zero, and the
-// next update of the bank writes every row from that zero.
+// R8 picks the error signs and registers them, and the counters move in the
+// cycle after, which lies outside the recursion. One adder per counter serves
+// both banks, and a bank's counters are clocked only when that bank is
+// counted into. A dump does not write the counters: it marks each row it
+// sends as cleared, a cleared row reads as zero, and the next update of the
+// bank writes every row from that zero.
 module mld_tile_counts
   import mld_pkg::*;
 (
   input  logic clk,
   input  logic rst_n,
   input  logic scan_en,
-  input  logic update_valid,
-  input  logic update_bank,
-  input  logic [SURVIVORS-1:0][WIRES-1:0][CANCEL_W-1:0] cancelled,
+  input  logic step_valid,
+  input  logic step_bank,
+  input  logic [SURVIVORS-1:0][WIRES-1:0][LEVELS-1:0] level_nonzero,
+  input  logic [SURVIVORS-1:0][WIRES-1:0][LEVELS-1:0] level_negative,
   input  logic [SYMBOL_W-1:0] best_codeword,
   input  logic [PARENT_W-1:0] best_parent,
   input  logic [WIRES-1:0] sample_nonzero,
   input  logic [WIRES-1:0] sample_negative,
   input  logic dump_start,
   input  logic dump_request_bank,
+  output logic update_valid,
   output logic dump_busy,
   output logic lc_valid,
   output logic [ROW_INDEX_W-1:0] lc_row,
@@ -44,26 +48,54 @@ module mld_tile_counts
   assign sending_bank = dump_busy ? dump_bank : dump_request_bank;
   assign sending_row = dump_busy ? dump_row : '0;
 
-  // error sign per wire
-  logic [WIRES-1:0][CANCEL_W-1:0] parent_cancelled;
+  // R8 error sign per wire, from the parent's signs at the best codeword's
+  // level
+  logic [WIRES-1:0] error_nonzero_d;
+  logic [WIRES-1:0] error_negative_d;
   logic [WIRES-1:0] error_nonzero;
   logic [WIRES-1:0] error_negative;
+  logic [WIRES-1:0] product_nonzero;
+  logic [WIRES-1:0] product_negative;
+  logic update_bank;
 
-  always_comb begin
-    parent_cancelled = '0;
-    for (int s = 0; s < SURVIVORS; s++) begin
-      if (best_parent == PARENT_W'(s)) begin
-        parent_cancelled = cancelled[s];
+  for (genvar i = 0; i < WIRES; i++) begin : error
+    logic [1:0] index;
+    logic [SURVIVORS-1:0] nonzero;
+    logic [SURVIVORS-1:0] negative;
+
+    assign index = level_index(best_codeword, i);
+
+    for (genvar s = 0; s < SURVIVORS; s++) begin : survivor
+      assign nonzero[s] = level_nonzero[s][i][index];
+      assign negative[s] = level_negative[s][i][index];
+    end
+
+    logic parent_nonzero;
+    logic parent_negative;
+
+    always_comb begin
+      parent_nonzero = 1'b0;
+      parent_negative = 1'b0;
+      for (int s = 0; s < SURVIVORS; s++) begin
+        if (best_parent == PARENT_W'(s)) begin
+          parent_nonzero = nonzero[s];
+          parent_negative = negative[s];
+        end
       end
     end
+
+    assign error_nonzero_d[i] = parent_nonzero;
+    assign error_negative_d[i] = parent_negative;
   end
 
-  // no step is counted while the reset is held, so the counters load zero
-  for (genvar i = 0; i < WIRES; i++) begin : error
-    logic signed [CANCEL_W-1:0] reference;
-    assign reference = CANCEL_W'(level(best_codeword, i)) <<< 3;
-    assign error_nonzero[i] = update_valid & (parent_cancelled[i] != reference);
-    assign error_negative[i] = signed'(parent_cancelled[i]) < reference;
+  // No step is counted while the reset is held, so the counters load zero.
+  always_ff @(posedge clk) begin
+    update_valid <= rst_n & step_valid;
+    update_bank <= step_bank;
+    error_nonzero <= error_nonzero_d & {WIRES{rst_n & step_valid}};
+    error_negative <= error_negative_d;
+    product_nonzero <= sample_nonzero;
+    product_negative <= sample_negative;
   end
 
   // one adder per counter, fed from the vector's bank
@@ -81,8 +113,8 @@ module mld_tile_counts
       logic down;
       logic [COUNT_W-1:0] current;
 
-      assign up = error_nonzero[i] & sample_nonzero[j] & ~(error_negative[i] ^ sample_negative[j]);
-      assign down = error_nonzero[i] & sample_nonzero[j] & (error_negative[i] ^ sample_negative[j]);
+      assign up = error_nonzero[i] & product_nonzero[j] & ~(error_negative[i] ^ product_negative[j]);
+      assign down = error_nonzero[i] & product_nonzero[j] & (error_negative[i] ^ product_negative[j]);
       assign current = current_row[j*COUNT_W +: COUNT_W];
       // The carries of +1 and -1 depend on the count alone, so the late error
       // sign only picks between them at the end.

@@ -1,6 +1,7 @@
 // Matrix filter, stages F1 to F3.
-// F1 Booth-encodes the six samples of the vector read from the store, F2
-// forms the 36 products of the block's bank as radix-4 partial products and
+// F1 Booth-encodes the six samples of the vector read from the store and
+// splits the digit selects by the block's bank, F2 forms the 36 products of
+// that bank as radix-4 partial products and
 // compresses each output's 18 rows to carry-save form, and F3 adds, rounds
 // and saturates the six outputs. The sign-extension constants of all rows,
 // the Booth negation bits and the rounding half are folded into one extra row
@@ -10,7 +11,7 @@ module mld_tile_filter
 (
   input  logic clk,
   input  logic [VECTOR_W-1:0] read_data,
-  input  logic product_bank,
+  input  logic digit_bank,
   input  logic [1:0][WIRES-1:0][ROW_W-1:0] coefficient_rows,
   output logic [WIRES-1:0] sample_nonzero,
   output logic [WIRES-1:0] sample_negative,
@@ -30,8 +31,8 @@ module mld_tile_filter
   logic [WIRES-1:0] sample_negative_d;
   logic [CORRECTION_W-1:0] correction_d;
 
-  logic [WIRES-1:0][DIGITS-1:0] digit_one;
-  logic [WIRES-1:0][DIGITS-1:0] digit_two;
+  logic [1:0][WIRES-1:0][DIGITS-1:0] digit_one;
+  logic [1:0][WIRES-1:0][DIGITS-1:0] digit_two;
   logic [WIRES-1:0][DIGITS-1:0] digit_negative;
   logic [CORRECTION_W-1:0] correction;
 
@@ -68,8 +69,10 @@ module mld_tile_filter
   end
 
   always_ff @(posedge clk) begin
-    digit_one <= digit_one_d;
-    digit_two <= digit_two_d;
+    digit_one[0] <= digit_one_d & {(WIRES * DIGITS){~digit_bank}};
+    digit_one[1] <= digit_one_d & {(WIRES * DIGITS){digit_bank}};
+    digit_two[0] <= digit_two_d & {(WIRES * DIGITS){~digit_bank}};
+    digit_two[1] <= digit_two_d & {(WIRES * DIGITS){digit_bank}};
     digit_negative <= digit_negative_d;
     correction <= correction_d;
     sample_nonzero <= sample_nonzero_d;
@@ -82,19 +85,26 @@ module mld_tile_filter
     logic [1:0][FILTER_SUM_W-1:0] compressed;
 
     for (genvar j = 0; j < WIRES; j++) begin : product
-      logic [COEF_W-1:0] coefficient;
-      assign coefficient = product_bank ? coefficient_rows[1][i][j*COEF_W +: COEF_W] : coefficient_rows[0][i][j*COEF_W +: COEF_W];
+      logic [1:0][COEF_W-1:0] coefficient;
+      assign coefficient[0] = coefficient_rows[0][i][j*COEF_W +: COEF_W];
+      assign coefficient[1] = coefficient_rows[1][i][j*COEF_W +: COEF_W];
 
       for (genvar k = 0; k < DIGITS; k++) begin : digit
         logic [MULTIPLE_W-1:0] multiple;
         logic [MULTIPLE_W-1:0] signed_multiple;
-        assign multiple = digit_one[j][k] ? {{2{coefficient[COEF_W-1]}}, coefficient} : digit_two[j][k] ? {coefficient[COEF_W-1], coefficient, 1'b0} : '0;
+        // the bank is already folded into the digit selects
+        assign multiple = ({MULTIPLE_W{digit_one[0][j][k]}} & {{2{coefficient[0][COEF_W-1]}}, coefficient[0]})
+                        | ({MULTIPLE_W{digit_one[1][j][k]}} & {{2{coefficient[1][COEF_W-1]}}, coefficient[1]})
+                        | ({MULTIPLE_W{digit_two[0][j][k]}} & {coefficient[0][COEF_W-1], coefficient[0], 1'b0})
+                        | ({MULTIPLE_W{digit_two[1][j][k]}} & {coefficient[1][COEF_W-1], coefficient[1], 1'b0});
         assign signed_multiple = multiple ^ {MULTIPLE_W{digit_negative[j][k]}};
         // inverted sign bit, the matching constant sits in the last row
         assign addends[k*WIRES + j] = FILTER_SUM_W'({~signed_multiple[MULTIPLE_W-1], signed_multiple[MULTIPLE_W-2:0]}) << (2 * k);
       end
     end
 
+    // The inverted sign bits add 6 x (2^8 + 2^10 + 2^12) = 2^15 - 2^9 too
+    // much, so this row carries 2^9 besides the rounding half and negations.
     assign addends[ROWS-1] = FILTER_SUM_W'({2'b10, correction});
 
     mld_tile_csa_tree #(

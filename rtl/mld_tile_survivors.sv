@@ -2,7 +2,8 @@
 // Each slot keeps, for every survivor, its previous codeword, its normalized
 // path metric (survivor 0 is always at 0 and is not stored) and its path of
 // decisions by register exchange. The recursion reads the previous codewords
-// in R1 and R7 and the metrics in R3, and R8 reads the paths of the parents
+// in R1 and R7 and the metrics in R2 (registered for R3), and R8 reads the
+// paths of the parents
 // and writes the whole slot in one cycle. No other step of a slot can fall
 // between its R1 and its R8, so no read needs a bypass.
 module mld_tile_survivors
@@ -15,6 +16,7 @@ module mld_tile_survivors
   output logic [SURVIVORS-1:0][SYMBOL_W-1:0] cancel_previous,
   output logic [SURVIVORS-1:0][PATH_METRIC_W-1:0] branch_metric,
   output logic [SURVIVORS-1:0][SYMBOL_W-1:0] error_previous,
+  input  logic [STEP_W-1:0] coming_step,
   input  logic update_valid,
   input  logic [STEP_W-1:0] update_step,
   input  logic [SEQ_W-1:0] update_seq,
@@ -29,7 +31,6 @@ module mld_tile_survivors
 );
 
   localparam logic [STEP_W-1:0] FIRST_DECIDED = STEP_W'(2);
-  localparam logic [STEP_W-1:0] LAST_DECIDED = STEP_W'(DECIDED + 1);
   localparam logic [STEP_W-1:0] LAST_STEP = STEP_W'(BLOCK_STEPS - 1);
 
   // slot in each stage, counted back from the slot in F0
@@ -49,13 +50,17 @@ module mld_tile_survivors
   logic [SURVIVORS-1:0][RESULT_W-1:0] update_paths;
   logic [SLOTS-1:0] slot_clk;
 
+  // The step in R7 is decoded a cycle ahead, so R8 starts from registers
+  // when it places the decision.
   logic first_step;
-  logic decided;
-  logic [STEP_W-1:0] position;
+  logic [DECIDED-1:0] insert;
 
-  assign first_step = update_step == '0;
-  assign decided = (update_step >= FIRST_DECIDED) && (update_step <= LAST_DECIDED);
-  assign position = update_step - FIRST_DECIDED;
+  always_ff @(posedge clk) begin
+    first_step <= coming_step == '0;
+    for (int p = 0; p < DECIDED; p++) begin
+      insert[p] <= coming_step == STEP_W'(p) + FIRST_DECIDED;
+    end
+  end
 
   assign update_paths = path[update_slot];
   assign cancel_previous = previous[cancel_slot];
@@ -86,7 +91,7 @@ module mld_tile_survivors
     always_comb begin
       extended_path = parent_path;
       for (int p = 0; p < DECIDED; p++) begin
-        if (decided && position == STEP_W'(p)) begin
+        if (insert[p]) begin
           extended_path[p*SYMBOL_W +: SYMBOL_W] = codeword;
         end
       end
@@ -120,6 +125,7 @@ module mld_tile_survivors
   // metrics relative to survivor 0, limited to 12 bits
   if (SURVIVORS > 1) begin : metrics
     logic [SLOT_W-1:0] metric_slot;
+    logic [SURVIVORS-1:1][PATH_METRIC_W-1:0] metric_read;
     logic [SLOTS-1:0][SURVIVORS-1:1][PATH_METRIC_W-1:0] metric;
     logic [SURVIVORS-1:1][PATH_METRIC_W-1:0] metric_d;
 
@@ -137,8 +143,14 @@ module mld_tile_survivors
       assign metric[s] = slot_metric;
     end
 
-    assign metric_slot = phase - SLOT_W'(6);
-    assign branch_metric = {metric[metric_slot], PATH_METRIC_W'(0)};
+    // read a stage early, so R3 starts from a register
+    assign metric_slot = phase - SLOT_W'(5);
+
+    always_ff @(posedge clk) begin
+      metric_read <= metric[metric_slot];
+    end
+
+    assign branch_metric = {metric_read, PATH_METRIC_W'(0)};
   end else begin : single
     logic [CANDIDATE_W-1:0] unused_metric;
     assign unused_metric = best_metric[0];

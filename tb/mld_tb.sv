@@ -449,15 +449,23 @@ module mld_tb;
     if (reg_ack && !requester_reset) report_error($sformatf("reg_ack stuck high after access to 0x%02h", addr));
   endtask
 
+  // a write returns the value from before it; counters, flags and the master only when settled
   task automatic port_write_load(int addr, logic [31:0] data, int load);
-    logic [31:0] unused;
+    logic [31:0] previous;
+    logic [31:0] returned;
     bit acknowledged;
+    bit settled;
     int resets_before;
     write_t item;
     if (addr == ADDR_CTRL && data[0] != model.enable) enable_changing = 1;
     if (addr == ADDR_EPOCH_LEN) epoch_len_request = cycle_count;
+    settled = !update_near() && !load_running;
+    previous = model.read_register(addr);
     resets_before = resets_seen;
-    transfer(1, addr, data, unused, acknowledged);
+    transfer(1, addr, data, returned, acknowledged);
+    if (acknowledged && resets_seen == resets_before && returned !== previous
+        && (settled || !(addr == ADDR_STATUS || addr == ADDR_BLOCK_COUNT || addr == ADDR_DROP_COUNT || addr >= ADDR_MASTER)))
+      report_error($sformatf("write of 0x%02h returned %h, the value before it is %h", addr, returned, previous));
     if (acknowledged && resets_seen == resets_before) begin
       item.addr = addr;
       item.data = data;
@@ -497,10 +505,14 @@ module mld_tb;
 
   // CTRL.LOAD; an accepted load is waited out before any sample is offered
   task automatic load_coefficients(bit accepted);
-    logic [31:0] status;
-    int polls;
     load_running = accepted;
     port_write_load(ADDR_CTRL, LOAD | (model.adapt ? ADAPT : 0) | (model.enable ? ENABLE : 0), accepted ? LOAD_ACCEPTED : LOAD_REFUSED);
+    wait_load_done();
+  endtask
+
+  task automatic wait_load_done();
+    logic [31:0] status;
+    int polls;
     load_request_cycle = request_cycle;
     in_flight_at_load = model.in_flight();
     polls = 0;
@@ -534,7 +546,7 @@ module mld_tb;
     while (!rst_n) @(negedge clk);
   endtask
 
-  // quiet detector: flags, counters and the master
+  // flags and counters of a quiet detector
   task automatic check_quiet_registers();
     port_check(ADDR_STATUS);
     port_check(ADDR_BLOCK_COUNT);
@@ -969,21 +981,32 @@ module mld_tb;
     load_coefficients(1);
     check_master();
 
-    // a sensible matrix for traffic
+    // A sensible matrix for traffic. Its h of 12 puts both post-cursor terms exactly on a
+    // rounding step, so the half-up rule is seen.
     for (int i = 0; i < 6; i++) begin
       for (int j = 0; j < 6; j++) port_write(ADDR_COEF + 6 * i + j, (i == j) ? 32'd32 : ((i - j == 1 || j - i == 1) ? 32'hFFFF_FFFE : 32'd0));
     end
-    port_write(ADDR_POSTCURSOR, 32'd16);
+    port_write(ADDR_POSTCURSOR, 32'd12);
     load_coefficients(1);
 
-    // load refused while ENABLE is set
+    // load refused when ENABLE is set in the same write, and when it is set already
     port_write(ADDR_LMS_STEP, 32'd8);
-    set_control(ENABLE | ADAPT);
+    port_write_load(ADDR_CTRL, LOAD | ENABLE | ADAPT, LOAD_REFUSED);
+    port_check(ADDR_STATUS);
+    port_write(ADDR_STATUS, 32'h4);
     load_coefficients(0);
     port_write(ADDR_STATUS, 32'h3);
     port_check(ADDR_STATUS);
     port_write(ADDR_STATUS, 32'h4);
     port_check(ADDR_STATUS);
+    // a write that clears ENABLE is judged by the value it leaves, so this load goes through
+    load_running = 1;
+    port_write_load(ADDR_CTRL, LOAD | ADAPT, LOAD_ACCEPTED);
+    wait_load_done();
+    port_check(ADDR_STATUS);
+    port_check(ADDR_CTRL);
+    port_write(ADDR_STATUS, 32'h4);
+    set_control(ENABLE | ADAPT);
     check_master();
 
     // EPOCH_LEN 8 written early in epoch 0, so epoch 1 has 256 blocks; shadow writes meanwhile
@@ -1157,14 +1180,14 @@ module mld_tb;
     end
     drain();
 
-    // Near-rail samples through a gain of about 2 and the largest post-cursor, so the filter
+    // Near-rail samples through a gain of about 2 and a post-cursor of h = -60, so the filter
     // saturates and distances reach their cap of 63.
     set_control(0);
     for (int i = 0; i < 6; i++) begin
       port_write(ADDR_COEF + 7 * i, 32'd63);
       port_write(ADDR_COEF + 6 * i + (i + 1) % 6, 32'd20);
     end
-    port_write(ADDR_POSTCURSOR, 32'h40);
+    port_write(ADDR_POSTCURSOR, 32'h44);
     load_coefficients(1);
     set_control(ENABLE);
     for (int q = 0; q < 40; q++) begin

@@ -86,6 +86,7 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(TILE_FLOW)/post_global_place.tcl
 export PRE_RESIZE_TCL = $(TILE_FLOW)/pre_resize.tcl
 export POST_RESIZE_TCL = $(TILE_FLOW)/post_resize.tcl
+export POST_DETAIL_PLACE_TCL = $(TILE_FLOW)/post_detail_place.tcl
 export TNS_END_PERCENT = 100
 
 # Clock tree and repair after it

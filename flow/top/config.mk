@@ -16,7 +16,8 @@ TOP_RTL ?= $(PROJECT_ROOT)/rtl/mld_pkg.sv \
   $(filter-out %/mld_pkg.sv %/mld_sram.sv $(PROJECT_ROOT)/rtl/mld_tile%,$(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv)))
 export VERILOG_FILES = $(TOP_RTL)
 export SYNTH_HDL_FRONTEND = slang
-export SDC_FILE = $(PROJECT_ROOT)/constraints/mld_top.sdc
+export TOP_FUNC_SDC = $(PROJECT_ROOT)/constraints/mld_top.sdc
+export SDC_FILE = $(TOP_FLOW)/flow_constraints.tcl
 export ABC_CLOCK_PERIOD_IN_PS = 888.8
 
 export CORNER = WC
@@ -58,9 +59,10 @@ export MIN_CLK_ROUTING_LAYER = M4
 export FOOTPRINT_TCL = $(TOP_FLOW)/pins.tcl
 export POST_FLOORPLAN_TCL = $(TOP_FLOW)/post_floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/macro_place.tcl
-export MACRO_PLACE_HALO = 1.08 1.08
-export MACRO_ROWS_HALO_X = 1.08
-export MACRO_ROWS_HALO_Y = 1.08
+export TILE_HALO = 1.08
+export MACRO_PLACE_HALO = $(TILE_HALO) $(TILE_HALO)
+export MACRO_ROWS_HALO_X = $(TILE_HALO)
+export MACRO_ROWS_HALO_Y = $(TILE_HALO)
 export PDN_TCL = $(TOP_FLOW)/pdn.tcl
 
 # M8 and M9 carry only the mesh, and the platform gives them no resistance.
@@ -68,8 +70,10 @@ export LAYER_PARASITICS_FILE = $(TOP_FLOW)/layer_rc.tcl
 
 # Placement
 export PLACE_DENSITY = 0.55
-export GPL_TIMING_DRIVEN = 1
-export GPL_ROUTABILITY_DRIVEN = 1
+export GPL_TIMING_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 0
+export DONT_BUFFER_PORTS = 1
+export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW)/pre_global_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/post_global_place.tcl
 export POST_RESIZE_TCL = $(TOP_FLOW)/post_resize.tcl
 export TNS_END_PERCENT = 100

@@ -1,6 +1,18 @@
-# Restitch the top's scan chains in placement order
+# Fences down, port buffers in, and the scan chains restitched in placement order
 
 source $::env(TOP_FLOW)/scan_chains.tcl
+
+set block [ord::get_db_block]
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+
+# Port buffers come after the fences so that each sits at its own pin
+# rather than in the strip of the logic it serves.
+buffer_ports
 
 scan_stitch [top_scan_chains]
 if {[scan_check scan_en [top_scan_chains]]} {

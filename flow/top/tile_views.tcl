@@ -13,7 +13,13 @@ file mkdir $views
 
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $odb_file
-read_sdc $::env(TOP_FLOW)/tile_views.sdc
+
+# Only the clock is set. write_timing_model would fold a clock driving cell
+# into every arc, and the top applies its own uncertainty and derates, so
+# none of them is repeated in the view. scan_en is left free so that one
+# view serves the functional and the shift mode alike.
+create_clock -name clk -period 888.8 [get_ports clk]
+
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # Wires from placement on, the built tree from CTS on

@@ -7,15 +7,17 @@ TOP_LOGS = $(TOP_WORK)/logs/asap7/mld_top/base
 TOP_REPORTS = $(TOP_WORK)/reports/asap7/mld_top/base
 
 TOP_RTL_FILES = $(filter-out rtl/mld_tile% rtl/mld_sram.sv,$(wildcard rtl/*.sv))
-TOP_SDC = constraints/mld_top.sdc constraints/mld_top_shift.sdc
+TOP_SDC = constraints/mld_top.sdc constraints/mld_top_shift.sdc flow/top/flow_constraints.tcl
 TOP_FLOOR_SCRIPTS = flow/top/pins.tcl flow/top/macro_place.tcl flow/top/post_floorplan.tcl \
-  flow/top/pdn.tcl flow/scripts/scan_insert.tcl
-TOP_PLACE_SCRIPTS = flow/top/post_global_place.tcl flow/top/post_resize.tcl
+  flow/top/pdn.tcl flow/top/scan_chains.tcl flow/top/layer_rc.tcl
+TOP_PLACE_SCRIPTS = flow/top/pre_global_place.tcl flow/top/post_global_place.tcl flow/top/post_resize.tcl \
+  flow/top/scan_chains.tcl
 
 # Early tile abstract, from the tile's placed database unless told otherwise
 TILE_ABSTRACT_SOURCE ?= $(TILE_RESULTS)/3_place.odb
 TILE_VIEWS ?= $(TOP_WORK)/views
-TILE_VIEW_FILES = $(TILE_VIEWS)/mld_tile.lef $(TILE_VIEWS)/mld_tile_slow.lib $(TILE_VIEWS)/mld_tile_fast.lib
+TILE_VIEW_FILES = $(TILE_VIEWS)/mld_tile.lef $(TILE_VIEWS)/mld_tile_slow.lib $(TILE_VIEWS)/mld_tile_typical.lib \
+  $(TILE_VIEWS)/mld_tile_fast.lib
 
 TOP_OPENROAD ?= openroad
 
@@ -31,12 +33,14 @@ top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
 top-place: $(TOP_WORK)/placed.odb
 
 # One corner a session, since a second corner in the same session would
-# give the fast view the slow clock-to-output times.
-$(TILE_VIEW_FILES) &: $(TILE_ABSTRACT_SOURCE) flow/top/tile_views.tcl flow/top/tile_views.sdc
-	for corner in slow fast; do \
+# give the fast view the slow clock-to-output times. The tile flow names
+# no typical corner, so its Liberty list is given here.
+$(TILE_VIEW_FILES) &: $(TILE_ABSTRACT_SOURCE) flow/top/tile_views.tcl
+	for corner in slow typical fast; do \
 	  $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TILE_CONFIG) \
 	    WORK_HOME=$(TOP_WORK)/views_run NUM_CORES=4 CORNERS=$$corner \
-	    TOP_FLOW=$(CURDIR)/flow/top TILE_VIEW_ODB=$(abspath $(TILE_ABSTRACT_SOURCE)) \
+	    TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(SRAM_LIB)' \
+	    TILE_VIEW_ODB=$(abspath $(TILE_ABSTRACT_SOURCE)) \
 	    TILE_VIEW_DIR=$(abspath $(TILE_VIEWS)) RUN_SCRIPT=$(CURDIR)/flow/top/tile_views.tcl \
 	    RUN_LOG_NAME_STEM=tile_views_$$corner run || exit 1; \
 	done
