@@ -8,11 +8,10 @@ NUM_CORES ?= 8
 TILE_CONFIG = $(CURDIR)/flow/tile/config.mk
 TILE_WORK = $(CURDIR)/build/mld_tile
 TILE_RESULTS = $(TILE_WORK)/results/asap7/mld_tile/base
-TILE_LOGS = $(TILE_WORK)/logs/asap7/mld_tile/base
 
 TILE_RTL = $(wildcard rtl/*.sv)
 TILE_SDC = constraints/mld_tile.sdc
-SHARED_SCRIPTS = $(wildcard flow/scripts/*.tcl flow/scripts/*.py)
+SHARED_SCRIPTS = flow/scripts/scan_insert.tcl flow/scripts/m5_bands.tcl
 TILE_FLOOR_SCRIPTS = flow/tile/pins.tcl flow/tile/post_floorplan.tcl flow/tile/macro_place.tcl flow/tile/pdn.tcl
 TILE_PLACE_SCRIPTS = flow/tile/post_global_place.tcl flow/tile/pre_resize.tcl flow/tile/post_resize.tcl \
   flow/tile/post_detail_place.tcl
@@ -45,8 +44,8 @@ $(TILE_RESULTS)/3_place.odb: $(TILE_RESULTS)/2_floorplan.odb $(TILE_PLACE_SCRIPT
 	$(TILE_ORFS) clean_place
 	$(TILE_ORFS) DONT_USE_CELLS="$(DONT_USE_BASE)" do-place
 
-# Placed timing, utilization, Vt mix, scan check and a picture, then the
-# database under a fixed name for the early sign-off check.
+# Placed timing, utilization, Vt mix and the scan check, then the database
+# under a fixed name for the early sign-off check.
 $(TILE_WORK)/placed.odb: $(TILE_RESULTS)/3_place.odb flow/tile/report_place.tcl
 	rm -f $@ $(TILE_RESULTS)/3_place_report.ok
 	$(TILE_ORFS) DONT_USE_CELLS="$(DONT_USE_BASE)" RUN_SCRIPT=$(CURDIR)/flow/tile/report_place.tcl \
@@ -76,6 +75,7 @@ $(TILE_RESULTS)/4_cts.odb: $(TILE_RESULTS)/3_place.odb flow/tile/pre_cts.tcl flo
 TILE_ABSTRACT_SOURCE ?= 6_final
 
 tile-abstract: $(TILE_RESULTS)/$(TILE_ABSTRACT_SOURCE).odb flow/tile/abstract.tcl flow/scripts/write_abstract.tcl
+	rm -f $(TILE_RESULTS)/mld_tile_slow.lib $(TILE_RESULTS)/mld_tile_fast.lib $(TILE_RESULTS)/mld_tile.lef
 	for corner in slow fast; do \
 	  $(TILE_ORFS) DONT_USE_CELLS="$(DONT_USE_BASE)" CORNERS=$$corner ABSTRACT_SOURCE=$(TILE_ABSTRACT_SOURCE) \
 	    RUN_SCRIPT=$(CURDIR)/flow/tile/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner run || exit 1; \

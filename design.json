@@ -22,6 +22,7 @@
     "rtl/mld_tile_control.sv",
     "rtl/mld_tile_counts.sv",
     "rtl/mld_tile_csa_tree.sv",
+    "rtl/mld_tile_error.sv",
     "rtl/mld_tile_filter.sv",
     "rtl/mld_tile_merge.sv",
     "rtl/mld_tile_parent.sv",

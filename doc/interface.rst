@@ -2,7 +2,7 @@ Homespun-MLD interface
 ======================
 
 This page gives what is seen at the ports and in the registers of ``mld_top``, and the tile's own ports, fully enough to build a testbench from.
-The arithmetic behind the decisions is in the specification (``doc/specification.rst``).
+The arithmetic behind the decisions is in the Homespun-MLD specification.
 
 Top-level ports
 ---------------

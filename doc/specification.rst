@@ -4,11 +4,11 @@ Homespun-MLD specification
 Homespun-MLD detects the symbols of one six-wire package-link bundle.
 Every compute cycle (``clk``, 1.125 GHz) the front end's deserializer hands the block six received vectors of six 6-bit samples, and the block returns six 5-bit decisions to the flit layer.
 The stream is cut into overlapping blocks of 16 vectors, and eight identical tiles (``mld_tile``) work eight blocks each at a time.
-A tile undoes crosstalk with a 6x6 matrix filter, scores all 32 codewords, and runs a reduced-state sequence detector that keeps two survivors per block and cancels one post-cursor per survivor.
+A tile undoes crosstalk with a 6x6 matrix filter, scores all 32 codewords, and runs a reduced-state sequence detector that keeps up to four survivors per block (one in this build) and cancels one post-cursor per survivor.
 The matrix adapts by sign-sign LMS, summed over all tiles once per epoch.
 
 The top level (``mld_top``) holds the feeder, the LMS combiner, the sequencer, the register port and the eight tiles.
-Ports and registers are listed in the interface description (``doc/interface.rst``).
+Ports and registers are listed in the Homespun-MLD interface description.
 This document fixes the arithmetic bit for bit, so that the RTL matches the reference model in ``model/`` exactly, and then derives the pipeline, floorplan, clocking and budgets.
 
 Line code
@@ -111,7 +111,9 @@ and the branch metric is ``B(s, c) = sum over w of e(s, c, w)``, 0 to 1488.
 Survivors and selection
 -----------------------
 
-``SURVIVORS`` (the package parameter ``S``, 1 to 4, built at 2) sets how many survivors a block keeps.
+``SURVIVORS`` (the package parameter ``S``, 1 to 4) sets how many survivors a block keeps.
+The trial synthesis of the tile gave about 37,000 cells at ``S = 1`` and 53,000 at ``S = 2`` against the plan of 27,000, so the design is built at ``S = 1``, the nearest (see the run record of the first tile synthesis).
+The RTL, the model and the testbench stay correct for every ``S`` from 1 to 4, and the rules below are written for the general case.
 Each survivor has a path metric ``P_s`` (12-bit unsigned, 0 to 4095), a previous codeword ``u_s`` and a path of 12 decisions.
 Survivor 0 is always the best.
 

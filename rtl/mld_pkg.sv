@@ -1,7 +1,8 @@
 package mld_pkg;
 
-  // survivors per block, 1 to 4
-  parameter int SURVIVORS = 2;
+  // Survivors per block, 1 to 4. Trial synthesis put 1 nearest the
+  // planned tile size (37,000 cells against 53,000 at 2).
+  parameter int SURVIVORS = 1;
 
   // datapath widths
   parameter int SAMPLE_W = 6;

@@ -4,6 +4,7 @@
 // recursion (R1 to R8), which takes exactly the eight cycles between two
 // visits of its slot. The block's sequence number, bank, epoch mark and step
 // travel with the vector, and R8 of step 15 returns the block's decisions.
+// The LMS counts move one cycle after R8, outside the recursion.
 module mld_tile
   import mld_pkg::*;
 (
@@ -138,7 +139,8 @@ module mld_tile
 
   // Root gate of the datapath. A registered edge valid opens it, so a new
   // block or a bank command always reaches an idle tile, and it stays open
-  // until every stage, the result and the dump have drained.
+  // until every stage, the count update, the result and the dump have
+  // drained.
   logic datapath_clk;
   logic root_enable;
   logic slots_busy;

@@ -21,15 +21,13 @@ export ABC_CLOCK_PERIOD_IN_PS = 888.8
 export CORNER = WC
 export ASAP7_USE_VT = LVT RVT SLVT
 
-# Mapping for speed without the stock full and half adders. Before
-# placement at the slow corner this gave -87 ps and 55,159 cells; the stock
-# adders gave -284 ps (50,067 cells) and the ABC area script -24 ps but
-# 67,746 cells, over the tile's ceiling.
+# Flat synthesis, mapped for speed without the stock full and half adders.
+# Kept hierarchy left about 1,600 gates with a constant input where a tie
+# crossed a module boundary, and cost 12% more cells and 80 ps.
 export ADDER_MAP_FILE :=
 export SYNTH_ARGS = -noabc
 export ABC_AREA = 0
-export SYNTH_HIERARCHICAL = 1
-export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_HIERARCHICAL = 0
 
 # The SRAM is a black box with the platform's views. The same Liberty
 # stands in at both corners because the platform has only a typical view,
@@ -47,19 +45,18 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIB)
 
 # Floorplan
 #
-# First synthesis of the tile: 55,159 cells (about 4,100 of them ABC
-# buffers), 6,040 flops and 7,109 um2 of standard cells beside the SRAM.
-# Scan swaps each DFFHQNx1 (0.2916 um2) for an SDFHx1 (0.3645 um2), so the
-# cells come to 7,109 + 6,040 * 0.0729 = 7,549 um2, or 13,980 um2 at 54%.
-# The SRAM takes 338 um2 with its 1.08 um keep-out and the half-filled strip
-# in front of its pins another 73 um2, so the core needs 14,390 um2.
-# A 2:1 outline of 172.8 by 86.4 um gives a core of 171.72 by 85.32 um
-# (14,651 um2, 53% utilization). The width is a whole number of 3.456 um
-# steps, where sites (0.054 um) and M5 band periods (1.152 um) line up, and
-# the height a whole number of 2.16 um steps, where rows (0.27 um) and M4
-# tracks (0.048 um) do.
-export DIE_AREA = 0 0 172.800 86.400
-export CORE_AREA = 0.540 0.540 172.260 85.860
+# Synthesis gives 46,380 cells, 6,082 flops and 6,217 um2 of standard cells
+# beside the SRAM. Scan swaps each DFFHQNx1 (0.2916 um2) for an SDFHx1
+# (0.3645 um2), so the cells come to 6,217 + 6,082 * 0.0729 = 6,660 um2,
+# or 12,333 um2 at 54%. The SRAM takes 338 um2 with its 1.08 um keep-out
+# and the half-filled strip in front of its pins another 73 um2, so the
+# core needs 12,744 um2. The outline is 162.432 by 79.92 um, the nearest
+# to 2:1 whose width is a whole number of 3.456 um steps (sites of 0.054 um
+# and M5 band periods of 1.152 um line up there) and whose height is a
+# whole number of 2.16 um steps (rows of 0.27 um on the M4 pitch). Its core
+# of 161.352 by 78.84 um (12,721 um2) puts the cells at 54.1%.
+export DIE_AREA = 0 0 162.432 79.920
+export CORE_AREA = 0.540 0.540 161.892 79.380
 
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M5
@@ -94,6 +91,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(TILE_FLOW)/pre_cts.tcl
 export POST_CTS_TCL = $(TILE_FLOW)/post_cts.tcl
 export TILE_SDC = $(SDC_FILE)
+# Margins in ps
 export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L

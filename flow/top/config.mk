@@ -39,18 +39,34 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TILE_VIEWS)/mld_tile_fast.lib
 
 # Floorplan
 #
-# Two rows of four tiles, all R0, flush with the core's west and east edges.
-# A column is one tile plus a 6.912 um channel (138.24 um), and the rows are
-# 8.64 um apart. Tile corners sit on a 0.432 um step in x (sites of 0.054 um
-# and M5 tracks of 0.048 um) and a 2.16 um step in y (rows of 0.27 um and M4
-# tracks of 0.048 um), so the tiles' pins and bands stay on the top's tracks.
-# The south strip (16.2 um) takes the feeder and the north strip (12.96 um)
-# the sequencer, the combiner and the register port, each at about 40% after
-# scan from the first synthesis. The outline comes to 547.8 by 169.6 um.
-export DIE_AREA = 0 0 547.776 169.560
-export CORE_AREA = 0.864 1.080 546.912 168.480
-export TILE_ORIGIN = 0.864 17.280
-export TILE_PITCH = 138.240 73.440
+# Two rows of four tiles, all R0, flush with the core's west and east edges,
+# with channels of 6.912 um between the columns and 8.64 um between the
+# rows. The tile's outline comes from its abstract. The tile flow keeps it
+# on 0.432 um in x (sites of 0.054 um, M5 tracks of 0.048 um) and 2.16 um in
+# y (rows of 0.27 um, M4 tracks of 0.048 um), and the channels and strips
+# keep to the same steps, so every tile's pins and bands stay on the top's
+# tracks. The south strip (14.04 um, 12.96 um of it rows) takes the feeder
+# and the north strip (12.96 um) the sequencer, the combiner and the
+# register port. From the first synthesis each comes to about 38% and 34%
+# of its rows before timing repair. With the tile at 162.432 by 79.92 um the
+# outline is 672.2 by 197.6 um, 3.4 to 1.
+TILE_SIZE := $(shell awk '$$1 == "SIZE" { print $$2, $$4; exit }' $(TILE_VIEWS)/mld_tile.lef)
+ifeq ($(TILE_SIZE),)
+  $(error no tile outline in $(TILE_VIEWS)/mld_tile.lef, make top-views first)
+endif
+TILE_WIDTH = $(word 1,$(TILE_SIZE))
+TILE_HEIGHT = $(word 2,$(TILE_SIZE))
+top_sum = $(shell awk 'BEGIN { printf "%.3f", $(1) }')
+
+COLUMN_PITCH := $(call top_sum,$(TILE_WIDTH) + 6.912)
+ROW_PITCH := $(call top_sum,$(TILE_HEIGHT) + 8.64)
+CORE_WIDTH := $(call top_sum,4 * $(TILE_WIDTH) + 3 * 6.912)
+CORE_HEIGHT := $(call top_sum,14.04 + 2 * $(TILE_HEIGHT) + 8.64 + 12.96)
+
+export DIE_AREA = 0 0 $(call top_sum,$(CORE_WIDTH) + 1.728) $(call top_sum,$(CORE_HEIGHT) + 2.16)
+export CORE_AREA = 0.864 1.080 $(call top_sum,$(CORE_WIDTH) + 0.864) $(call top_sum,$(CORE_HEIGHT) + 1.08)
+export TILE_ORIGIN = 0.864 15.120
+export TILE_PITCH = $(COLUMN_PITCH) $(ROW_PITCH)
 
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7

@@ -10,18 +10,18 @@ set_voltage_domain -name {CORE} -power {VDD} -ground {VSS}
 #
 # The rails are too thin to carry a stack up to M9 on their own, so M5
 # straps cross them first. pdngen cuts these straps back at the tiles,
-# leaving the tiles' reserved M5 bands free. A pitch of 4.32 um puts a
-# VDD and a VSS strap into each 4.75 um of rows between two tiles.
+# leaving the tiles' reserved M5 bands free. A pitch of 3.456 um puts a
+# VDD and a VSS strap into the 4.75 um of rows between two tiles, wherever
+# the channel falls.
 define_pdn_grid -name {top} -voltage_domains {CORE} -pins {M9}
 add_pdn_stripe -grid {top} -layer {M1} -width {0.018} -pitch {0.54} -offset {0} -followpins
 add_pdn_stripe -grid {top} -layer {M2} -width {0.018} -pitch {0.54} -offset {0} -followpins
-add_pdn_stripe -grid {top} -layer {M5} -width {0.12} -spacing {0.456} -pitch {4.32} -offset {1.08}
+add_pdn_stripe -grid {top} -layer {M5} -width {0.12} -spacing {0.456} -pitch {3.456} -offset {1.08}
 
 # Mesh
 #
-# VDD and VSS straps of 1.6 um on M8 and M9 repeat every 8.64 um, so each
-# tile column of 138.24 um holds exactly 16 pairs. The M9 straps are the
-# top's supply pins.
+# VDD and VSS straps of 1.6 um on M8 and M9 repeat every 8.64 um. The M9
+# straps are the top's supply pins.
 add_pdn_stripe -grid {top} -layer {M8} -width {1.6} -spacing {1.6} -pitch {8.64} -offset {2.784}
 add_pdn_stripe -grid {top} -layer {M9} -width {1.6} -spacing {1.6} -pitch {8.64} -offset {2.784}
 

@@ -8,7 +8,7 @@ set height [$die yMax]
 
 lassign $::env(TILE_ORIGIN) origin_x origin_y
 lassign $::env(TILE_PITCH) column_pitch row_pitch
-set tile_width [expr {round(131.328 * $dbu)}]
+set tile_width [[[ord::get_db] findMaster mld_tile] getWidth]
 
 # M5 tracks, and the ones already taken
 set m5_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M5]]

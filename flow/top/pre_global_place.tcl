@@ -8,7 +8,8 @@ lassign $::env(TILE_ORIGIN) origin_x origin_y
 lassign $::env(TILE_PITCH) column_pitch row_pitch
 set halo $::env(TILE_HALO)
 set south_top [expr {round(($origin_y - $halo) * $dbu)}]
-set north_bottom [expr {round(($origin_y + $row_pitch + 64.8 + $halo) * $dbu)}]
+set tile_height [[[ord::get_db] findMaster mld_tile] getHeight]
+set north_bottom [expr {round(($origin_y + $row_pitch + $halo) * $dbu) + $tile_height}]
 
 # The fences hold only while cells are spread, and post_global_place.tcl
 # takes them down again. Every movable cell joins one of the two, which

@@ -1,8 +1,14 @@
 # Placed top: timing at the slow corner, the top's own cells, Vt mix and the scan chains
 
-source $::env(SCRIPTS_DIR)/load.tcl
-load_design 3_place.odb 3_place.sdc
+source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(TOP_FLOW)/scan_chains.tcl
+
+# Timed in the functional mode as sign-off reads it, with scan_en held low,
+# rather than with the flow's constraints
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/3_place.odb
+read_sdc $::env(TOP_FUNC_SDC)
+source $::env(LAYER_PARASITICS_FILE)
 estimate_parasitics -placement
 
 set report [open $::env(REPORTS_DIR)/3_place_summary.txt w]
@@ -30,6 +36,7 @@ set macro_area 0.0
 set cell_area 0.0
 set cells 0
 set flops 0
+set buffers 0
 set physical 0
 set vt_count [dict create L 0 R 0 SL 0]
 set units [dict create]
@@ -52,6 +59,9 @@ foreach inst [$block getInsts] {
   if {[scan_is_sequential $master]} {
     incr flops
   }
+  if {[scan_is_buffer $master]} {
+    incr buffers
+  }
   set unit "(top)"
   regexp {^([^/]+)/} [$inst getName] -> unit
   dict incr units $unit
@@ -59,7 +69,7 @@ foreach inst [$block getInsts] {
 set utilization [expr {100.0 * $cell_area / ($core_area - $macro_area)}]
 puts $report [format "core %.1f um2, tiles %.1f um2, cells %d (%.1f um2), utilization %.1f%% outside the tiles" \
   $core_area $macro_area $cells $cell_area $utilization]
-puts $report "flops $flops, taps and end caps $physical"
+puts $report "flops $flops, buffers and inverters $buffers, taps and end caps $physical"
 dict for {vt count} $vt_count {
   puts $report [format "Vt %-2s %6d  %.1f%%" $vt $count [expr {100.0 * $count / $cells}]]
 }
@@ -73,7 +83,7 @@ lassign $::env(TILE_ORIGIN) origin_x origin_y
 lassign $::env(TILE_PITCH) column_pitch row_pitch
 set dbu [$block getDbUnitsPerMicron]
 set south_top [expr {round($origin_y * $dbu)}]
-set north_bottom [expr {round(($origin_y + $row_pitch + 64.8) * $dbu)}]
+set north_bottom [expr {round(($origin_y + $row_pitch) * $dbu) + [[[ord::get_db] findMaster mld_tile] getHeight]}]
 set places [dict create]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -122,3 +132,4 @@ puts [exec cat $::env(REPORTS_DIR)/3_place_summary.txt]
 if {$faults} {
   error "placed top: scan check failed"
 }
+exec touch $::env(RESULTS_DIR)/3_place_report.ok

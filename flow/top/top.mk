@@ -34,16 +34,20 @@ top-place: $(TOP_WORK)/placed.odb
 
 # One corner a session, since a second corner in the same session would
 # give the fast view the slow clock-to-output times. The tile flow names
-# no typical corner, so its Liberty list is given here.
-$(TILE_VIEW_FILES) &: $(TILE_ABSTRACT_SOURCE) flow/top/tile_views.tcl
+# no typical corner, so its Liberty list is given here. Each view is
+# tested for, because the run target loses the script's exit status.
+$(TILE_VIEW_FILES) &: $(TILE_ABSTRACT_SOURCE) $(TILE_SDC) flow/top/tile_views.tcl flow/scripts/write_abstract.tcl
+	rm -f $(TILE_VIEW_FILES)
 	for corner in slow typical fast; do \
 	  $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TILE_CONFIG) \
 	    WORK_HOME=$(TOP_WORK)/views_run NUM_CORES=4 CORNERS=$$corner \
 	    TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(SRAM_LIB)' \
 	    TILE_VIEW_ODB=$(abspath $(TILE_ABSTRACT_SOURCE)) \
 	    TILE_VIEW_DIR=$(abspath $(TILE_VIEWS)) RUN_SCRIPT=$(CURDIR)/flow/top/tile_views.tcl \
-	    RUN_LOG_NAME_STEM=tile_views_$$corner run || exit 1; \
+	    RUN_LOG_NAME_STEM=tile_views_$$corner run; \
+	  test -f $(TILE_VIEWS)/mld_tile_$$corner.lib || exit 1; \
 	done
+	test -f $(TILE_VIEWS)/mld_tile.lef
 
 $(TOP_RESULTS)/1_synth.odb: $(TOP_RTL_FILES) $(TOP_SDC) $(TOP_CONFIG) $(TILE_VIEW_FILES)
 	$(TOP_ORFS) clean_synth
@@ -62,12 +66,17 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(TOP_PLACE_SCRIPTS)
 	$(TOP_ORFS) DONT_USE_CELLS="$(DONT_USE_BASE)" do-place
 
 # Placed timing, area, Vt mix, scan check and a picture, then the database
-# under a fixed name for the early sign-off check
+# under a fixed name for the early sign-off check. The flow's run target
+# pipes through tee and loses the exit status, so the report leaves a
+# marker file that is tested here.
 $(TOP_WORK)/placed.odb: $(TOP_RESULTS)/3_place.odb flow/top/report_place.tcl flow/top/place_image.tcl
+	rm -f $@ $(TOP_WORK)/placed.png $(TOP_RESULTS)/3_place_report.ok
 	$(TOP_ORFS) DONT_USE_CELLS="$(DONT_USE_BASE)" RUN_SCRIPT=$(CURDIR)/flow/top/report_place.tcl \
 	  RUN_LOG_NAME_STEM=3_report_place run
+	test -f $(TOP_RESULTS)/3_place_report.ok
 	QT_QPA_PLATFORM=offscreen TOP_IMAGE_ODB=$(TOP_RESULTS)/3_place.odb TOP_IMAGE=$(TOP_WORK)/placed.png \
 	  $(TOP_OPENROAD) -no_splash -gui -exit flow/top/place_image.tcl
+	test -s $(TOP_WORK)/placed.png
 	cp $(TOP_RESULTS)/3_place.odb $@
 
 top-clean:
