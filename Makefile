@@ -84,3 +84,7 @@ tile-abstract: $(TILE_RESULTS)/$(TILE_ABSTRACT_SOURCE).odb flow/tile/abstract.tc
 
 tile-clean:
 	rm -rf $(TILE_WORK)
+
+# Top level and continuous integration
+include flow/top/top.mk
+include ci.mk

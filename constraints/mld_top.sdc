@@ -39,6 +39,9 @@ set_input_delay {*}$compute -min 0 $samples
 set_output_delay {*}$compute -max 440 $decisions
 set_output_delay {*}$compute -min 0 $decisions
 
+# reg_rst_n comes from the requester's side of the port and takes its
+# budget, although its own synchronizer would also absorb an asynchronous
+# assertion.
 set register [at_mean_arrival reg_clk]
 set requests [get_ports {reg_rst_n reg_req reg_write reg_addr[*] reg_wdata[*]}]
 set answers [get_ports {reg_ack reg_rdata[*]}]

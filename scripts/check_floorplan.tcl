@@ -190,6 +190,37 @@ if {$level eq "mld_tile"} {
   target routing_layers [expr {$top_layer eq "M7"}] "MAX_ROUTING_LAYER $top_layer, planned M7"
 }
 
+# Supplies and macro legality
+set floating 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne [[$iterm getMTerm] getSigType]} {
+      incr floating
+    }
+  }
+}
+target supplies [expr {$floating == 0}] "$floating supply pins off their nets"
+set illegal 0
+foreach inst $macros {
+  set box [$inst getBBox]
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    incr illegal
+  }
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+    incr illegal
+  }
+  foreach other $macros {
+    if {$other eq $inst} continue
+    set overlap [$box intersects [$other getBBox]]
+    if {$overlap && [[$box intersect [$other getBBox]] area] > 0} {
+      incr illegal
+    }
+  }
+}
+target macro_legality [expr {$illegal == 0}] "$illegal macro faults (outside the core, not fixed, or overlapping)"
+
 # Scan chains
 set flops 0
 set plain 0

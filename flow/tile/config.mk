@@ -45,18 +45,19 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIB)
 
 # Floorplan
 #
-# Synthesis gives 46,380 cells, 6,082 flops and 6,217 um2 of standard cells
-# beside the SRAM. Scan swaps each DFFHQNx1 (0.2916 um2) for an SDFHx1
-# (0.3645 um2), so the cells come to 6,217 + 6,082 * 0.0729 = 6,660 um2,
-# or 12,333 um2 at 54%. The SRAM takes 338 um2 with its 1.08 um keep-out
-# and the half-filled strip in front of its pins another 73 um2, so the
-# core needs 12,744 um2. The outline is 162.432 by 79.92 um, the nearest
-# to 2:1 whose width is a whole number of 3.456 um steps (sites of 0.054 um
-# and M5 band periods of 1.152 um line up there) and whose height is a
-# whole number of 2.16 um steps (rows of 0.27 um on the M4 pitch). Its core
-# of 161.352 by 78.84 um (12,721 um2) puts the cells at 54.1%.
-export DIE_AREA = 0 0 162.432 79.920
-export CORE_AREA = 0.540 0.540 161.892 79.380
+# Synthesis at one survivor gives 30,338 cells, 4,664 flops and 4,240 um2
+# of standard cells beside the SRAM. Scan swaps each DFFHQNx1 (0.2916 um2)
+# for an SDFHx1 (0.3645 um2), so the cells come to
+# 4,240 + 4,664 * 0.0729 = 4,580 um2, or 8,481 um2 at 54%. The SRAM takes
+# 338 um2 with its 1.08 um keep-out and the half-filled strip in front of
+# its pins another 73 um2, so the core needs 8,892 um2. The outline is
+# 134.784 by 66.96 um, the nearest to 2:1 whose width is a whole number of
+# 3.456 um steps (sites of 0.054 um and M5 band periods of 1.152 um line up
+# there) and whose height is a whole number of 2.16 um steps (rows of
+# 0.27 um on the M4 pitch). Its core of 133.704 by 65.88 um (8,808 um2)
+# puts the cells at 54.5%.
+export DIE_AREA = 0 0 134.784 66.960
+export CORE_AREA = 0.540 0.540 134.244 66.420
 
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M5

@@ -10,3 +10,7 @@ repair_timing_helper -setup
 detailed_placement
 optimize_mirroring
 estimate_parasitics -placement
+
+# Repair buffers join the supply nets here, so the placed database has no
+# floating supply pin
+global_connect

@@ -85,8 +85,13 @@ export PDN_TCL = $(TOP_FLOW)/pdn.tcl
 export LAYER_PARASITICS_FILE = $(TOP_FLOW)/layer_rc.tcl
 
 # Placement
+#
+# Timing-driven placement took the placed slack from -92 to -25 ps for 27
+# more minutes. Its resizing stays virtual, because buffers that it kept
+# would belong to neither fence.
 export PLACE_DENSITY = 0.55
-export GPL_TIMING_DRIVEN = 0
+export GPL_TIMING_DRIVEN = 1
+export GPL_KEEP_OVERFLOW = 0
 export GPL_ROUTABILITY_DRIVEN = 0
 export DONT_BUFFER_PORTS = 1
 export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW)/pre_global_place.tcl

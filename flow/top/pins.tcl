@@ -45,19 +45,21 @@ proc top_place_pin {name x y dbu} {
   lappend ::top_pin_taken [list $x $y]
 }
 
-# Nearest free track to x, with two tracks clear of every pin on that edge
+# A track is free with two tracks clear of every pin on the same edge
+proc top_track_free {track y} {
+  foreach taken $::top_pin_taken {
+    lassign $taken taken_x taken_y
+    if {$taken_y == $y && abs($track - $taken_x) <= 2 * $::top_pin_pitch} {
+      return 0
+    }
+  }
+  return 1
+}
+
 proc top_track_near {x y} {
   set best ""
   foreach track $::top_pin_tracks {
-    set clear 1
-    foreach taken $::top_pin_taken {
-      lassign $taken taken_x taken_y
-      if {$taken_y == $y && abs($track - $taken_x) <= 2 * $::top_pin_pitch} {
-        set clear 0
-        break
-      }
-    }
-    if {$clear && ($best eq "" || abs($track - $x) < abs($best - $x))} {
+    if {[top_track_free $track $y] && ($best eq "" || abs($track - $x) < abs($best - $x))} {
       set best $track
     }
   }
@@ -69,18 +71,7 @@ proc top_track_near {x y} {
 proc top_place_row {names x_low x_high y dbu} {
   set free {}
   foreach track $::top_pin_tracks {
-    if {$track < $x_low || $track > $x_high} {
-      continue
-    }
-    set clear 1
-    foreach taken $::top_pin_taken {
-      lassign $taken taken_x taken_y
-      if {$taken_y == $y && abs($track - $taken_x) <= 2 * $::top_pin_pitch} {
-        set clear 0
-        break
-      }
-    }
-    if {$clear} {
+    if {$track >= $x_low && $track <= $x_high && [top_track_free $track $y]} {
       lappend free $track
     }
   }

@@ -12,8 +12,8 @@ proc top_scan_first_stage {inst} {
 
 # A chain's last flop drives its scan output port, and a synchronizer's
 # first stage must feed only its second stage. The shared order is kept,
-# except that a first stage found at the end changes place with the last
-# flop that is not one.
+# except that when it ends on a first stage, the last flop that is not one
+# moves to the end.
 if {[info commands scan_order_shared] ne ""} {
   rename scan_order_shared ""
 }

@@ -14,7 +14,7 @@ TOP_PLACE_SCRIPTS = flow/top/pre_global_place.tcl flow/top/post_global_place.tcl
   flow/top/scan_chains.tcl
 
 # Early tile abstract, from the tile's placed database unless told otherwise
-TILE_ABSTRACT_SOURCE ?= $(TILE_RESULTS)/3_place.odb
+TILE_VIEW_SOURCE ?= $(TILE_RESULTS)/3_place.odb
 TILE_VIEWS ?= $(TOP_WORK)/views
 TILE_VIEW_FILES = $(TILE_VIEWS)/mld_tile.lef $(TILE_VIEWS)/mld_tile_slow.lib $(TILE_VIEWS)/mld_tile_typical.lib \
   $(TILE_VIEWS)/mld_tile_fast.lib
@@ -36,13 +36,13 @@ top-place: $(TOP_WORK)/placed.odb
 # give the fast view the slow clock-to-output times. The tile flow names
 # no typical corner, so its Liberty list is given here. Each view is
 # tested for, because the run target loses the script's exit status.
-$(TILE_VIEW_FILES) &: $(TILE_ABSTRACT_SOURCE) $(TILE_SDC) flow/top/tile_views.tcl flow/scripts/write_abstract.tcl
+$(TILE_VIEW_FILES) &: $(TILE_VIEW_SOURCE) $(TILE_SDC) flow/top/tile_views.tcl flow/scripts/write_abstract.tcl
 	rm -f $(TILE_VIEW_FILES)
 	for corner in slow typical fast; do \
 	  $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TILE_CONFIG) \
 	    WORK_HOME=$(TOP_WORK)/views_run NUM_CORES=4 CORNERS=$$corner \
 	    TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(SRAM_LIB)' \
-	    TILE_VIEW_ODB=$(abspath $(TILE_ABSTRACT_SOURCE)) \
+	    TILE_VIEW_ODB=$(abspath $(TILE_VIEW_SOURCE)) \
 	    TILE_VIEW_DIR=$(abspath $(TILE_VIEWS)) RUN_SCRIPT=$(CURDIR)/flow/top/tile_views.tcl \
 	    RUN_LOG_NAME_STEM=tile_views_$$corner run; \
 	  test -f $(TILE_VIEWS)/mld_tile_$$corner.lib || exit 1; \
