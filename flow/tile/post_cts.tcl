@@ -14,3 +14,4 @@ set_case_analysis 0 [get_ports scan_en]
 repair_timing_helper
 detailed_placement
 estimate_parasitics -placement
+global_connect

@@ -1,0 +1,72 @@
+Runs
+====
+
+Each row is one flow run that decided something.
+Slacks are at the placed stage, SS corner for setup and FF for hold, with ideal clocks, 5% derates and the clock uncertainty, and with the scan flops in.
+Nothing has been routed yet, so overflow and DRC counts are not available.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - RTL
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - cells, area
+   * - first synthesis, two survivors
+     - tile
+     - ``bcc56d5``
+     - synthesis
+     - 
+     - 
+     - 
+     - not run
+     - not run
+     - 52,873 cells, 7,256 um2
+   * - trial synthesis, one survivor
+     - tile
+     - ``bcc56d5`` with ``SURVIVORS = 1``
+     - synthesis
+     - 
+     - 
+     - 
+     - not run
+     - not run
+     - 37,154 cells, 5,317 um2
+   * - placement, two survivors, 172.8 x 86.4 um
+     - tile
+     - ``bcc56d5``
+     - global and detailed placement
+     - -7.9
+     - -7.9
+     - -0.6
+     - not run
+     - not run
+     - 55,429 cells, 53.0% utilization
+   * - placement, two survivors, 162.4 x 79.9 um
+     - tile
+     - ``8b52089``
+     - global and detailed placement
+     - +8.8
+     - 0.0
+     - -5.3
+     - not run
+     - not run
+     - 46,833 cells, 54.3% utilization
+   * - placement, one survivor, 134.8 x 67.0 um
+     - tile
+     - ``9978dd8``
+     - global and detailed placement
+     - +72.2
+     - 0.0
+     - -3.2
+     - not run
+     - not run
+     - 30,613 cells, 54.5% utilization
+
+Records: ``tile_first_synthesis.rst`` (the survivor count) and ``tile_placement.rst``.
