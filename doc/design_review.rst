@@ -4,7 +4,7 @@ Design review
 The plan was reviewed against the requirements before design work began, by working concrete cases through it.
 Each row is a fault that was shown with a failing case, the fix that went into the specification, and the test or run that covers it.
 A second pass on the same plan added R-1 and R-2.
-The last column says where the coverage stands today.
+The last column says where the coverage stands at the trial netlist, with the bench runs named.
 
 .. list-table::
    :header-rows: 1
@@ -21,76 +21,76 @@ The last column says where the coverage stands today.
      - At full rate with a slot wait of 7, a slot's next block arrives 128 cycles after the current one, while the current block still reads word 15 and leaves R8 later. A single control entry per slot is overwritten, so the block stalls or takes the wrong sequence number.
      - Two control entries per slot (current and next), the next promoted after the last read. Sequence number, bank, mark and step travel with each vector to R8, and the result is taken at R8 of step 15. Busy is judged per staging entry and per next entry.
      - RTL assertions (no early rewrite of an SRAM word, result carries its block's number); bench run ``workload``.
-     - open
+     - covered: ``workload`` passes with the RTL assertions on
    * - DR-2
      - high
      - A burst of 4 valid cycles leaves block 2 with only a warm-up pair. Accepting it leaves a block that never completes, or pads six decisions that were never sent.
      - A block is accepted only when its first decided vector arrives. At burst end the held warm-up pair is dropped and the one open block is padded. The feeder tells the sequencer which block ended the burst and whether its second half is padding.
      - Bench run ``bursts`` (1 to 6 valid cycles, full and half rate).
-     - open
+     - covered: ``bursts`` passes
    * - DR-3
      - medium
      - After idle every tile's root gate is closed, and a new block's write or a bank write behind it is lost.
      - The ``fd_*`` and ``mx_*`` edge registers and the banks sit on their own branch, gated by their own incoming valid, and their registered valids open the root gate.
      - Bench runs ``idle`` and ``half``.
-     - open
+     - covered: ``idle`` and ``half`` pass
    * - DR-4
      - medium
      - Two survivors that both extend best with the same codeword survive together and act as one from then on.
      - Per codeword the better parent is kept (R5), then the best two of the 32 codewords (R6, R7), so survivors end in different codewords.
      - Selection rule in the specification and the model; bench run ``survivors``.
-     - open
+     - covered at two survivors (``survivors`` passed on the two-survivor build); the case cannot arise at the built count of one
    * - DR-5
      - high
      - ``rst_n`` during a bank write: gated banks and counts keep stale values because their clock is off, and later blocks differ from the model.
      - Every clock gate's enable includes the synchronized reset, both banks reset to the master's reset value, and the minimum reset length includes the gate latch.
      - Bench run ``reset_compute``; four-state reset simulation.
-     - open
+     - bench part covered (``reset_compute`` passes); four-state simulation not run yet
    * - DR-6
      - medium
      - A read completes just before ``rst_n`` falls and the port returns 0; a reset shorter than the handshake runs a request twice.
      - The ``clk`` side clears its acknowledge and read data only with the request low, performs no access during reset and a held request exactly once after it. The register side holds ``reg_ack`` low while a synchronized compute-in-reset flag is set.
      - Bench runs ``reset_compute`` and ``reset_port`` (each cycle of a read and a write, minimum length, alone and together, access in the first cycle after).
-     - open
+     - covered by ``reset_compute`` and ``reset_port``; a reset that lands before a started access is reached only by requests raised during the reset
    * - DR-7
      - medium
      - ``EPOCH_LEN`` rewritten while the sequencer is far behind the feeder, so the two count epochs differently; coefficient writes race the update.
      - The feeder latches ``EPOCH_LEN`` at an epoch's first block and marks each epoch's last block, which returns with the result. Coefficient writes go to shadows and reach the master only through ``CTRL.LOAD``.
      - Bench run ``registers``.
-     - open
+     - covered: ``registers`` passes
    * - DR-8
      - medium
      - At half rate the idle floor is paid in full, so a 15% idle target gives 57.5% at half rate.
      - Idle budgeted at 8%, so half rate is 54%. Input register gated by ``smp_valid``, edge registers by their incoming valid.
      - Power script on the ``workload``, ``half`` and ``idle`` activity from the final netlists.
-     - open
+     - open: power script not run yet
    * - DR-9
      - medium
      - At 115 x 57 um the scan flops alone take 64% of the cell area at 54% utilization.
      - The tile is sized from its flop count and Liberty areas (about 129 x 65 um), and both outlines are derived again from the first synthesis.
      - First synthesis record in ``runs/``.
-     - open
+     - done: first synthesis recorded, outline derived from it
    * - DR-10
      - medium
      - With single reserved M5 tracks the straps are minimum-width wires, and their drop is counted by neither level.
      - Reserved tracks in evenly spaced bands with full-width straps between them. The tile's IR check is fed at the top's via-stack points.
      - Tile IR run with the stack points as sources; top IR run with bump sites.
-     - open
+     - open: no routed tile or IR run yet
    * - DR-11
      - none
      - The cell ceilings (54,000 and 28,000) allow three times the estimates.
      - Not changed. The estimates are estimates, synthesis settings alone move the count by half, and ``SURVIVORS`` sets the size at trial synthesis.
      - First synthesis count against 27,000 and 14,000, recorded in ``runs/``.
-     - open
+     - done: 37,154 cells at one survivor against 27,000, recorded
    * - R-1
      - high
      - A load accepted right after a burst ends on an epoch's last block meets the running epoch update, which then writes the master and one bank from the old coefficients. A burst just after a load uses a half-written matrix.
      - ``CTRL.LOAD`` is accepted only with ``CTRL.ENABLE`` clear, no block in flight and the combiner idle, and the samples are ignored until the load has written both banks in every tile.
      - Bench run ``registers`` (load during the update window refused, load while enabled refused, load when idle accepted).
-     - open
+     - covered: ``registers`` passes (load in the update window refused)
    * - R-2
      - high
      - Saturating sign counters shared by a tile's interleaved blocks give a sum that depends on the order of updates, and so on input timing.
      - Counters and ``lc_*`` fields are 17 bits signed, which one epoch cannot overflow (4096 blocks of 12 decided steps), and nothing saturates before the sum.
      - Width argument in the specification; RTL assertion on the count range; bench run ``survivors`` with large counts.
-     - open
+     - covered for 8-bit counters and 12-bit sums; a 12-bit tile counter would need an epoch longer than the bench runs

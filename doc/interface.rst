@@ -67,8 +67,8 @@ address    name              access  reset       fields
 =========  ================  ======  ==========  ==================================================================
 0x00       ``CTRL``          RW      0x0         bit 0 ENABLE, bit 1 ADAPT, bit 2 LOAD (write 1 to request, reads 0)
 0x01       ``TILE_EN``       RW      0xFF        bits 7:0, one per tile
-0x02       ``EPOCH_LEN``     RW      7           bits 3:0, epoch length is ``2^EPOCH_LEN`` blocks; writes clamp to 7 to 12
-0x03       ``IDLE_GAP``      RW      8           bits 5:0, cycles without ``smp_valid`` that end a burst; writes clamp to 2 to 32
+0x02       ``EPOCH_LEN``     RW      7           bits 3:0, epoch length is ``2^EPOCH_LEN`` blocks; writes of bits 3:0 clamp to 7 to 12
+0x03       ``IDLE_GAP``      RW      8           bits 5:0, cycles without ``smp_valid`` that end a burst; writes of bits 5:0 clamp to 2 to 32
 0x04       ``POSTCURSOR``    RW      0           bits 6:0, shadow post-cursor, two's complement
 0x05       ``LMS_STEP``      RW      10          bits 3:0, the shift of the epoch update
 0x06       ``STATUS``        RW1C    0x0         bit 0 OVERRUN, bit 1 BANK_LATE, bit 2 LOAD_REFUSED (sticky, write 1 to clear);
@@ -140,6 +140,8 @@ Resets
      - the access may or may not have been performed. After the reset the port forwards no request until its acknowledge has been seen low, and a request still held then is performed again
    * - both together
      - as ``rst_n``. The port is ready once both resets have ended and the acknowledge is low
+
+Because both resets pass synchronizers, ``reg_ack`` is low no later than 22 ns after ``rst_n`` falls and 17.5 ns after ``reg_rst_n`` falls, and stays low until the reset has ended.
 
 Minimum lengths: ``rst_n`` at least 32 ``clk`` cycles and four ``reg_clk`` cycles; ``reg_rst_n`` at least four ``reg_clk`` cycles.
 After ``rst_n`` rises, samples are taken from the 8th ``clk`` cycle on, and a register request is acknowledged once the synchronizers have passed the end of the reset.

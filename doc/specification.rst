@@ -209,15 +209,21 @@ The survivor recursion, from R1 of one step to R1 of the block's next step, has 
 stage   work
 ======  ===========================================================================
 F0      slot control, SRAM read address
-F1      SRAM read data registered (about 218 ps clock to output at SS)
-F2      36 products ``C[i][j] * x_j`` in carry-save form, bank chosen by the block
-F3      six sums, rounding, saturation (``y``), post-cursor terms ``t`` for both levels
-R1      read survivor state, ``z(s, w)`` for every survivor
-R2-R4   per-wire terms ``e`` for the four levels, 32 branch metrics per survivor, ``M``
-R5      parent per codeword
-R6-R7   best ``S`` of the 32 codewords
-R8      write survivor state (metrics, previous codeword, paths) and LMS counts
+F1      SRAM read data registered (about 218 ps clock to output at SS), with the
+        multiplier digit selects of the block's bank
+F2      36 products ``C[i][j] * x_j`` in carry-save form
+F3      six sums, rounding, saturation (``y``)
+R1      ``z(s, w)`` for every survivor, from the previous codeword in the store
+R2-R3   per-wire terms ``e`` for the four levels, 32 branch metrics per survivor
+R4      candidates ``M = P + B`` and the parent of each codeword
+R5-R7   best ``S`` of the 32 codewords: groups of four in R5, merged in R6 and R7
+R8      write survivor state (metrics, previous codeword, paths)
 ======  ===========================================================================
+
+The post-cursor is kept in each bank as its two terms ``t(1)`` and ``t(3)``, computed when the row is written, so R1 only selects and subtracts.
+The LMS error signs are formed in R7 from the filter outputs carried down the pipeline, for every survivor and level, R8 picks those of the parent, and the counters move one cycle after R8, outside the recursion.
+A bank dump marks its rows cleared instead of clearing every counter, and a cleared row counts up from zero again.
+Pipeline registers that only carry data are not reset, because a reset valid bit qualifies each of them.
 
 The sequence number, bank, epoch mark and step number travel with each vector from F0 to R8.
 After R8 of step 15 the result (60 bits, sequence number, epoch mark) leaves the tile through a registered port.
@@ -327,7 +333,9 @@ The last block of a burst also waits up to ``IDLE_GAP`` (at most 32) cycles for 
 Cell count and area.
 The plan is 27,000 cells per tile (filter 4k, distance 9k, selection 4k, survivor state 4.5k, LMS counts 2.5k, SRAM port and control 2k, gates 1k) and 14,000 in the top's own logic (feeder 9.5k, combiner 2k, sequencer 1.8k, register port 0.7k).
 About 5,700 scan flops (SDFHx1, 0.36 um2) and 21,000 other cells (about 0.10 um2) give 4,150 um2 of cells, so the tile is about 8,300 um2 at 54%, about 129 by 65 um.
-Both outlines are derived again from the first synthesis (``runs/``).
+At one survivor the first synthesis gave 37,154 cells and 5,317 um2, and placement with scan flops and repair about 30,600 cells, 4,664 flops and 4,648 um2.
+At 54% that is a core of about 8,800 um2 including the SRAM and its keep-out strip, and the tile outline is 134.8 by 67.0 um (a width on the 3.456 um band step and a height on the 2.16 um row step).
+The top is derived from it: four tiles and three 10 um channels make about 570 um, and two rows with a channel and the two strips about 190 um.
 
 Power budget.
 At half rate four tiles do full work and four are gated, so half-rate power is ``idle + (100% - idle) / 2``.
