@@ -16,12 +16,12 @@ Signals use M1 to M7 inside the block, and power uses M8 and M9.
 Clocks and timing budgets
 -------------------------
 
-==========  ========  ===============================================================
-clock       period    budget outside the block
-==========  ========  ===============================================================
-``clk``     888.8 ps  samples arrive 355 ps after the clock, decisions are needed 440 ps after it
-``reg_clk`` 5 ns      register requests arrive 2.25 ns after the clock, acknowledge leaves 2.25 ns before it
-==========  ========  ===============================================================
+============  ========  ===============================================================
+clock         period    budget outside the block
+============  ========  ===============================================================
+``clk``       888.8 ps  samples arrive 355 ps after the clock, decisions are needed 440 ps after it
+``reg_clk``   5 ns      register requests arrive 2.25 ns after the clock, acknowledge leaves 2.25 ns before it
+============  ========  ===============================================================
 
 The budgets count from the mean clock arrival at the block's port registers.
 The two clocks are asynchronous, and every crossing goes through a two-flop synchronizer.
