@@ -30,12 +30,13 @@ $sram setPlacementStatus FIRM
 
 puts "SRAM [$sram getName] at [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] MY"
 
-# Keep the strip in front of the SRAM pins half empty, so the hold buffers
-# that its inputs need can sit next to them. It starts clear of the row
-# end caps, which the placement check otherwise counts as blocked.
+# Keep the strip in front of the SRAM pins free of logic in global
+# placement, so that the hold buffers its inputs need can later be legalized
+# next to them. The blockage is soft for that reason, and it starts clear of
+# the row end caps.
 set halo [expr {round(1.62 * $dbu)}]
 set strip [expr {round(4.32 * $dbu)}]
 set box [$sram getBBox]
 set x_low [expr {[$box xMax] + $halo}]
 create_blockage -region [list [expr {double($x_low) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
-  [expr {double($x_low + $strip) / $dbu}] [expr {double([$box yMax]) / $dbu}]] -max_density 50
+  [expr {double($x_low + $strip) / $dbu}] [expr {double([$box yMax]) / $dbu}]] -soft
