@@ -213,8 +213,8 @@ foreach inst $macros {
   }
   foreach other $macros {
     if {$other eq $inst} continue
-    set overlap [$box intersects [$other getBBox]]
-    if {$overlap && [[$box intersect [$other getBBox]] area] > 0} {
+    set near [$other getBBox]
+    if {[$box xMin] < [$near xMax] && [$near xMin] < [$box xMax] && [$box yMin] < [$near yMax] && [$near yMin] < [$box yMax]} {
       incr illegal
     }
   }

@@ -18,6 +18,12 @@ sdc = ["constraints/mld_top_shift.sdc"]
 name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.sv"]
 
+# The tile's early abstract, written by the top flow from the placed tile
+[[macro]]
+name = "mld_tile"
+lef = "build/mld_top/views/mld_tile.lef"
+lib = { slow = "build/mld_top/views/mld_tile_slow.lib", typical = "build/mld_top/views/mld_tile_typical.lib", fast = "build/mld_top/views/mld_tile_fast.lib" }
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

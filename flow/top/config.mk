@@ -47,9 +47,10 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TILE_VIEWS)/mld_tile_fast.lib
 # keep to the same steps, so every tile's pins and bands stay on the top's
 # tracks. The south strip (14.04 um, 12.96 um of it rows) takes the feeder
 # and the north strip (12.96 um) the sequencer, the combiner and the
-# register port. From the first synthesis each comes to about 38% and 34%
-# of its rows before timing repair. With the tile at 162.432 by 79.92 um the
-# outline is 672.2 by 197.6 um, 3.4 to 1.
+# register port. Before timing repair they fill 35% and 31% of their rows
+# with the 172.8 by 86.4 um tile of the first abstract, where the outline
+# is 713.7 by 210.6 um (3.4 to 1), and about 37% and 33% with the planned
+# tile of 162.432 by 79.92 um (672.2 by 197.6 um).
 TILE_SIZE := $(shell awk '$$1 == "SIZE" { print $$2, $$4; exit }' $(TILE_VIEWS)/mld_tile.lef)
 ifeq ($(TILE_SIZE),)
   $(error no tile outline in $(TILE_VIEWS)/mld_tile.lef, make top-views first)
@@ -97,6 +98,7 @@ export DONT_BUFFER_PORTS = 1
 export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW)/pre_global_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/post_global_place.tcl
 export POST_RESIZE_TCL = $(TOP_FLOW)/post_resize.tcl
+export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/post_detail_place.tcl
 export TNS_END_PERCENT = 100
 
 export FLOW_SCRIPTS

@@ -11,7 +11,7 @@ TOP_SDC = constraints/mld_top.sdc constraints/mld_top_shift.sdc flow/top/flow_co
 TOP_FLOOR_SCRIPTS = flow/top/pins.tcl flow/top/macro_place.tcl flow/top/post_floorplan.tcl \
   flow/top/pdn.tcl flow/top/scan_chains.tcl flow/top/layer_rc.tcl
 TOP_PLACE_SCRIPTS = flow/top/pre_global_place.tcl flow/top/post_global_place.tcl flow/top/post_resize.tcl \
-  flow/top/scan_chains.tcl
+  flow/top/post_detail_place.tcl flow/top/scan_chains.tcl
 
 # Early tile abstract, from the tile's placed database unless told otherwise
 TILE_VIEW_SOURCE ?= $(TILE_RESULTS)/3_place.odb
@@ -29,8 +29,8 @@ TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONF
 
 top-views: $(TILE_VIEW_FILES)
 top-synth: $(TOP_WORK)/synth.v
-top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
-top-place: $(TOP_WORK)/placed.odb
+top-floorplan: $(TOP_WORK)/synth.v $(TOP_RESULTS)/2_floorplan.odb
+top-place: $(TOP_WORK)/synth.v $(TOP_WORK)/placed.odb
 
 # One corner a session, since a second corner in the same session would
 # give the fast view the slow clock-to-output times. The tile flow names
