@@ -283,6 +283,14 @@ The two clocks are asynchronous.
 There is no divided or generated clock.
 Timing modes are ``func`` (full rate, half rate and idle are all workloads of it) and ``shift``, scan shift at 100 MHz on both clocks with ``scan_en`` high.
 
+Timing exceptions.
+The two clocks are timed as unrelated only through bounded crossings.
+A ``reg_clk`` to ``clk`` path through a synchronizer or the held address and data is bounded at 1,700 ps, because the ``clk`` side samples the held values no earlier than two compute cycles (1,777.6 ps) after their ``reg_clk`` edge, and the 78 ps left cover uncertainty and skew.
+A ``clk`` to ``reg_clk`` path is bounded at one compute period (888.8 ps).
+Hold checks between the two clocks are false paths, because the synchronizers and the handshake never sample a value in the cycle it changes.
+``rst_n`` and, in functional mode, the scan ports have no budget of their own in the limits, so they are bounded by ``set_max_delay`` of one period with no hold check.
+In functional mode ``scan_en`` is held at 0 by case analysis, and in shift mode at 1.
+
 Clock gates.
 In a tile a root gate closes the datapath tree when no slot holds a block and no result or dump is pending.
 The edge registers of ``fd_*`` and ``mx_*`` and the bank registers sit on their own branch, gated only by their own incoming valid, and those registered valids open the root gate, so a new block or a bank write always reaches an idle tile.
@@ -335,7 +343,8 @@ The plan is 27,000 cells per tile (filter 4k, distance 9k, selection 4k, survivo
 About 5,700 scan flops (SDFHx1, 0.36 um2) and 21,000 other cells (about 0.10 um2) give 4,150 um2 of cells, so the tile is about 8,300 um2 at 54%, about 129 by 65 um.
 At one survivor the first synthesis gave 37,154 cells and 5,317 um2, and placement with scan flops and repair about 30,600 cells, 4,664 flops and 4,648 um2.
 At 54% that is a core of about 8,800 um2 including the SRAM and its keep-out strip, and the tile outline is 134.8 by 67.0 um (a width on the 3.456 um band step and a height on the 2.16 um row step).
-The top is derived from it: four tiles and three 10 um channels make about 570 um, and two rows with a channel and the two strips about 190 um.
+The top is derived from the tile's abstract by its floorplan script: four tiles with channels of 6.912 um between the columns, two rows with 8.64 um between them, a south strip of 14.04 um and a north strip of 12.96 um, all on a 0.432 um step in x and 2.16 um in y so that every tile's pins and M5 bands stay on the top's tracks.
+With the one-survivor tile that is about 570 by 183 um.
 
 Power budget.
 At half rate four tiles do full work and four are gated, so half-rate power is ``idle + (100% - idle) / 2``.
