@@ -344,7 +344,7 @@ About 5,700 scan flops (SDFHx1, 0.36 um2) and 21,000 other cells (about 0.10 um2
 At one survivor the first synthesis gave 37,154 cells and 5,317 um2, and placement with scan flops and repair about 30,600 cells, 4,664 flops and 4,648 um2.
 At 54% that is a core of about 8,800 um2 including the SRAM and its keep-out strip, and the tile outline is 134.8 by 67.0 um (a width on the 3.456 um band step and a height on the 2.16 um row step).
 The top is derived from the tile's abstract by its floorplan script: four tiles with channels of 6.912 um between the columns, two rows with 8.64 um between them, a south strip of 14.04 um and a north strip of 12.96 um, all on a 0.432 um step in x and 2.16 um in y so that every tile's pins and M5 bands stay on the top's tracks.
-With the one-survivor tile that is about 570 by 183 um.
+With the one-survivor tile that is 561.6 by 171.7 um (3.27 to 1).
 
 Power budget.
 At half rate four tiles do full work and four are gated, so half-rate power is ``idle + (100% - idle) / 2``.

@@ -69,4 +69,25 @@ Nothing has been routed yet, so overflow and DRC counts are not available.
      - not run
      - 30,613 cells, 54.5% utilization
 
-Records: ``tile_first_synthesis.rst`` (the survivor count) and ``tile_placement.rst``.
+   * - placement on the two-survivor tile, 713.7 x 210.6 um
+     - top
+     - ``9f63921``
+     - global and detailed placement
+     - -38.9
+     - -77.9
+     - -0.4
+     - not run
+     - not run
+     - 42,190 cells, 24.6% outside the tiles
+   * - placement on the one-survivor tile, 561.6 x 171.7 um
+     - top
+     - ``4c46398``
+     - global and detailed placement
+     - -1.4
+     - -3.5
+     - -0.4
+     - not run
+     - not run
+     - 40,893 cells, 30.3% outside the tiles
+
+Records: ``tile_first_synthesis.rst`` (the survivor count), ``tile_placement.rst`` and ``top_placement.rst``.
