@@ -3,13 +3,30 @@
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 8
 
+# Content stamps
+#
+# A checkout is laid anew each time, so file dates say nothing. Each stage
+# depends on a stamp that holds the checksums of its committed inputs and
+# is rewritten only when they change, so a stage reruns when the content
+# of its inputs changes and never merely because of a date.
+STAMPS = $(CURDIR)/build/stamps
+stamp = $(STAMPS)/$(1).sha256
+
+$(STAMPS)/%.sha256: FORCE
+	@mkdir -p $(STAMPS)
+	@sha256sum $(patsubst $(CURDIR)/%,%,$(sort $(STAMP_INPUTS_$*))) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "stamp: $* changed"; fi
+
+.PHONY: FORCE
+FORCE:
+
 # Tile flow on OpenROAD-flow-scripts
 
 TILE_CONFIG = $(CURDIR)/flow/tile/config.mk
 TILE_WORK = $(CURDIR)/build/mld_tile
 TILE_RESULTS = $(TILE_WORK)/results/asap7/mld_tile/base
 
-TILE_RTL = $(wildcard rtl/*.sv)
+TILE_RTL = rtl/mld_pkg.sv rtl/mld_clock_gate.sv rtl/mld_sram.sv $(wildcard rtl/mld_tile*.sv)
 TILE_SDC = constraints/mld_tile.sdc
 SHARED_SCRIPTS = flow/scripts/scan_insert.tcl flow/scripts/m5_bands.tcl
 TILE_FLOOR_SCRIPTS = flow/tile/pins.tcl flow/tile/post_floorplan.tcl flow/tile/macro_place.tcl flow/tile/pdn.tcl
@@ -25,28 +42,33 @@ DONT_USE_SYNTH = $(DONT_USE_BASE) SDF* *_ASAP7_75t_SL
 TILE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TILE_CONFIG) \
   WORK_HOME=$(TILE_WORK) NUM_CORES=$(NUM_CORES)
 
-.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-image tile-abstract tile-clean
+.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-image tile-clean
 
 tile-synth: $(TILE_RESULTS)/1_synth.odb
 tile-floorplan: $(TILE_RESULTS)/2_floorplan.odb
 tile-place: $(TILE_WORK)/placed.odb
 tile-cts: $(TILE_RESULTS)/4_cts.odb
 
-$(TILE_RESULTS)/1_synth.odb: $(TILE_RTL) $(TILE_SDC) $(TILE_CONFIG)
+STAMP_INPUTS_tile-synth = $(TILE_RTL) $(TILE_SDC) $(TILE_CONFIG)
+STAMP_INPUTS_tile-floorplan = $(TILE_FLOOR_SCRIPTS) $(SHARED_SCRIPTS)
+STAMP_INPUTS_tile-place = $(TILE_PLACE_SCRIPTS)
+STAMP_INPUTS_tile-report = flow/tile/report_place.tcl
+
+$(TILE_RESULTS)/1_synth.odb: $(call stamp,tile-synth)
 	$(TILE_ORFS) clean_synth
 	$(TILE_ORFS) DONT_USE_CELLS="$(DONT_USE_SYNTH)" synth
 
-$(TILE_RESULTS)/2_floorplan.odb: $(TILE_RESULTS)/1_synth.odb $(TILE_FLOOR_SCRIPTS) $(SHARED_SCRIPTS)
+$(TILE_RESULTS)/2_floorplan.odb: $(TILE_RESULTS)/1_synth.odb $(call stamp,tile-floorplan)
 	$(TILE_ORFS) clean_floorplan
 	$(TILE_ORFS) DONT_USE_CELLS="$(DONT_USE_BASE)" do-floorplan
 
-$(TILE_RESULTS)/3_place.odb: $(TILE_RESULTS)/2_floorplan.odb $(TILE_PLACE_SCRIPTS)
+$(TILE_RESULTS)/3_place.odb: $(TILE_RESULTS)/2_floorplan.odb $(call stamp,tile-place)
 	$(TILE_ORFS) clean_place
 	$(TILE_ORFS) DONT_USE_CELLS="$(DONT_USE_BASE)" do-place
 
 # Placed timing, utilization, Vt mix and the scan check, then the database
 # under a fixed name for the early sign-off check.
-$(TILE_WORK)/placed.odb: $(TILE_RESULTS)/3_place.odb flow/tile/report_place.tcl
+$(TILE_WORK)/placed.odb: $(TILE_RESULTS)/3_place.odb $(call stamp,tile-report)
 	rm -f $@ $(TILE_RESULTS)/3_place_report.ok
 	$(TILE_ORFS) DONT_USE_CELLS="$(DONT_USE_BASE)" RUN_SCRIPT=$(CURDIR)/flow/tile/report_place.tcl \
 	  RUN_LOG_NAME_STEM=3_report_place run
@@ -67,20 +89,36 @@ $(TILE_WORK)/placed.png: $(TILE_WORK)/placed.odb
 	klayout -zz -r flow/scripts/layout_image.py -rd def_file=$(TILE_WORK)/placed.def \
 	  -rd "lef_files=$(IMAGE_LEFS)" -rd image_file=$@
 
-$(TILE_RESULTS)/4_cts.odb: $(TILE_RESULTS)/3_place.odb flow/tile/pre_cts.tcl flow/tile/post_cts.tcl
+# Clock tree, routing and finishing
+TILE_CLOSURE = flow/tile/closure.mk
+STAMP_INPUTS_tile-cts = $(TILE_CLOSURE) $(TILE_SDC) flow/tile/pre_cts.tcl flow/tile/post_cts.tcl
+STAMP_INPUTS_tile-route = $(TILE_CLOSURE) flow/tile/post_global_route.tcl
+STAMP_INPUTS_tile-final = $(TILE_CLOSURE)
+
+$(TILE_RESULTS)/4_cts.odb: $(TILE_RESULTS)/3_place.odb $(call stamp,tile-cts)
 	$(TILE_ORFS) clean_cts
 	$(TILE_ORFS) DONT_USE_CELLS="$(DONT_USE_BASE)" do-cts
 
-# LEF and one timing view per corner, each corner in a session of its own
-TILE_ABSTRACT_SOURCE ?= 6_final
+$(TILE_RESULTS)/5_1_grt.odb: $(TILE_RESULTS)/4_cts.odb $(call stamp,tile-route)
+	$(TILE_ORFS) clean_route
+	$(TILE_ORFS) DONT_USE_CELLS="$(DONT_USE_BASE)" do-grt
 
-tile-abstract: $(TILE_RESULTS)/$(TILE_ABSTRACT_SOURCE).odb flow/tile/abstract.tcl flow/scripts/write_abstract.tcl
-	rm -f $(TILE_RESULTS)/mld_tile_slow.lib $(TILE_RESULTS)/mld_tile_fast.lib $(TILE_RESULTS)/mld_tile.lef
-	for corner in slow fast; do \
-	  $(TILE_ORFS) DONT_USE_CELLS="$(DONT_USE_BASE)" CORNERS=$$corner ABSTRACT_SOURCE=$(TILE_ABSTRACT_SOURCE) \
-	    RUN_SCRIPT=$(CURDIR)/flow/tile/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner run || exit 1; \
-	  test -f $(TILE_RESULTS)/mld_tile_$$corner.lib || exit 1; \
-	done
+$(TILE_RESULTS)/5_route.odb: $(TILE_RESULTS)/5_1_grt.odb
+	rm -f $(TILE_RESULTS)/5_2_route.odb $(TILE_RESULTS)/5_3_fillcell.odb $@
+	$(TILE_ORFS) DONT_USE_CELLS="$(DONT_USE_BASE)" do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# The flow's final stage writes the database, netlist, DEF and SPEF, then
+# the GDS is merged from the DEF.
+$(TILE_RESULTS)/6_final.gds: $(TILE_RESULTS)/5_route.odb $(call stamp,tile-final)
+	rm -f $(TILE_RESULTS)/6_*.odb $(TILE_RESULTS)/6_final.* 
+	$(TILE_ORFS) DONT_USE_CELLS="$(DONT_USE_BASE)" do-finish
+	$(TILE_ORFS) DONT_USE_CELLS="$(DONT_USE_BASE)" do-gds
+	test -s $(TILE_RESULTS)/6_final.odb
+
+.PHONY: tile-grt tile-route tile-final
+tile-grt: $(TILE_RESULTS)/5_1_grt.odb
+tile-route: $(TILE_RESULTS)/5_route.odb
+tile-final: $(TILE_RESULTS)/6_final.gds
 
 tile-clean:
 	rm -rf $(TILE_WORK)

@@ -7,10 +7,10 @@ CI_OUT = build/signoff/ci
 
 ci: ci-function ci-tile-early ci-top-early ci-floorplan
 
-# Bench, design and lock at both levels; mutants over all modules at the top
+# Bench, design, lock and coverage at both levels; mutants over all modules at the top
 ci-function:
-	signoff run signoff/mld_top.toml --only lock,design,bench,mutants -j 4 --out $(CI_OUT)/mld_top_function
-	signoff run signoff/mld_tile.toml --only lock,design,bench -j 4 --out $(CI_OUT)/mld_tile_function
+	signoff run signoff/mld_top.toml --only lock,design,bench,mutants,coverage -j 4 --out $(CI_OUT)/mld_top_function
+	signoff run signoff/mld_tile.toml --only lock,design,bench,coverage -j 4 --out $(CI_OUT)/mld_tile_function
 
 ci-tile-early: $(TILE_WORK)/placed.odb
 	signoff run signoff/mld_tile.toml --early $(TILE_WORK)/placed.odb -j 4 --out $(CI_OUT)/mld_tile_early

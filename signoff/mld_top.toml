@@ -18,9 +18,11 @@ sdc = ["constraints/mld_top_shift.sdc"]
 name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.sv"]
 
-# The tile's early abstract, written by the top flow from the placed tile
+# The tile as hardened: its GDS, and the abstract and timing views that
+# the top flow writes from its final database
 [[macro]]
 name = "mld_tile"
+gds = "build/mld_tile/results/asap7/mld_tile/base/6_final.gds"
 lef = "build/mld_top/views/mld_tile.lef"
 lib = { slow = "build/mld_top/views/mld_tile_slow.lib", typical = "build/mld_top/views/mld_tile_typical.lib", fast = "build/mld_top/views/mld_tile_fast.lib" }
 

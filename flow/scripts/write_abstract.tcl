@@ -53,6 +53,12 @@ proc write_block_abstract {path} {
     [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]]
   set lines [list "" "  OBS"]
   foreach {match layer} $layers {
+    # Implant layers say only which Vt flavours the tile uses, which changes
+    # with every repair, and no level above reads them.
+    set type [[[ord::get_db_tech] findLayer $layer] getType]
+    if {$type ne "ROUTING" && $type ne "CUT"} {
+      continue
+    }
     lappend lines "    LAYER $layer ;"
     if {$layer eq "M5"} {
       lappend lines {*}[abstract_m5_obstructions]

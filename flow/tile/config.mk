@@ -10,7 +10,8 @@ export DESIGN_NICKNAME = mld_tile
 
 # Synthesis
 
-TILE_RTL ?= $(PROJECT_ROOT)/rtl/mld_pkg.sv $(filter-out %/mld_pkg.sv,$(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv)))
+TILE_RTL ?= $(addprefix $(PROJECT_ROOT)/rtl/,mld_pkg.sv mld_clock_gate.sv mld_sram.sv) \
+  $(sort $(wildcard $(PROJECT_ROOT)/rtl/mld_tile*.sv))
 export VERILOG_FILES = $(TILE_RTL)
 export SYNTH_HDL_FRONTEND = slang
 export SDC_FILE = $(PROJECT_ROOT)/constraints/mld_tile.sdc
@@ -87,15 +88,8 @@ export POST_RESIZE_TCL = $(TILE_FLOW)/post_resize.tcl
 export POST_DETAIL_PLACE_TCL = $(TILE_FLOW)/post_detail_place.tcl
 export TNS_END_PERCENT = 100
 
-# Clock tree and repair after it
-export SKIP_CTS_REPAIR_TIMING = 1
-export PRE_CTS_TCL = $(TILE_FLOW)/pre_cts.tcl
-export POST_CTS_TCL = $(TILE_FLOW)/post_cts.tcl
-export TILE_SDC = $(SDC_FILE)
-# Margins in ps
-export HOLD_SLACK_MARGIN = 15
-export SETUP_SLACK_MARGIN = 0
-export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
-
 export FLOW_SCRIPTS
 export SKIP_REPORT_METRICS ?= 1
+
+# Clock tree, routing and finishing
+include $(TILE_FLOW)/closure.mk

@@ -51,7 +51,7 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TILE_VIEWS)/mld_tile_fast.lib
 # with the 172.8 by 86.4 um tile of the first abstract, where the outline
 # is 713.7 by 210.6 um (3.4 to 1), and about 37% and 33% with the planned
 # tile of 162.432 by 79.92 um (672.2 by 197.6 um).
-TILE_SIZE := $(shell awk '$$1 == "SIZE" { print $$2, $$4; exit }' $(TILE_VIEWS)/mld_tile.lef)
+TILE_SIZE := $(if $(wildcard $(TILE_VIEWS)/mld_tile.lef),$(shell awk '$$1 == "SIZE" { print $$2, $$4; exit }' $(TILE_VIEWS)/mld_tile.lef))
 ifeq ($(TILE_SIZE),)
   $(error no tile outline in $(TILE_VIEWS)/mld_tile.lef, make top-views first)
 endif
@@ -104,3 +104,6 @@ export TNS_END_PERCENT = 100
 export FLOW_SCRIPTS
 export TOP_FLOW
 export SKIP_REPORT_METRICS ?= 1
+
+# Clock tree, routing and finishing
+include $(TOP_FLOW)/closure.mk

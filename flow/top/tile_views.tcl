@@ -29,7 +29,14 @@ if {$stage >= 4} {
 set ::tile_views 1
 source $::env(TILE_SDC)
 
-if {$stage >= 3} {
+# The final tile comes with its extracted parasitics beside it.
+set spef_file [file rootname $odb_file].spef
+if {$stage >= 6} {
+  if {![file exists $spef_file]} {
+    error "tile views: no parasitics $spef_file for [file tail $odb_file]"
+  }
+  read_spef $spef_file
+} elseif {$stage >= 3} {
   estimate_parasitics -placement
 }
 if {$stage >= 4} {

@@ -13,8 +13,8 @@ TOP_FLOOR_SCRIPTS = flow/top/pins.tcl flow/top/macro_place.tcl flow/top/post_flo
 TOP_PLACE_SCRIPTS = flow/top/pre_global_place.tcl flow/top/post_global_place.tcl flow/top/post_resize.tcl \
   flow/top/post_detail_place.tcl flow/top/scan_chains.tcl
 
-# Early tile abstract, from the tile's placed database unless told otherwise
-TILE_VIEW_SOURCE ?= $(TILE_RESULTS)/3_place.odb
+# Tile abstract, from the tile's final database unless told otherwise
+TILE_VIEW_SOURCE ?= $(TILE_RESULTS)/6_final.odb
 TILE_VIEWS ?= $(TOP_WORK)/views
 TILE_VIEW_FILES = $(TILE_VIEWS)/mld_tile.lef $(TILE_VIEWS)/mld_tile_slow.lib $(TILE_VIEWS)/mld_tile_typical.lib \
   $(TILE_VIEWS)/mld_tile_fast.lib
@@ -36,7 +36,9 @@ top-place: $(TOP_WORK)/synth.v $(TOP_WORK)/placed.odb
 # give the fast view the slow clock-to-output times. The tile flow names
 # no typical corner, so its Liberty list is given here. Each view is
 # tested for, because the run target loses the script's exit status.
-$(TILE_VIEW_FILES) &: $(TILE_VIEW_SOURCE) $(TILE_SDC) flow/top/tile_views.tcl flow/scripts/write_abstract.tcl
+STAMP_INPUTS_top-views = $(TILE_SDC) flow/top/tile_views.tcl flow/scripts/write_abstract.tcl flow/scripts/m5_bands.tcl
+
+$(TILE_VIEW_FILES) &: $(TILE_VIEW_SOURCE) $(call stamp,top-views)
 	rm -f $(TILE_VIEW_FILES)
 	for corner in slow typical fast; do \
 	  $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TILE_CONFIG) \
@@ -49,7 +51,16 @@ $(TILE_VIEW_FILES) &: $(TILE_VIEW_SOURCE) $(TILE_SDC) flow/top/tile_views.tcl fl
 	done
 	test -f $(TILE_VIEWS)/mld_tile.lef
 
-$(TOP_RESULTS)/1_synth.odb: $(TOP_RTL_FILES) $(TOP_SDC) $(TOP_CONFIG) $(TILE_VIEW_FILES)
+# Synthesis and placement see the tile's outline and pins, so they follow
+# the content of its LEF. The tree and everything after it also follow
+# the timing views.
+STAMP_INPUTS_top-synth = $(TOP_RTL_FILES) $(TOP_SDC) $(TOP_CONFIG) $(TILE_VIEWS)/mld_tile.lef
+STAMP_INPUTS_top-floorplan = $(TOP_FLOOR_SCRIPTS) $(SHARED_SCRIPTS)
+STAMP_INPUTS_top-place = $(TOP_PLACE_SCRIPTS)
+STAMP_INPUTS_top-report = flow/top/report_place.tcl flow/top/place_image.tcl
+$(call stamp,top-synth): $(TILE_VIEW_FILES)
+
+$(TOP_RESULTS)/1_synth.odb: $(call stamp,top-synth)
 	$(TOP_ORFS) clean_synth
 	$(TOP_ORFS) DONT_USE_CELLS="$(DONT_USE_SYNTH)" synth
 
@@ -57,11 +68,11 @@ $(TOP_RESULTS)/1_synth.odb: $(TOP_RTL_FILES) $(TOP_SDC) $(TOP_CONFIG) $(TILE_VIE
 $(TOP_WORK)/synth.v: $(TOP_RESULTS)/1_synth.odb
 	cp $(TOP_RESULTS)/1_2_yosys.v $@
 
-$(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(TOP_FLOOR_SCRIPTS) $(SHARED_SCRIPTS)
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(call stamp,top-floorplan)
 	$(TOP_ORFS) clean_floorplan
 	$(TOP_ORFS) DONT_USE_CELLS="$(DONT_USE_BASE)" do-floorplan
 
-$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(TOP_PLACE_SCRIPTS)
+$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(call stamp,top-place)
 	$(TOP_ORFS) clean_place
 	$(TOP_ORFS) DONT_USE_CELLS="$(DONT_USE_BASE)" do-place
 
@@ -69,7 +80,7 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(TOP_PLACE_SCRIPTS)
 # under a fixed name for the early sign-off check. The flow's run target
 # pipes through tee and loses the exit status, so the report leaves a
 # marker file that is tested here.
-$(TOP_WORK)/placed.odb: $(TOP_RESULTS)/3_place.odb flow/top/report_place.tcl flow/top/place_image.tcl
+$(TOP_WORK)/placed.odb: $(TOP_RESULTS)/3_place.odb $(call stamp,top-report)
 	rm -f $@ $(TOP_WORK)/placed.png $(TOP_RESULTS)/3_place_report.ok
 	$(TOP_ORFS) DONT_USE_CELLS="$(DONT_USE_BASE)" RUN_SCRIPT=$(CURDIR)/flow/top/report_place.tcl \
 	  RUN_LOG_NAME_STEM=3_report_place run
@@ -78,6 +89,40 @@ $(TOP_WORK)/placed.odb: $(TOP_RESULTS)/3_place.odb flow/top/report_place.tcl flo
 	  $(TOP_OPENROAD) -no_splash -gui -exit flow/top/place_image.tcl
 	test -s $(TOP_WORK)/placed.png
 	cp $(TOP_RESULTS)/3_place.odb $@
+
+# Clock tree, routing and finishing
+TOP_CLOSURE = flow/top/closure.mk
+STAMP_INPUTS_top-cts = $(TOP_CLOSURE) $(TOP_SDC) flow/top/pre_cts.tcl flow/top/post_cts.tcl \
+  $(TILE_VIEWS)/mld_tile_slow.lib $(TILE_VIEWS)/mld_tile_fast.lib
+STAMP_INPUTS_top-route = $(TOP_CLOSURE) flow/top/post_global_route.tcl
+STAMP_INPUTS_top-final = $(TOP_CLOSURE) $(TILE_RESULTS)/6_final.gds
+$(call stamp,top-cts): $(TILE_VIEW_FILES)
+$(call stamp,top-final): $(TILE_RESULTS)/6_final.gds
+
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(call stamp,top-cts)
+	$(TOP_ORFS) clean_cts
+	$(TOP_ORFS) DONT_USE_CELLS="$(DONT_USE_BASE)" do-cts
+
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(call stamp,top-route)
+	$(TOP_ORFS) clean_route
+	$(TOP_ORFS) DONT_USE_CELLS="$(DONT_USE_BASE)" do-grt
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
+	rm -f $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_3_fillcell.odb $@
+	$(TOP_ORFS) DONT_USE_CELLS="$(DONT_USE_BASE)" do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# The tile's GDS is merged into the top's.
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(call stamp,top-final)
+	rm -f $(TOP_RESULTS)/6_*.odb $(TOP_RESULTS)/6_final.*
+	$(TOP_ORFS) DONT_USE_CELLS="$(DONT_USE_BASE)" do-finish
+	$(TOP_ORFS) DONT_USE_CELLS="$(DONT_USE_BASE)" do-gds
+	test -s $(TOP_RESULTS)/6_final.odb
+
+.PHONY: top-cts top-grt top-route top-final
+top-cts: $(TOP_RESULTS)/4_cts.odb
+top-grt: $(TOP_RESULTS)/5_1_grt.odb
+top-route: $(TOP_RESULTS)/5_route.odb
+top-final: $(TOP_RESULTS)/6_final.gds
 
 top-clean:
 	rm -rf $(TOP_WORK)

@@ -1,0 +1,40 @@
+# mld_top after placement: clock tree, routing and finishing
+
+# Clock tree
+#
+# pre_cts.tcl places the clk trunk and hands the tree builder the taps, the
+# gated nets and reg_clk. Timing repair comes in the hook after the
+# constraints are read again with the tree built.
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(TOP_FLOW)/pre_cts.tcl
+export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
+export TOP_FLOW_SDC = $(SDC_FILE)
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+
+# One stage at the root separates the flops' net, which the tree builder
+# buffers and balances, from the placed trunk that feeds the tiles. The
+# builder reads each tile's insertion delay from its timing view and puts
+# the delay that balances the tiles against the flops ahead of the trunk.
+export TRUNK_DELAY_STAGES = 1
+
+# Largest group of flops behind one clock gate; larger gates are cloned.
+export CLOCK_GATE_GROUP = 32
+
+# Repair margins (ps), as in the tile
+export HOLD_SLACK_MARGIN = 5
+export SETUP_SLACK_MARGIN = 0
+
+# Electrical repair keeps 10% in hand, as in the tile.
+export SLEW_MARGIN = 10
+export CAP_MARGIN = 10
+
+# Routing
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/post_global_route.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# Finishing: the tile's own GDS goes into the merge, and the SRAM inside it
+# has no layout of its own.
+TILE_GDS ?= $(PROJECT_ROOT)/build/mld_tile/results/asap7/mld_tile/base/6_final.gds
+export ADDITIONAL_GDS = $(TILE_GDS)
+export GDS_ALLOW_EMPTY = fakeregfile.*

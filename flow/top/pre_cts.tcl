@@ -1,0 +1,171 @@
+# Placed clk trunk for the tiles, a delay chain for the top's own flops,
+# and clock gates cloned by column
+
+set_wire_rc -clock -layer M5
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set ::trunk_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set ::trunk_dbu $dbu
+
+lassign $::env(TILE_ORIGIN) origin_x origin_y
+lassign $::env(TILE_PITCH) column_pitch row_pitch
+set tile_width [expr {double([[[ord::get_db] findMaster mld_tile] getWidth]) / $dbu}]
+set ::trunk_origin_x $origin_x
+set ::trunk_pitch $column_pitch
+set ::trunk_gap [expr {$column_pitch - $tile_width}]
+
+# The trunk runs along the south strip, 3.24 um below the south row, with
+# the root at the port, a branch for each half of the array and a tap under
+# each column's south tile clock pin, so that its legs are equal.
+set trunk_y [expr {$origin_y - 3.24}]
+set tap_xs {}
+for {set column 0} {$column < 4} {incr column} {
+  lappend tap_xs [expr {$origin_x + $column * $column_pitch + $tile_width / 2}]
+}
+set branch_xs [list [expr {([lindex $tap_xs 0] + [lindex $tap_xs 1]) / 2}] \
+  [expr {([lindex $tap_xs 2] + [lindex $tap_xs 3]) / 2}]]
+set root_x [expr {([lindex $branch_xs 0] + [lindex $branch_xs 1]) / 2}]
+
+proc trunk_buffer {name x y input_net} {
+  set inst [odb::dbInst_create [ord::get_db_block] $::trunk_master $name]
+  $inst setLocation [expr {round($x * $::trunk_dbu)}] [expr {round($y * $::trunk_dbu)}]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input_net
+  set output_net [odb::dbNet_create [ord::get_db_block] ${name}_out]
+  $output_net setSigType CLOCK
+  [$inst findITerm Y] connect $output_net
+  return $output_net
+}
+
+proc sink_column {iterm} {
+  set box [[$iterm getInst] getBBox]
+  set x [expr {double([$box xMin] + [$box xMax]) / 2 / $::trunk_dbu}]
+  set column [expr {int(floor(($x - $::trunk_origin_x + $::trunk_gap / 2) / $::trunk_pitch))}]
+  return [expr {max(0, min(3, $column))}]
+}
+
+# Sinks leave the port net first, so that only the root stays on it.
+set clk_net [$block findNet clk]
+set sinks {}
+foreach iterm [$clk_net getITerms] {
+  lappend sinks $iterm
+  $iterm disconnect
+}
+
+# A tile's own tree takes about 400 ps at the slow corner, so its pins must
+# see the clock that much ahead of the top's flops. The tiles therefore
+# come straight off the trunk, and the flops hang on a chain of delay
+# stages at the root, below which the tree builder works.
+set root_net [trunk_buffer clk_trunk_root $root_x $trunk_y $clk_net]
+set trunk_nets [list [$root_net getName]]
+set flop_net $root_net
+for {set stage 0} {$stage < $::env(TRUNK_DELAY_STAGES)} {incr stage} {
+  set flop_net [trunk_buffer clk_trunk_delay_$stage $root_x [expr {$trunk_y - 1.08}] $flop_net]
+  lappend trunk_nets [$flop_net getName]
+}
+set trunk_nets [lrange $trunk_nets 0 end-1]
+
+set tile_tap_nets {}
+foreach branch_x $branch_xs side {west east} {
+  set branch_net [trunk_buffer clk_trunk_$side $branch_x $trunk_y $root_net]
+  lappend trunk_nets [$branch_net getName]
+  foreach tap_x $tap_xs {
+    if {abs($tap_x - $branch_x) < $column_pitch} {
+      set column [llength $tile_tap_nets]
+      set tap_net [trunk_buffer clk_tile_tap_$column $tap_x $trunk_y $branch_net]
+      lappend tile_tap_nets $tap_net
+      lappend trunk_nets [$tap_net getName]
+    }
+  }
+}
+if {[llength $tile_tap_nets] != 4} {
+  error "clock trunk: expected 4 tile taps, built [llength $tile_tap_nets]"
+}
+
+foreach iterm $sinks {
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    $iterm connect [lindex $tile_tap_nets [sink_column $iterm]]
+  } else {
+    $iterm connect $flop_net
+  }
+}
+
+# Clock gates are cloned into groups of at most CLOCK_GATE_GROUP flops
+# within one column. The feeder's staging gates each drive up to 300
+# flops, and a gated tree that large put the gate 300 ps ahead of its
+# flops, which no enable path could meet. Each clone sits among its own
+# flops and shares the gate's enable.
+proc sink_x {iterm} {
+  set box [[$iterm getInst] getBBox]
+  return [expr {([$box xMin] + [$box xMax]) / 2}]
+}
+
+set group_size $::env(CLOCK_GATE_GROUP)
+set clones 0
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} {
+    continue
+  }
+  if {[[$gate findITerm CLK] getNet] ne $flop_net} {
+    continue
+  }
+  set columns [dict create]
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      dict lappend columns [sink_column $iterm] $iterm
+    }
+  }
+
+  # Groups run west to east within each column, of equal size.
+  set groups {}
+  dict for {column iterms} $columns {
+    set iterms [lsort -command {apply {{a b} {expr {[sink_x $a] - [sink_x $b]}}}} $iterms]
+    set count [expr {int(ceil(double([llength $iterms]) / $group_size))}]
+    set size [expr {int(ceil(double([llength $iterms]) / $count))}]
+    for {set first 0} {$first < [llength $iterms]} {incr first $size} {
+      lappend groups [lrange $iterms $first [expr {$first + $size - 1}]]
+    }
+  }
+
+  # The gate keeps the first group.
+  foreach iterms [lrange $groups 1 end] {
+    set clone [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_clone$clones"]
+    set x 0
+    set y 0
+    foreach iterm $iterms {
+      set box [[$iterm getInst] getBBox]
+      incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+      incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    $clone setLocation [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]
+    $clone setPlacementStatus PLACED
+    foreach pin {CLK ENA SE} {
+      [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    set gated [odb::dbNet_create $block "[$clone getName]_gclk"]
+    $gated setSigType CLOCK
+    [$clone findITerm GCLK] connect $gated
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $gated
+    }
+    incr clones
+  }
+
+  # The original gate moves to the middle of its own group.
+  set iterms [lindex $groups 0]
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    set box [[$iterm getInst] getBBox]
+    incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  $gate setLocation [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]
+}
+puts "clock trunk: $clones clock gate clones, [llength [$flop_net getITerms]] pins on [$flop_net getName]"
+
+# The trunk is kept as placed. The tree builder finds the rest of the clock
+# network from the constraints, gated branches included.
+set_cts_config -skip_nets [join $trunk_nets " "]
