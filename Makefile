@@ -115,6 +115,8 @@ $(TILE_RESULTS)/6_final.gds: $(TILE_RESULTS)/5_route.odb $(call stamp,tile-final
 	$(TILE_ORFS) DONT_USE_CELLS="$(DONT_USE_BASE)" do-gds
 	test -s $(TILE_RESULTS)/6_final.odb
 
+$(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.v $(TILE_RESULTS)/6_final.spef: $(TILE_RESULTS)/6_final.gds
+
 .PHONY: tile-grt tile-route tile-final
 tile-grt: $(TILE_RESULTS)/5_1_grt.odb
 tile-route: $(TILE_RESULTS)/5_route.odb
@@ -123,6 +125,9 @@ tile-final: $(TILE_RESULTS)/6_final.gds
 tile-clean:
 	rm -rf $(TILE_WORK)
 
-# Top level and continuous integration
+# Top level, continuous integration, the project's own checks and sign-off
 include flow/top/top.mk
 include ci.mk
+include gatesim.mk
+include power.mk
+include signoff.mk

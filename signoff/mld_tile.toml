@@ -1,4 +1,4 @@
-include = "signoff/mld_tile.limits.toml"
+include = ["signoff/mld_tile.limits.toml", "signoff/mld_tile.sources.toml"]
 design = "designs/mld_tile.json"
 
 [files]

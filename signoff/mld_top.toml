@@ -1,4 +1,4 @@
-include = "signoff/mld_top.limits.toml"
+include = ["signoff/mld_top.limits.toml", "signoff/mld_top.sources.toml"]
 design = "design.json"
 
 [files]

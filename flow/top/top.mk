@@ -118,6 +118,8 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(call stamp,top-final)
 	$(TOP_ORFS) DONT_USE_CELLS="$(DONT_USE_BASE)" do-gds
 	test -s $(TOP_RESULTS)/6_final.odb
 
+$(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef: $(TOP_RESULTS)/6_final.gds
+
 .PHONY: top-cts top-grt top-route top-final
 top-cts: $(TOP_RESULTS)/4_cts.odb
 top-grt: $(TOP_RESULTS)/5_1_grt.odb

@@ -1,0 +1,46 @@
+# Whole sign-off of both levels, the project's own checks and the hand-off
+# views, included by the project Makefile
+
+SIGNOFF_OUT = build/signoff
+SIGNOFF_JOBS ?= 8
+
+.PHONY: signoff signoff-tile signoff-top handoff
+
+# The tile's run must pass or stand open before the top's, which reads its
+# verdict. Each run empties its own folder.
+signoff: signoff-tile signoff-top gatesim power flat-timing level-metrics handoff
+
+signoff-tile: $(TILE_RESULTS)/6_final.gds
+	signoff run signoff/mld_tile.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/mld_tile
+
+signoff-top: $(TOP_RESULTS)/6_final.gds $(TILE_VIEW_FILES) signoff-tile
+	signoff run signoff/mld_top.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/mld_top
+
+# Hand-off views of each level: GDS, LEF, Liberty per corner, netlist,
+# SPEF and the constraints of both modes
+HANDOFF = build/handoff
+
+handoff: $(TILE_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.gds $(TILE_VIEW_FILES)
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/mld_tile $(HANDOFF)/mld_top
+	cp $(TILE_RESULTS)/6_final.gds $(HANDOFF)/mld_tile/mld_tile.gds
+	cp $(TILE_RESULTS)/6_final.v $(HANDOFF)/mld_tile/mld_tile.v
+	cp $(TILE_RESULTS)/6_final.spef $(HANDOFF)/mld_tile/mld_tile.spef
+	cp $(TILE_VIEW_FILES) $(HANDOFF)/mld_tile/
+	cp constraints/mld_tile.sdc constraints/mld_tile_shift.sdc $(HANDOFF)/mld_tile/
+	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/mld_top/mld_top.gds
+	cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/mld_top/mld_top.v
+	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF)/mld_top/mld_top.spef
+	cp constraints/mld_top.sdc constraints/mld_top_shift.sdc $(HANDOFF)/mld_top/
+	$(MAKE) --no-print-directory top-handoff-views
+	ls -l $(HANDOFF)/*
+
+# Feed points for the IR checks, from the top's power grid. The generated
+# files are committed, and this target writes them again for comparison.
+.PHONY: power-sources
+power-sources: $(TOP_RESULTS)/2_floorplan.odb scripts/power_sources.tcl
+	mkdir -p build/power_sources
+	TOP_ODB=$(TOP_RESULTS)/2_floorplan.odb SOURCES_DIR=build/power_sources \
+	  openroad -exit -no_init scripts/power_sources.tcl
+	diff build/power_sources/mld_tile.sources.toml signoff/mld_tile.sources.toml
+	diff build/power_sources/mld_top.sources.toml signoff/mld_top.sources.toml
