@@ -130,4 +130,5 @@ include flow/top/top.mk
 include ci.mk
 include gatesim.mk
 include power.mk
+include reports.mk
 include signoff.mk

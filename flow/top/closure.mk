@@ -2,8 +2,8 @@
 
 # Clock tree
 #
-# pre_cts.tcl places the clk trunk and hands the tree builder the taps, the
-# gated nets and reg_clk. Timing repair comes in the hook after the
+# pre_cts.tcl places the tiles' clk trunk and clones the wide clock gates.
+# post_cts.tcl brings the gated branches into line and repairs, after the
 # constraints are read again with the tree built.
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(TOP_FLOW)/pre_cts.tcl
@@ -20,6 +20,13 @@ export TRUNK_DELAY_STAGES = 1
 # Largest group of flops behind one clock gate; larger gates are cloned.
 export CLOCK_GATE_GROUP = 32
 
+# Delay stages in front of the clock gates, one BUFx2 with its short wire
+# (about 18 ps at the slow corner), and the net whose ungated flops set the
+# arrival that each gated branch is brought to
+export GATE_DELAY_CELL = BUFx2_ASAP7_75t_L
+export GATE_DELAY_PS = 18
+export TOP_FLOP_CLOCK_NET = clk_trunk_delay_0_out
+
 # Repair margins (ps), as in the tile
 export HOLD_SLACK_MARGIN = 5
 export SETUP_SLACK_MARGIN = 0
@@ -29,6 +36,12 @@ export SLEW_MARGIN = 10
 export CAP_MARGIN = 10
 
 # Routing
+#
+# Repair after the tree already took what sizing can give, and a second
+# round at global route only circled on the same enable paths.
+export SKIP_INCREMENTAL_REPAIR = 1
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/pre_global_route.tcl
+export GLOBAL_ROUTE_ARGS = -allow_congestion -congestion_iterations 15 -congestion_report_iter_step 5 -verbose
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/post_global_route.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5

@@ -1,0 +1,120 @@
+# Procedures for the flat timing and level figure scripts (sta and openroad)
+
+proc setting {name {default ""}} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  if {$default eq ""} {
+    error "$name is not set"
+  }
+  return $default
+}
+
+# Liberty of one corner
+proc corner_liberty {corner} {
+  set platform $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+  set process [dict get {slow SS fast FF} $corner]
+  set files {}
+
+  # Releases as the platform's own lists name them
+  foreach {group release} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SEQ 220123.lib SIMPLE 211120.lib.gz} {
+    foreach vt {LVT RVT SLVT} {
+      set file $platform/asap7sc7p5t_${group}_${vt}_${process}_nldm_$release
+      if {![file exists $file]} {
+        error "corner $corner: no Liberty at $file"
+      }
+      lappend files $file
+    }
+  }
+
+  # The SRAM has a typical view only, which stands in at every corner.
+  set sram $platform/fakeregfile_128x64.lib
+  if {![file exists $sram]} {
+    error "no SRAM Liberty at $sram"
+  }
+  lappend files $sram
+  return $files
+}
+
+proc read_corner_liberty {corner} {
+  foreach file [corner_liberty $corner] {
+    read_liberty $file
+  }
+}
+
+# Wire RC for placement estimates, with clock nets on M5 as the tile's
+# clock tree step sets them
+proc set_estimate_rc {} {
+  source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+  set_wire_rc -clock -layer M5
+}
+
+# Text of a report command. The body runs in the caller's frame, and its
+# errors are raised, which with_output_to_variable would swallow.
+proc capture {body} {
+  sta::redirect_string_begin
+  set code [catch {uplevel 1 $body} result]
+  set text [sta::redirect_string_end]
+  if {$code} {
+    error $result
+  }
+  return $text
+}
+
+# Annotation check
+#
+# Every driver with a load must be annotated. Drivers without a load (spare
+# SRAM outputs, unused port bits) have no net in an extracted SPEF, so they
+# are returned for the report instead.
+proc has_load {pin} {
+  set pins [$pin connected_pin_iterator]
+  set found 0
+  while {[$pins has_next]} {
+    set other [$pins next]
+    if {$other ne $pin && [$other is_load] && ([$other is_leaf] || [$other is_top_level_port])} {
+      set found 1
+      break
+    }
+  }
+  $pins finish
+  return $found
+}
+
+proc unloaded_unannotated_drivers {} {
+  set annotation [capture { report_parasitic_annotation -report_unannotated }]
+  if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated_count] ||
+      ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial_count]} {
+    error "cannot parse report_parasitic_annotation"
+  }
+  set loaded {}
+  set dangling {}
+  set section ""
+  foreach line [split $annotation "\n"] {
+    if {[regexp {^Found \d+ (partially )?unannotated} $line -> partial]} {
+      set section [expr {$partial eq "" ? "none" : "partial"}]
+      continue
+    }
+
+    # A partially annotated driver is followed by its missing loads,
+    # indented one step further.
+    set name [string trim $line]
+    if {$name eq "" || $section eq "" || [string match "  *" $line]} continue
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq ""} {
+      error "annotation report names an unknown pin $name"
+    }
+    if {$section eq "partial" || [has_load $pin]} {
+      lappend loaded [get_full_name $pin]
+    } else {
+      lappend dangling [get_full_name $pin]
+    }
+  }
+  if {[llength $loaded] + [llength $dangling] != $unannotated_count + $partial_count} {
+    error "parsed [expr {[llength $loaded] + [llength $dangling]}] drivers of\
+      [expr {$unannotated_count + $partial_count}] in the annotation report"
+  }
+  if {[llength $loaded]} {
+    error "[llength $loaded] loaded drivers without parasitics, first [lindex $loaded 0]"
+  }
+  return $dangling
+}
