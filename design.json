@@ -79,7 +79,8 @@
       "+test=registers",
       "+test=tiles",
       "+test=short_epoch",
-      "+test=survivors"
+      "+test=survivors",
+      "+test=marks"
     ]
   },
   "spec": "doc/specification.rst",

@@ -324,8 +324,22 @@ module mld_combiner
     end
   end
 
+  // Assertions wait for a reset of 16 cycles, because flops start in any state.
+  bit [3:0] reset_age = '0;
+  bit reset_done = 1'b0;
+
   always @(posedge clk) begin
     if (rst_n) begin
+      reset_age <= '0;
+    end else if (reset_age != 4'd15) begin
+      reset_age <= reset_age + 1'b1;
+    end else begin
+      reset_done <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (reset_done && rst_n) begin
       assert (!count_valid | (phase == DRAIN));
       assert (!(epoch_done & (pending == 2'd3) & !start_update));
       assert (!(epoch_done & loading));

@@ -325,8 +325,22 @@ module mld_feeder
   // An open burst counts as in flight, so a load never splits one.
   assign busy = valid | burst_open;
 
+  // Assertions wait for a reset of 16 cycles, because flops start in any state.
+  bit [3:0] reset_age = '0;
+  bit reset_done = 1'b0;
+
   always @(posedge clk) begin
     if (rst_n) begin
+      reset_age <= '0;
+    end else if (reset_age != 4'd15) begin
+      reset_age <= reset_age + 1'b1;
+    end else begin
+      reset_done <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (reset_done && rst_n) begin
       assert (!(epoch_restart & (open_valid | held_valid | burst_open)));
       assert ((bank_ready_set & bank_used) == 2'd0);
     end

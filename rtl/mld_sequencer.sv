@@ -177,8 +177,22 @@ module mld_sequencer
   // Anything accepted and not yet sent, and an epoch report on its way, keeps a load out.
   assign busy = (load_seq != next_seq) | out_valid | epoch_done;
 
+  // Assertions wait for a reset of 16 cycles, because flops start in any state.
+  bit [3:0] reset_age = '0;
+  bit reset_done = 1'b0;
+
   always @(posedge clk) begin
     if (rst_n) begin
+      reset_age <= '0;
+    end else if (reset_age != 4'd15) begin
+      reset_age <= reset_age + 1'b1;
+    end else begin
+      reset_done <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (reset_done && rst_n) begin
       assert ((match & (match - 1'b1)) == '0);
     end
   end

@@ -371,9 +371,23 @@ module mld_tile
     .lc_data(lc_data)
   );
 
+  // Assertions wait for a reset of 16 cycles, because flops start in any state.
+  bit [3:0] reset_age = '0;
+  bit reset_done = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n_q) begin
+      reset_age <= '0;
+    end else if (reset_age != 4'd15) begin
+      reset_age <= reset_age + 1'b1;
+    end else begin
+      reset_done <= 1'b1;
+    end
+  end
+
   // A bank is only rewritten while no vector in flight uses it.
   always_ff @(posedge clk) begin
-    if (rst_n_q && mx_valid_q && !mx_dump_q) begin
+    if (reset_done && rst_n_q && mx_valid_q && !mx_dump_q) begin
       for (int k = F1; k <= STAGES; k++) begin
         assert (!(stage_valid[k] && stage_bank[k] == mx_bank_q));
       end
@@ -406,11 +420,11 @@ module mld_tile
         start_index[start_slot] <= ~start_index[start_slot];
       end
       if (stage_valid[R8]) begin
-        assert (stage_step[R8] == expected_step[update_slot]);
+        assert (!reset_done || stage_step[R8] == expected_step[update_slot]);
         expected_step[update_slot] <= stage_step[R8] + 1'b1;
       end
       if (result_load) begin
-        assert (stage_seq[R8] == started_seq[{update_slot, result_index[update_slot]}]);
+        assert (!reset_done || stage_seq[R8] == started_seq[{update_slot, result_index[update_slot]}]);
         result_index[update_slot] <= ~result_index[update_slot];
       end
     end

@@ -77,9 +77,23 @@ module mld_tile_banks
     end
   end
 
+  // Assertions wait for a reset of 16 cycles, because flops start in any state.
+  bit [3:0] reset_age = '0;
+  bit reset_done = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      reset_age <= '0;
+    end else if (reset_age != 4'd15) begin
+      reset_age <= reset_age + 1'b1;
+    end else begin
+      reset_done <= 1'b1;
+    end
+  end
+
   // row 7 is not a bank row
   always_ff @(posedge clk) begin
-    if (rst_n && command_valid && !command_dump) begin
+    if (reset_done && rst_n && command_valid && !command_dump) begin
       assert (command_row <= ROW_INDEX_W'(POST_ROW));
     end
   end

@@ -55,6 +55,20 @@ module mld_tile_control
 
   assign busy = |current_valid;
 
+  // Assertions wait for a reset of 16 cycles, because flops start in any state.
+  bit [3:0] reset_age = '0;
+  bit reset_done = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      reset_age <= '0;
+    end else if (reset_age != 4'd15) begin
+      reset_age <= reset_age + 1'b1;
+    end else begin
+      reset_done <= 1'b1;
+    end
+  end
+
   for (genvar s = 0; s < SLOTS; s++) begin : slot
     logic visit;
     logic issue;
@@ -184,7 +198,7 @@ module mld_tile_control
 
     // feeder protocol and store hazards
     always_ff @(posedge clk) begin
-      if (rst_n) begin
+      if (reset_done && rst_n) begin
         if (write && write_start) begin
           assert (write_step == '0);
           assert (!(current_valid_q && next_valid_q && !last_read));

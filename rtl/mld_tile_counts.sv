@@ -98,6 +98,20 @@ module mld_tile_counts
     product_negative <= sample_negative;
   end
 
+  // Assertions wait for a reset of 16 cycles, because flops start in any state.
+  bit [3:0] reset_age = '0;
+  bit reset_done = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      reset_age <= '0;
+    end else if (reset_age != 4'd15) begin
+      reset_age <= reset_age + 1'b1;
+    end else begin
+      reset_done <= 1'b1;
+    end
+  end
+
   // one adder per counter, fed from the vector's bank
   for (genvar i = 0; i < WIRES; i++) begin : row
     logic [COUNT_ROW_W-1:0] current_row;
@@ -129,7 +143,7 @@ module mld_tile_counts
       assign sum[i][j*COUNT_W +: COUNT_W] = current ^ (({COUNT_W{up}} & ones_below) | ({COUNT_W{down}} & zeros_below));
 
       always_ff @(posedge clk) begin
-        if (rst_n && update_valid) begin
+        if (reset_done && rst_n && update_valid) begin
           assert (!(up && signed'(current) == COUNT_MAX) && !(down && signed'(current) == COUNT_MIN));
         end
       end
@@ -221,7 +235,7 @@ module mld_tile_counts
 
   // a bank is never counted into while it is dumped, and dumps never overlap
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (reset_done && rst_n) begin
       assert (!(update_valid && sending && update_bank == sending_bank));
       assert (!(dump_start && dump_busy));
     end

@@ -181,8 +181,22 @@ module mld_tile_survivors
   end
 
   // survivors stay sorted, so the excess over survivor 0 is never negative
+  // Assertions wait for a reset of 16 cycles, because flops start in any state.
+  bit [3:0] reset_age = '0;
+  bit reset_done = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      reset_age <= '0;
+    end else if (reset_age != 4'd15) begin
+      reset_age <= reset_age + 1'b1;
+    end else begin
+      reset_done <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (rst_n && update_valid) begin
+    if (reset_done && rst_n && update_valid) begin
       for (int k = 1; k < SURVIVORS; k++) begin
         assert (best_metric[k] >= best_metric[0]);
       end

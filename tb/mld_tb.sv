@@ -691,6 +691,18 @@ module mld_tb;
     offer(4, 1);
     offer_idle(8);
     drain();
+
+    // Odd and even bursts over two wraps of the sequence number, so that numbers which
+    // ended an odd burst come back on whole blocks and the other way round
+    port_write(ADDR_IDLE_GAP, 2);
+    for (int round = 0; round < 44; round++) begin
+      for (int length = 1; length <= 4; length++) begin
+        offer(length, 1);
+        offer_idle(2);
+      end
+    end
+    drain();
+    port_write(ADDR_IDLE_GAP, 8);
     check_quiet_registers();
   endtask
 
@@ -1055,6 +1067,41 @@ module mld_tb;
     check_quiet_registers();
   endtask
 
+  // Epoch marks through tiles that the power-of-two masks never give them to. Five tiles
+  // at half rate drop nothing, and a load after a short burst restarts the epoch count
+  // with the round-robin choice moved on, so the marks leave through tiles 5, 3 and 1,
+  // then 0 and 6.
+  task automatic run_marks();
+    read_channel("tests/cases/crosstalk_channel.hex");
+    power_on();
+    load_postcursor();
+    port_write(ADDR_LMS_STEP, 8);
+    port_write(ADDR_TILE_EN, 32'h3E);
+    set_control(ENABLE | ADAPT);
+    offer(4, 1);
+    drain();
+    restart_epochs();
+    offer(776, 2);
+    drain();
+    check_quiet_registers();
+    check_master();
+
+    port_write(ADDR_TILE_EN, 32'hD5);
+    restart_epochs();
+    offer(520, 2);
+    drain();
+    check_quiet_registers();
+    check_master();
+  endtask
+
+  // a load while idle, so the next block begins epoch 0
+  task automatic restart_epochs();
+    set_control(ADAPT);
+    quiet_combiner();
+    load_coefficients(1);
+    set_control(ENABLE | ADAPT);
+  endtask
+
   // overrun with too few tiles, then TILE_EN changes in traffic
   task automatic run_tiles();
     logic [31:0] blocks_before;
@@ -1301,6 +1348,7 @@ module mld_tb;
       "tiles": run_tiles();
       "short_epoch": run_short_epoch();
       "survivors": run_survivors();
+      "marks": run_marks();
       default: report_error($sformatf("unknown test %s", test_name));
     endcase
 
