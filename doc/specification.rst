@@ -191,6 +191,8 @@ With ``TILE_EN`` zero every block is dropped this way.
 At full rate with eight tiles, or half rate with four, no block is ever dropped.
 
 The feeder writes each accepted block into its tile's SRAM through a staging bank of 16 vectors, one word per cycle.
+The staging loads are registered, so a bank loads its head, middle or tail one cycle after the feeder's decision, from registered strobes and a registered copy of the samples.
+The feeder judges whether a bank can take a block on the state the bank will have when the head strobe arrives, so blocks are taken and dropped in the same cycles as if the bank loaded directly.
 Slot ``s`` holds its block at words ``16 s`` to ``16 s + 15``, vector ``i`` of the block in word ``16 s + i`` (wire ``w`` at bits ``6w+5:6w``).
 
 A tile visits slot ``t mod 8`` in cycle ``t`` and advances that slot by one step per visit, but only once the feeder has written the step's vector.
@@ -295,9 +297,16 @@ Clock gates.
 In a tile a root gate closes the datapath tree when no slot holds a block and no result or dump is pending.
 The edge registers of ``fd_*`` and ``mx_*`` and the bank registers sit on their own branch, gated only by their own incoming valid, and those registered valids open the root gate, so a new block or a bank write always reaches an idle tile.
 Below the root, each slot's state is gated by its visit and activity, and the SRAM's write and read clocks are gated by their enables.
-At the top the input register is gated by ``smp_valid``, and the staging, holding and combiner registers by their load strobes.
+At the top the input register is gated by ``smp_valid`` alone, and the staging, holding and combiner registers by their load strobes.
+Every gate in the feeder is enabled from a register through at most two simple gates, never from the block acceptance logic (see the clock tree below).
 No gate enable comes from the survivor recursion, and the bank write path carries no gate or isolation of its own.
 In scan shift every gate is open (its test enable is ``scan_en``).
+
+Clock tree.
+At the top the tiles' clock pins hang on a placed trunk: a root at the south-centre port, a branch for each half of the array and a tap under each column's south tile.
+The top's flops hang on one stage after the root, and the tree below it is built by the tool, which reads each tile's insertion delay from its timing view and delays the trunk so that the tiles' flops and the top's flops see the same edge.
+Every clock gate at the top is cloned into groups of at most 32 flops within one column, and delay stages in front of each gate bring its flops to the mean arrival of the ungated ones.
+A gate is then clocked about 80 ps ahead of its own flops, so every gate enable must come from a register through at most two simple gates.
 
 Scan.
 Every flop is a scan flop.
@@ -335,7 +344,7 @@ Stage budget.
 
 Latency.
 The worst sample of a block is its earliest decided vector.
-It waits 1 cycle in the input register, 1 for the warm-up hold, 1 in the feeder, 3 to write the warm-up vectors, up to 7 for its slot, 128 for the block's steps, 3 to read and filter, 8 for the last recursion, 2 for the result and 3 in the sequencer and output, about 157 cycles against the limit of 192.
+It waits 1 cycle in the input register, 1 for the warm-up hold, 1 in the feeder, 1 in the staging load register, 3 to write the warm-up vectors, up to 7 for its slot, 128 for the block's steps, 3 to read and filter, 8 for the last recursion, 2 for the result and 3 in the sequencer and output, about 158 cycles against the limit of 192.
 The last block of a burst also waits up to ``IDLE_GAP`` (at most 32) cycles for the burst to end, which still fits.
 
 Cell count and area.
@@ -349,3 +358,42 @@ With the one-survivor tile that is 561.6 by 171.7 um (3.27 to 1).
 Power budget.
 At half rate four tiles do full work and four are gated, so half-rate power is ``idle + (100% - idle) / 2``.
 The 55% target therefore needs idle below 10%, and the budget is 8% (half rate then 54%).
+
+Checks and measurements
+-----------------------
+
+The project's own checks cover what the sign-off command does not measure.
+Their rules are fixed here, so that a figure means the same in every run.
+
+=====================  ===========================================================================
+check                  rule
+=====================  ===========================================================================
+RTL assertions         each module arms its assertions after 16 consecutive cycles of its reset,
+                       which the minimum reset lengths cover
+scan shift             each chain shifts a pseudo-random pattern of its length plus 64 bits with
+                       ``scan_en`` high and both clocks in phase at 100 MHz, and must return it
+                       after its own length (every chain has an even number of inverting stages)
+four-state reset       all flops start unknown; ``rst_n`` low for 32 ``clk`` cycles (27 at a
+                       tile's own pin, after the synchronizer and reset pipeline) and
+                       ``reg_rst_n`` low for 4 ``reg_clk`` cycles; afterwards every control
+                       output and ``fd_free`` must be known, and a data output may be unknown
+                       only while its valid is low (``dec_data``, ``reg_rdata`` with
+                       ``reg_ack``, ``rs_*``, ``lc_*``); ``scan_out`` is not judged in
+                       functional mode
+power                  typical corner, activity from the ``workload``, ``half`` and ``idle``
+                       runs, from 200 cycles after each run's start mark to its end mark;
+                       registers, clock gates, SRAMs and input ports are annotated and at least
+                       95% of registers and gates must be found; standard-cell power is the
+                       total less the SRAMs
+utilization            standard-cell area (taps, fill and decap left out) over the core less
+                       each macro's outline grown by its halo
+flop gating share      flops whose clock pin is reached from a gate through buffers only
+SLVT share             ``_SL`` cells among standard cells, by count and by area
+insertion and skew     late rising arrival at each flop clock pin, including the clock port's
+                       driving cell; skew is the spread of these arrivals
+flat timing            both levels' final netlists linked in one session per mode and corner,
+                       each tile copy with its own parasitics; the tiles' SRAM derate of 10%
+                       applies inside them
+IR feed points         the tile is fed at the top's M5-to-M8 stacks over tile 0, the top at bump
+                       sites on a 40 um pitch per rail, each on the rail's nearest M9 strap
+=====================  ===========================================================================

@@ -2,7 +2,8 @@
 // The even valid cycles of a burst accept a block and finish the previous one's tail,
 // and the odd ones load the open block's middle and hold the next warm-up pair.
 // Blocks go round-robin over TILE_EN, are counted into epochs, and the open block is
-// padded to its tail when the burst ends.
+// padded to its tail when the burst ends. The staging loads are registered, so every
+// bank loads one cycle after the decision, and no staging clock gate sees the accept logic.
 module mld_feeder
   import mld_pkg::*;
 (
@@ -51,6 +52,7 @@ module mld_feeder
   logic take;
   logic valid;
   logic [LANES*VECTOR_W-1:0] lanes;
+  logic [LANES*VECTOR_W-1:0] load_lanes;
   logic burst_open;
   logic odd;
   logic [5:0] gap;
@@ -70,7 +72,10 @@ module mld_feeder
   logic open_half;
   logic [TILE_W-1:0] open_tile;
   logic [SEQ_W-1:0] open_seq;
+  logic open_bank;
+  logic open_mark;
   logic held_valid;
+  logic warmup_valid;
   logic [2*VECTOR_W-1:0] held;
   logic [2*VECTOR_W-1:0] warmup;
   logic [SEQ_W-1:0] seq;
@@ -81,18 +86,19 @@ module mld_feeder
   logic [1:0] bank_ready;
   logic mark;
   logic [1:0] bank_used;
-  logic report;
   logic input_clk;
+  logic load_clk;
   logic held_clk;
   logic open_clk;
-  logic report_clk;
 
   // input register
+  // The gate opens on smp_valid alone to keep the north strip's enable and load_busy
+  // off its enable path. The valid flag below still qualifies every use of the lanes.
   assign take = smp_valid & enable & !load_busy;
 
   mld_clock_gate input_gate (
     .clk(clk),
-    .enable(take | !rst_n),
+    .enable(smp_valid | !rst_n),
     .test_enable(scan_en),
     .gated_clk(input_clk)
   );
@@ -160,6 +166,18 @@ module mld_feeder
   assign bank_ok = bank_ready[epoch_bank];
   assign accept = even_cycle & candidate_valid & tile_ready & bank_ok;
 
+  // load register, the lanes one cycle behind for the staging banks
+  mld_clock_gate load_gate (
+    .clk(clk),
+    .enable(valid | !rst_n),
+    .test_enable(scan_en),
+    .gated_clk(load_clk)
+  );
+
+  always_ff @(posedge load_clk) begin
+    load_lanes <= lanes;
+  end
+
   // open block, waiting for its middle and tail
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -175,9 +193,11 @@ module mld_feeder
     end
   end
 
+  // Every even cycle loads the choice, so the gate needs no accept. The fields are
+  // used only while open_valid is set, and they are also the head's registered fields.
   mld_clock_gate open_gate (
     .clk(clk),
-    .enable(accept | !rst_n),
+    .enable(even_cycle | !rst_n),
     .test_enable(scan_en),
     .gated_clk(open_clk)
   );
@@ -185,6 +205,8 @@ module mld_feeder
   always_ff @(posedge open_clk) begin
     open_tile <= candidate;
     open_seq <= seq;
+    open_bank <= epoch_bank;
+    open_mark <= mark;
   end
 
   // warm-up pair of the next block
@@ -202,15 +224,20 @@ module mld_feeder
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       held_valid <= 1'b0;
-    end else if (odd_cycle) begin
-      held_valid <= 1'b1;
-    end else if (even_cycle | burst_end) begin
-      held_valid <= 1'b0;
+      warmup_valid <= 1'b0;
+    end else begin
+      warmup_valid <= held_valid;
+      if (odd_cycle) begin
+        held_valid <= 1'b1;
+      end else if (even_cycle | burst_end) begin
+        held_valid <= 1'b0;
+      end
     end
   end
 
-  // The first block of a burst has zero warm-up vectors.
-  assign warmup = held_valid ? held : '0;
+  // The head loads the cycle after an even cycle, when held has not moved. The first
+  // block of a burst has zero warm-up vectors.
+  assign warmup = warmup_valid ? held : '0;
 
   // sequence numbers
   always_ff @(posedge clk) begin
@@ -258,27 +285,45 @@ module mld_feeder
     end
   end
 
-  // staging banks
+  // staging banks, each behind its own registered load strobes
   for (genvar t = 0; t < TILES; t++) begin : staging
     logic chosen;
     logic open_here;
+    logic load_head;
+    logic load_middle;
+    logic load_tail;
+    logic pad;
 
     assign chosen = candidate == TILE_W'(t);
     assign open_here = open_valid & (open_tile == TILE_W'(t));
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        load_head <= 1'b0;
+        load_middle <= 1'b0;
+        load_tail <= 1'b0;
+        pad <= 1'b0;
+      end else begin
+        load_head <= accept & chosen;
+        load_middle <= odd_cycle & open_here;
+        load_tail <= even_cycle & open_here;
+        pad <= burst_end & open_here;
+      end
+    end
 
     mld_feeder_staging stage (
       .clk(clk),
       .rst_n(rst_n),
       .scan_en(scan_en),
-      .lanes(lanes),
+      .lanes(load_lanes),
       .warmup(warmup),
-      .load_head(accept & chosen),
-      .load_middle(odd_cycle & open_here),
-      .load_tail(even_cycle & open_here),
-      .pad(burst_end & open_here),
-      .block_seq(seq),
-      .block_bank(epoch_bank),
-      .block_mark(mark),
+      .load_head(load_head),
+      .load_middle(load_middle),
+      .load_tail(load_tail),
+      .pad(pad),
+      .block_seq(open_seq),
+      .block_bank(open_bank),
+      .block_mark(open_mark),
       .ready(ready[t]),
       .fd_valid(fd_valid[t]),
       .fd_addr(fd_addr[t]),
@@ -308,19 +353,10 @@ module mld_feeder
     end
   end
 
-  assign report = accept | burst_end;
-
-  mld_clock_gate report_gate (
-    .clk(clk),
-    .enable(report | !rst_n),
-    .test_enable(scan_en),
-    .gated_clk(report_clk)
-  );
-
-  always_ff @(posedge report_clk) begin
-    accepted_seq <= seq;
-    half_seq <= open_seq;
-  end
+  // Both numbers come from the open block's register. It holds the accepted number in the
+  // cycle after an accept, and it cannot move in the cycle after a burst end.
+  assign accepted_seq = open_seq;
+  assign half_seq = open_seq;
 
   // An open burst counts as in flight, so a load never splits one.
   assign busy = valid | burst_open;

@@ -1,7 +1,9 @@
 // Staging bank of one tile, drained into the tile SRAM one word per cycle in step order.
-// Every word is loaded from a fixed input lane, so the bank has no input mux: the head
-// (steps 0 to 7) loads when the block is accepted, the middle (8 to 13) on the next valid
-// cycle and the tail (14, 15) on the one after.
+// Every word is loaded from a fixed input lane, so the bank has no input mux. The head
+// (steps 0 to 7) loads in the cycle after the accepting valid cycle, the middle (8 to 13)
+// after the next valid cycle and the tail (14, 15) after the one following it.
+// The feeder registers the strobes and their data, and the drain flag is a register too,
+// so every clock gate here is enabled straight from flops.
 module mld_feeder_staging
   import mld_pkg::*;
 (
@@ -40,15 +42,19 @@ module mld_feeder_staging
   logic bank;
   logic mark;
   logic [BLOCK_STEPS-1:0] full;
+  logic [BLOCK_STEPS-1:0] full_next;
   logic [BLOCK_STEPS-1:0] loaded;
   logic [BLOCK_STEPS-1:0] drained;
   logic [STEP_W-1:0] step;
+  logic [STEP_W-1:0] step_next;
   logic padding;
+  logic padding_next;
   logic [SLOT_W-1:0] next_slot;
   logic [SLOT_W-1:0] drain_slot;
   logic [SLOTS-1:0] free;
   logic word_full;
   logic drain;
+  logic drain_next;
   logic last_word;
   logic active;
   logic head_clk;
@@ -56,7 +62,6 @@ module mld_feeder_staging
   logic tail_clk;
   logic state_clk;
   logic drain_clk;
-  logic free_clk;
 
   // word stores
   mld_clock_gate head_gate (
@@ -99,12 +104,18 @@ module mld_feeder_staging
   assign words = {tail, middle, head};
 
   // drain, zero words past the loaded ones once the burst has ended
+  // The drain flag is registered as full[step] | padding of the next state, because it
+  // enables two clock gates and must not come through the 16:1 select.
   assign word_full = full[step];
-  assign drain = word_full | padding;
   assign last_word = step == STEP_W'(BLOCK_STEPS - 1);
   assign loaded = {{2{load_tail}}, {6{load_middle}}, {8{load_head}}};
   assign drained = drain ? BLOCK_STEPS'(1) << step : '0;
   assign active = load_head | load_middle | load_tail | pad | drain;
+
+  assign full_next = loaded | (full & ~drained);
+  assign padding_next = pad | (padding & !(drain & last_word));
+  assign step_next = drain ? step + 4'd1 : step;
+  assign drain_next = full_next[step_next] | padding_next;
 
   mld_clock_gate state_gate (
     .clk(clk),
@@ -118,14 +129,14 @@ module mld_feeder_staging
       full <= '0;
       step <= '0;
       padding <= 1'b0;
+      drain <= 1'b0;
       next_slot <= '0;
       drain_slot <= '0;
     end else begin
-      full <= loaded | (full & ~drained);
-      padding <= pad | (padding & !(drain & last_word));
-      if (drain) begin
-        step <= step + 4'd1;
-      end
+      full <= full_next;
+      padding <= padding_next;
+      drain <= drain_next;
+      step <= step_next;
       if (load_head) begin
         next_slot <= next_slot + 3'd1;
       end
@@ -161,14 +172,9 @@ module mld_feeder_staging
   end
 
   // slot state from the tile, registered at this end
-  mld_clock_gate free_gate (
-    .clk(clk),
-    .enable((fd_free != free) | !rst_n),
-    .test_enable(scan_en),
-    .gated_clk(free_clk)
-  );
-
-  always_ff @(posedge free_clk) begin
+  // We leave these flops ungated, because a gate here would take its enable from a
+  // compare with the tile's port at the far end of the strip.
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       free <= '0;
     end else begin
@@ -178,7 +184,10 @@ module mld_feeder_staging
 
   // A new head may load once the previous block has drained steps 0 to 13.
   // Its last two words then drain before this block's tail can arrive.
-  assign ready = !full[0] & ((step == 4'd0) | (step >= 4'd14)) & free[next_slot];
+  // The feeder decides a cycle before the head strobe arrives here, so the rule is applied
+  // to the state after this cycle's drain and loads. Blocks are then taken and dropped in
+  // the same cycles as if the bank loaded straight from the decision.
+  assign ready = !full_next[0] & ((step_next == 4'd0) | (step_next >= 4'd14)) & free[next_slot];
 
   // Assertions wait for a reset of 16 cycles, because flops start in any state.
   bit [3:0] reset_age = '0;
@@ -197,8 +206,9 @@ module mld_feeder_staging
   always @(posedge clk) begin
     if (reset_done && rst_n) begin
       assert ((loaded & full & ~drained) == '0);
-      assert (!(load_head & !ready));
+      assert (!(load_head & (full[0] | ((step != 4'd0) & (step < 4'd14)))));
       assert (!(pad & padding));
+      assert (drain == (full[step] | padding));
     end
   end
 
