@@ -15,7 +15,10 @@ ci-function:
 ci-tile-early: $(TILE_WORK)/placed.odb
 	signoff run signoff/mld_tile.toml --early $(TILE_WORK)/placed.odb -j 4 --out $(CI_OUT)/mld_tile_early
 
-ci-top-early: $(TOP_WORK)/synth.v
+# The top is synthesized on views of the placed tile here, so that CI does
+# not wait for the tile's routing.
+ci-top-early: $(TILE_WORK)/placed.odb
+	$(MAKE) --no-print-directory TILE_VIEW_SOURCE=$(TILE_RESULTS)/3_place.odb $(TOP_WORK)/synth.v
 	signoff run signoff/mld_top.toml --early $(TOP_WORK)/synth.v -j 4 --out $(CI_OUT)/mld_top_early
 
 # The check must pass on the placed tile and fail on a damaged copy of it

@@ -4,7 +4,7 @@ Design review
 The plan was reviewed against the requirements before design work began, by working concrete cases through it.
 Each row is a fault that was shown with a failing case, the fix that went into the specification, and the test or run that covers it.
 A second pass on the same plan added R-1 and R-2.
-The last column says where the coverage stands at the trial netlist, with the bench runs named.
+The last column says where the coverage stands after the first routed pass, with the bench runs named.
 
 .. list-table::
    :header-rows: 1
@@ -21,7 +21,7 @@ The last column says where the coverage stands at the trial netlist, with the be
      - At full rate with a slot wait of 7, a slot's next block arrives 128 cycles after the current one, while the current block still reads word 15 and leaves R8 later. A single control entry per slot is overwritten, so the block stalls or takes the wrong sequence number.
      - Two control entries per slot (current and next), the next promoted after the last read. Sequence number, bank, mark and step travel with each vector to R8, and the result is taken at R8 of step 15. Busy is judged per staging entry and per next entry.
      - RTL assertions (no early rewrite of an SRAM word, result carries its block's number); bench run ``workload``.
-     - covered: ``workload`` passes with the RTL assertions on
+     - covered: ``workload`` passes with the RTL assertions on; the bench never fills a slot's next entry, because starts to one tile come at least 128 cycles apart for a slot and the current block has made its last read by then, so the second entry is a guard that no legal input reaches (see the testbench's open list)
    * - DR-2
      - high
      - A burst of 4 valid cycles leaves block 2 with only a warm-up pair. Accepting it leaves a block that never completes, or pads six decisions that were never sent.
@@ -45,7 +45,7 @@ The last column says where the coverage stands at the trial netlist, with the be
      - ``rst_n`` during a bank write: gated banks and counts keep stale values because their clock is off, and later blocks differ from the model.
      - Every clock gate's enable includes the synchronized reset, both banks reset to the master's reset value, and the minimum reset length includes the gate latch.
      - Bench run ``reset_compute``; four-state reset simulation.
-     - bench part covered (``reset_compute`` passes); four-state simulation not run yet
+     - covered: ``reset_compute`` passes, and the four-state reset simulation finds every control output known after the minimum reset at both levels (placed netlists; the final netlists are in the run table)
    * - DR-6
      - medium
      - A read completes just before ``rst_n`` falls and the port returns 0; a reset shorter than the handshake runs a request twice.
@@ -63,7 +63,7 @@ The last column says where the coverage stands at the trial netlist, with the be
      - At half rate the idle floor is paid in full, so a 15% idle target gives 57.5% at half rate.
      - Idle budgeted at 8%, so half rate is 54%. Input register gated by ``smp_valid``, edge registers by their incoming valid.
      - Power script on the ``workload``, ``half`` and ``idle`` activity from the final netlists.
-     - open: power script not run yet
+     - partly covered: on the placed netlists half rate is 49.4% and idle 4.0% of full load (placement parasitics, ideal clocks); the final-netlist figures are in the run table
    * - DR-9
      - medium
      - At 115 x 57 um the scan flops alone take 64% of the cell area at 54% utilization.
@@ -75,7 +75,7 @@ The last column says where the coverage stands at the trial netlist, with the be
      - With single reserved M5 tracks the straps are minimum-width wires, and their drop is counted by neither level.
      - Reserved tracks in evenly spaced bands with full-width straps between them. The tile's IR check is fed at the top's via-stack points.
      - Tile IR run with the stack points as sources; top IR run with bump sites.
-     - open: no routed tile or IR run yet
+     - run: the tile's IR check is fed at the 232 stacks per rail over tile 0 and the top's at bump sites on a 40 um pitch; figures in the run table
    * - DR-11
      - none
      - The cell ceilings (54,000 and 28,000) allow three times the estimates.

@@ -2,8 +2,8 @@ Runs
 ====
 
 Each row is one flow run that decided something.
-Slacks are at the placed stage, SS corner for setup and FF for hold, with ideal clocks, 5% derates and the clock uncertainty, and with the scan flops in.
-Nothing has been routed yet, so overflow and DRC counts are not available.
+Slacks are SS for setup and FF for hold, with 5% derates and the clock uncertainty and with the scan flops in; up to placement the clocks are ideal, from the tree on they are propagated.
+Rows before the clock tree have no overflow or DRC figures.
 
 .. list-table::
    :header-rows: 1
@@ -90,4 +90,56 @@ Nothing has been routed yet, so overflow and DRC counts are not available.
      - not run
      - 40,893 cells, 30.3% outside the tiles
 
-Records: ``tile_first_synthesis.rst`` (the survivor count), ``tile_placement.rst`` and ``top_placement.rst``.
+   * - clock tree and global route, 5 ps hold margin
+     - tile
+     - ``9978dd8``
+     - global route
+     - +0.4
+     - 0.0
+     - +5.0
+     - 0
+     - not run
+     - 1,216 hold buffers, 27 slew misses
+   * - first routed tile and whole sign-off
+     - tile
+     - ``9978dd8`` synthesis, ``0342696`` sign-off
+     - GDS and whole sign-off run
+     - met (36 of 36 slack items)
+     - 0.0
+     - met
+     - 0
+     - 0 router violations, drc and lvs pass
+     - failed equivalence and the final-netlist bench (stale synthesis)
+   * - rebuilt from synthesis
+     - tile
+     - ``0342696``
+     - global route, then detailed route
+     - +6.1
+     - 0.0
+     - +5.0
+     - 0
+     - see ``tile_closure.rst``
+     - 
+   * - clock tree, trunk, gate clones and balanced branches
+     - top
+     - ``4c46398`` placement, ``5c2f44a`` flow
+     - clock tree with repair
+     - -112.3
+     - -3,290
+     - +5.0
+     - not run
+     - not run
+     - 4,841 hold buffers
+   * - global route
+     - top
+     - same
+     - global route, stopped on overflow
+     - 
+     - 
+     - 
+     - 16,135
+     - not run
+     - M6 over tiles 5 and 6
+
+
+Records: ``tile_first_synthesis.rst`` (the survivor count), ``tile_placement.rst``, ``top_placement.rst``, ``tile_closure.rst``, ``top_clock_tree.rst`` and ``top_routing.rst``.

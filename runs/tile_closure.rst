@@ -1,0 +1,48 @@
+Tile clock tree, routing and first sign-off
+===========================================
+
+The tile went from its placed database through the clock tree, global and detailed routing, fill and GDS, all at eight threads.
+The tree stage reads the constraints again with the tree built, frees ``scan_en`` for the rest of the flow, upsizes the SRAM's two port gates to ICGx4 and repairs at both corners with a hold margin of 5 ps on top of the constraints' 8 ps.
+
+Two changes came out of the first tree run.
+A hold margin of 15 ps cost 4,104 hold buffers, most of them on scan shift paths, and 5 ps cost 1,216.
+The SRAM's port gates drove its clock pins at 320 ps of slew at global route, against a limit of 200 ps, because a single-drive gate sat in front of a long wire.
+The scan enable's tree had slews up to 231 ps at global route, because the flow held ``scan_en`` at 0 by case analysis and never repaired it.
+
+==================================  ============  ==============  ============
+figure                              hold 15 ps    hold 5 ps,      final flow
+                                                  scan_en held
+==================================  ============  ==============  ============
+hold buffers after the tree         4,104         1,216           1,216
+setup WNS after the tree (SS, ps)   not kept      +4.0            +4.0
+slew misses at global route         not run       27              0
+setup / hold WNS at global route    not run       +0.4 / +5.0     +6.1 / +5.0
+global route overflow               not run       0               0
+==================================  ============  ==============  ============
+
+The first column is the earlier tree run whose log was kept only for its hold repair.
+
+Detailed routing of the first routed tile took 73 minutes to reach 0 violations; four M5 spacing markers between south-edge pins and the reserved band next to them held on for 25 rounds before the router cleared them.
+Pins on the last track before a band (slot 23 of 24) sit one pitch from the band's blockage, and the pin script should leave that track free.
+
+The first whole sign-off run (``signoff run signoff/mld_tile.toml``, 31 minutes at four threads) failed, and the cause was not in the layout flow.
+The synthesized netlist had been written again from the current RTL, whose only changes were in assertion code, while the routed database came from an earlier synthesis.
+Equivalence found 32 registers whose next state differs from the RTL (``cancelled[32..47]`` and ``error_negative``, ``error_nonzero`` bits 16 to 23, wires 4 and 5 of the cancellation), and the bench failed on the final netlist with decision errors from the first block on.
+So the earlier synthesis did not match the committed RTL, and the tile was rebuilt from synthesis with the same scripts.
+
+Everything that does not depend on the netlist's function passed on that first layout:
+
+===========  =============================================
+check        result
+===========  =============================================
+slack        36 of 36, both modes, slow and fast
+clocks       10 of 10
+electrical   19 of 19
+routing      6 of 6 (0 router violations, no opens or shorts)
+drc          3 of 3
+lvs          7 of 7 (metal traced to cell pins, no device deck)
+grid         7 of 7
+coverage     3 of 3 (with the exclusions in the sign-off file)
+===========  =============================================
+
+The tile's own mutant draw caught 13 of 20 in control logic (bar 70%), five of the survivors in the slot's next entry, which no legal input fills.

@@ -8,38 +8,46 @@ The design is documented in `doc/` (specification, interface, integration notes 
 
 ![Placed top level: feeder in the south strip, sequencer, combiner and register port in the north strip, eight tiles between](runs/top_placed.png)
 
-**Status: not signed off.** The design is at its trial netlist: RTL, model and testbench pass together and both levels are placed. No level has been routed or run through a whole sign-off yet.
+**Status: not signed off.** Both levels have been through a first pass to the clock tree and routing. The tile has a routed database, GDS and a whole sign-off run; the top has its clock tree and global routing, and its timing and routing misses are listed below. RTL freeze is not declared yet, because the top's clock-gate enable timing calls for an RTL change in the feeder (see open items).
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| throughput | 6 vectors per cycle | 6.000 | bench `workload` under `signoff --only bench`, commit `9f63921` |
-| latency, sample to decision | at most 192 cycles | 147, worst over all ten runs | same |
-| bench runs | all pass | 10 of 10 at the top, and at the tile in place | same |
-| mutants | 85% of 30, 70% of 20 in control | 26 of 30 (87%), 17 of 20 (85%) | `signoff --only mutants`, commit `9f63921` |
-| tile cells | planned 27,000, ceiling 54,000 | 30,338 synthesized, 30,614 placed (one survivor) | tile flow, commit `9f63921` |
-| top's own cells | planned 14,000, ceiling 28,000 | 35,182 synthesized (8,829 buffers and inverters), 40,893 placed | top flow, commit `4c46398` |
-| top outline | about 3:1, channels at most 10 um | 561.6 x 171.7 um (3.27), channels 6.9 and 8.6 um | top flow |
-| tile outline at 54% | 2:1 | 134.8 x 67.0 um, 54.5% after placement | tile flow |
-| tile placed setup at SS | WNS no worse than -44 ps | +35.0 ps, TNS 0 | tile flow (ideal clocks, scan flops in) |
-| top placed setup at SS | WNS no worse than -44 ps | -1.4 ps, TNS -3.5 ps, 4 endpoints | top flow on the one-survivor tile, commit `4c46398` |
-| tile Vt mix | SLVT at most 28% | SLVT 0%, LVT 41.7%, RVT 58.3% | tile flow |
-| floorplan and scan targets | outline, pins, keep-outs, chains | all pass at both levels | `scripts/check_floorplan.tcl` |
-| early sign-off (constraints) | no failure | tile and top pass lock, sdc, constrained, exceptions | `signoff --early` in CI |
-| clock tree, routing, DRC, LVS, IR drop, power ratios, flop gating share, flat timing | as in the specification | not run yet | |
+| throughput | 6 vectors per cycle | 6.000 | bench `workload` under `signoff --only bench`, commit `0342696` |
+| latency, sample to decision | at most 192 cycles | 147, worst over all eleven runs | same |
+| bench runs | all pass | 11 of 11 at the top, and at the tile in place | same |
+| mutants, top's draw | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | `signoff --only mutants` on the top, commit `0342696` |
+| mutants, tile's draw | 26 of 30, 14 of 20 in control | 13 of 20 in control (miss) | tile's whole run, `runs/tile_closure.rst` |
+| coverage | 90% of lines and branches | top 99.1% / 98.7%, tile 97.7% / 96.1% before exclusions, 100% with them | `signoff --only coverage`, commit `0342696` |
+| tile cells | planned 27,000, ceiling 54,000 | 30,060 synthesized; see the run table for the routed count | tile flow |
+| top's own cells | planned 14,000, ceiling 28,000 | 35,182 synthesized, 40,893 placed (miss) | top flow, commit `4c46398` |
+| tile outline at 54% | 2:1 | 134.784 x 66.960 um (9,025 um2), 54.5% after placement | tile flow |
+| top outline | about 3:1, channels at most 10 um | 561.600 x 171.720 um (96,438 um2, 3.27), channels 6.9 and 8.6 um | top flow |
+| tile setup and hold, both modes, SS and FF | met | 36 of 36 slack items pass | tile's first whole run, `runs/tile_closure.rst` |
+| top setup after the tree, SS | met | -112 ps, 88 endpoints, all at feeder staging gate enables (miss) | `runs/top_clock_tree.rst` |
+| top clock balance | tiles' flops with the top's | top flops 568 to 613 ps (p10 to p90), tile flops about 590 ps | `runs/top_clock_tree.rst` |
+| scan shift, every chain | returns its pattern | 11 of 11 chains (4,664 flops a tile, 9,042 and 58 at the top) | `make gatesim` on the placed netlists |
+| four-state reset | no control output unknown | none unknown at either level | same |
+| idle power | at most 15% of full load | 4.0% | `make power-placed` (placement parasitics, ideal clocks) |
+| half-rate power | at most 55% of full load | 49.4% | same |
+| flop gating share | as the plan | tile 99.9%, top 98.0% (placed) | `make level-metrics` on the placed and tree databases |
+| SLVT share | at most 28% of cells | tile 0.4%, top 0.9% | same |
 
 Every figure names its run, and the run table is `runs/README.rst`.
-Timing before the clock tree uses ideal clocks, and the SRAM has a typical-only view (derated 10%), so these slacks are estimates.
+The SRAM has a typical-only view (derated 10%), so its paths are estimates.
 
 ### Open items and known weaknesses
 
-- Nothing is routed yet, so no sign-off run has been made beyond the function and early groups.
-- Seven mutants survive the bench although both bars pass: a next-entry bank tag in the tile's slot control, the epoch mark in the sequencer's holding entries (two), the sequencer's padding table, the reset term of a combiner clock-gate enable, and two next-entry conditions in the tile's slot control. Each needs a directed run (epoch marks through other tiles, bank tags after the banks differ, reset during a dump).
+- The top's routing overflows over the north row, where the tiles' result and count buses converge on the sequencer and combiner in the north strip's centre. That is a floorplan matter for the next pass (spread the sequencer's holding entries along the strip or give the buses more of M5).
+- The feeder's staging gate enables miss setup by about 110 ps after the tree, because a gate is clocked ahead of its own flops and the enable came through the block acceptance logic and a 430 um fan-out. The RTL change that registers the staging loads (one more cycle of latency, 245 more flops) has been written and passes the bench and the mutant bars, but the top is not yet built on it.
+- The first routed tile came from a synthesis that did not match the committed RTL; it failed equivalence and the final-netlist bench and was rebuilt (see `runs/tile_closure.rst`).
+- The tile's own mutant draw catches 13 of 20 in control logic. Five survivors sit in the slot's next entry, which no legal input fills (the reason is in `tb/pending`); the other two need directed runs.
 - The bench cannot provoke `STATUS.BANK_LATE`, does not predict which blocks drop under overrun (it checks an in-order subsequence), and does not catch a 12-bit saturating tile counter, which needs a longer epoch than the runs allow.
-- The RTL's assertions are not gated by reset and fire from a random start state, so gate-level runs from random starts need them gated first.
-- Both levels are well over the requirement's cell estimates (tile 30,600 against 27,000 even at one survivor; top 35,000 against 14,000, mostly the feeder's eight staging banks and their read multiplexers).
+- The power figures propagate combinational activity from the annotated registers, which probably overstates it (about three transitions a cycle on some nets), and were taken before the tree.
+- Both levels are well over the requirement's cell estimates (tile 30,000 against 27,000 even at one survivor; top 35,000 against 14,000, mostly the feeder's eight staging banks and their read multiplexers).
 - The requirements plan two survivors per block and accept 1 to 4 after trial synthesis. The count nearest the planned 27,000 cells was one, so the design is built with one, and two survivors remain a change of one package parameter.
+- Tile pins on the last M5 track before a reserved band sit one pitch from the band's blockage; the router cleared the spacing markers, but the pin script should leave that track free.
 
 ## Building
 
@@ -48,9 +56,19 @@ The project needs the machine's installed tools: OpenROAD-flow-scripts in `$FLOW
 | command | result |
 |---|---|
 | `make tile-place` | tile synthesized, floorplanned, scan stitched and placed (`build/mld_tile/placed.odb`) |
-| `make top-views` | early tile abstract (LEF and Liberty per corner) from the placed tile |
+| `make tile-final` | tile clock tree, routing, fill, final database, SPEF and GDS |
+| `make top-views` | tile abstract (LEF and Liberty per corner, one corner a session) from the final tile |
 | `make top-place` | top synthesized, floorplanned and placed (`build/mld_top/placed.odb`) |
+| `make top-final` | top clock tree, routing, fill, final database, SPEF and GDS with the tile merged |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels under `build/handoff/` |
+| `make signoff` | both levels to GDS, the whole sign-off run of each, and the project's own checks |
+| `make gatesim` | scan shift through every chain and the four-state reset check, on the final netlists |
+| `make power` | idle, half-rate and full-load power from the bench's activity on the final netlists |
+| `make flat-timing`, `make level-metrics` | flat timing across the hierarchy, and each level's utilization, gating share, SLVT share and clock arrivals |
 | `make ci` | the checks of every landing (below) |
+
+Each flow stage depends on a stamp of its inputs' checksums under `build/stamps/`, so a stage reruns when the content of its inputs changes and never because of a file's date.
+The project's own checks each have a self-test target (`gatesim-selftest`, `power-selftest`, `reports-selftest`) that damages an input and expects the check to fail.
 
 `build/` holds every result and is not committed, so a clean checkout rebuilds everything from the committed files.
 
@@ -58,9 +76,9 @@ The project needs the machine's installed tools: OpenROAD-flow-scripts in `$FLOW
 
 The test command is `bash .ci/run`, which runs `make ci`:
 
-- `signoff run signoff/mld_top.toml --only lock,design,bench,mutants` and the same without mutants on the tile;
+- `signoff run signoff/mld_top.toml --only lock,design,bench,mutants,coverage` and the same without mutants on the tile;
 - the tile flow through placement, with `signoff run signoff/mld_tile.toml --early` on the placed database;
-- the top synthesized on the tile's early abstract, with `signoff run signoff/mld_top.toml --early` on its netlist;
+- the top synthesized on views of the placed tile, with `signoff run signoff/mld_top.toml --early` on its netlist;
 - `scripts/check_floorplan.tcl`, which holds the placed tile to its floorplan and scan targets (outline, utilization, SRAM orientation and keep-out, pin sides, routing layers, M5 reservation, supplies, chains) and is seen to fail on a damaged copy.
 
 Open items stand in `tb/pending` and `signoff/pending` with their figures.
