@@ -95,6 +95,13 @@ STAMP_INPUTS_tile-cts = $(TILE_CLOSURE) $(TILE_SDC) flow/tile/pre_cts.tcl flow/t
 STAMP_INPUTS_tile-route = $(TILE_CLOSURE) flow/tile/post_global_route.tcl
 STAMP_INPUTS_tile-final = $(TILE_CLOSURE)
 
+# Picture of the routed tile
+tile-routed-image: $(TILE_WORK)/routed.png
+
+$(TILE_WORK)/routed.png: $(TILE_RESULTS)/6_final.gds flow/scripts/layout_image.py
+	klayout -zz -r flow/scripts/layout_image.py -rd def_file=$(TILE_RESULTS)/6_final.def \
+	  -rd "lef_files=$(IMAGE_LEFS)" -rd image_file=$@
+
 $(TILE_RESULTS)/4_cts.odb: $(TILE_RESULTS)/3_place.odb $(call stamp,tile-cts)
 	$(TILE_ORFS) clean_cts
 	$(TILE_ORFS) DONT_USE_CELLS="$(DONT_USE_BASE)" do-cts
@@ -117,7 +124,7 @@ $(TILE_RESULTS)/6_final.gds: $(TILE_RESULTS)/5_route.odb $(call stamp,tile-final
 
 $(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.v $(TILE_RESULTS)/6_final.spef: $(TILE_RESULTS)/6_final.gds
 
-.PHONY: tile-grt tile-route tile-final
+.PHONY: tile-grt tile-route tile-final tile-routed-image
 tile-grt: $(TILE_RESULTS)/5_1_grt.odb
 tile-route: $(TILE_RESULTS)/5_route.odb
 tile-final: $(TILE_RESULTS)/6_final.gds

@@ -8,7 +8,7 @@ SIGNOFF_JOBS ?= 8
 
 # The tile's run must pass or stand open before the top's, which reads its
 # verdict. Each run empties its own folder.
-signoff: signoff-tile signoff-top gatesim power flat-timing level-metrics handoff
+signoff: signoff-tile signoff-top gatesim power power-selftest flat-timing level-metrics reports-selftest handoff
 
 signoff-tile: $(TILE_RESULTS)/6_final.gds
 	signoff run signoff/mld_tile.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/mld_tile

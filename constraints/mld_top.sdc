@@ -24,8 +24,20 @@ set_case_analysis 0 [get_ports scan_en]
 set_max_transition 200 [current_design]
 set_max_fanout 32 [current_design]
 
-# Neighbours at the package edge, clocks included
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# Neighbours at the package edge
+set data_ports {}
+foreach port [all_inputs] {
+  if {[get_full_name $port] ni {clk reg_clk}} {
+    lappend data_ports $port
+  }
+}
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $data_ports
+
+# A driving cell on a clock port would be counted into every arc of the
+# top's timing views, so the step that writes them sets block_views first.
+if {![info exists ::block_views]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {clk reg_clk}]
+}
 set_load 5 [all_outputs]
 
 # Port budgets

@@ -46,3 +46,32 @@ coverage     3 of 3 (with the exclusions in the sign-off file)
 ===========  =============================================
 
 The tile's own mutant draw caught 13 of 20 in control logic (bar 70%), five of the survivors in the slot's next entry, which no legal input fills.
+
+Rebuilt tile
+------------
+
+The tile was rebuilt from the synthesis of commit ``0342696`` with the same scripts (``make tile-final``) and routed to 0 violations in 70 minutes, again held up by the same pin-and-band spacing markers.
+Its whole sign-off run (``signoff run signoff/mld_tile.toml --record``, 21 minutes at eight threads, RTL of commit ``60421ac``) passed 25 checks and failed two, which now stand in ``signoff/pending``:
+
+================================  ==================  ============================
+figure                            limit               rebuilt tile
+================================  ==================  ============================
+setup slack, func, SS / TT / FF   met                 +18.7 / +161.9 / +211.4 ps
+hold slack, func, FF / TT / SS    met                 +1.8 / +8.0 / +16.7 ps
+setup slack, shift, SS            met                 +4,679 ps
+clock latency (mean), skew        as the plan         380 ps, 69 ps
+clock slew at typical             60 ps               25.5 ps
+port skew, func SS                44.4 ps             47.3 ps, 2 of 287 (miss)
+IR drop, stack-point feed         1%                  0.57% (4.0 mV)
+power at the workload (typical)   none                12.2 mW
+placed cells, utilization         54,000 cells        32,555, 59.3% (sign-off's)
+router violations, DRC, LVS       none                0, pass, pass
+equivalence, RTL check            pass                pass, pass
+bench on the final netlist        all runs            pass (gatesim)
+mutants, tile's draw              14 of 20 control    13 of 20 (miss)
+coverage                          90%                 pass
+================================  ==================  ============================
+
+The project's own checks on the final netlist: the scan shift returns its pattern after 4,664 flops, and no tile output is unknown after the minimum reset (``make scan-shift-tile reset-x-tile``, both PASS; the self-test fails on its three damaged copies).
+The level figures (``make level-metrics``) give 58.0% utilization by the specification's formula, 99.87% of flops behind a clock gate, 0.39% SLVT cells, and flop clock arrivals of 391 to 457 ps at SS including the port's driving cell.
+The tile's power at the workload is under 30% of what the project's power script estimated from the placed netlists (42.8 mW a tile), which confirms that the script's propagated logic activity is far too high.

@@ -128,3 +128,18 @@ top-final: $(TOP_RESULTS)/6_final.gds
 
 top-clean:
 	rm -rf $(TOP_WORK)
+
+# Hand-off views of the top, each corner in a session of its own
+TOP_VIEWS = $(TOP_WORK)/handoff_views
+
+.PHONY: top-handoff-views
+top-handoff-views: $(TOP_RESULTS)/6_final.gds flow/top/top_views.tcl
+	rm -rf $(TOP_VIEWS)
+	for corner in slow typical fast; do \
+	  $(TOP_ORFS) CORNERS=$$corner TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(TILE_VIEWS)/mld_tile_typical.lib' \
+	    TOP_VIEW_DIR=$(TOP_VIEWS) RUN_SCRIPT=$(CURDIR)/flow/top/top_views.tcl \
+	    RUN_LOG_NAME_STEM=top_views_$$corner run; \
+	  test -f $(TOP_VIEWS)/mld_top_$$corner.lib || exit 1; \
+	done
+	test -f $(TOP_VIEWS)/mld_top.lef
+	cp $(TOP_VIEWS)/* $(HANDOFF)/mld_top/

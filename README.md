@@ -6,45 +6,50 @@ The top level `mld_top` holds the feeder, the LMS combiner, the sequencer and th
 Each tile undoes crosstalk with a 6x6 matrix filter, scores all 32 codewords and runs a reduced-state sequence detector over blocks of 16 vectors.
 The design is documented in `doc/` (specification, interface, integration notes and the design review).
 
-![Placed top level: feeder in the south strip, sequencer, combiner and register port in the north strip, eight tiles between](runs/top_placed.png)
+![Routed tile: SRAM at the west edge, datapath to the east](runs/tile_routed.png)
 
-**Status: not signed off.** Both levels have been through a first pass to the clock tree and routing. The tile has a routed database, GDS and a whole sign-off run; the top has its clock tree and global routing, and its timing and routing misses are listed below. RTL freeze is not declared yet, because the top's clock-gate enable timing calls for an RTL change in the feeder (see open items).
+**Status: not signed off.** The tile is routed, has its GDS and a whole sign-off run that stands open on two listed misses (`signoff/pending`). The top has its clock tree and a global route that overflows over the north row, so it has no routed database, GDS or whole sign-off run yet. RTL freeze is not declared, because the top's routing calls for a narrower count bus from the tiles and its clock-gate timing for the feeder change that is in but not yet built into the top (see open items).
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
 | throughput | 6 vectors per cycle | 6.000 | bench `workload` under `signoff --only bench`, commit `0342696` |
-| latency, sample to decision | at most 192 cycles | 147, worst over all eleven runs | same |
+| latency, sample to decision | at most 192 cycles | 148 with the registered staging loads (147 before), worst over all eleven runs | bench in the tile's whole run, commit `60421ac` |
 | bench runs | all pass | 11 of 11 at the top, and at the tile in place | same |
-| mutants, top's draw | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | `signoff --only mutants` on the top, commit `0342696` |
+| mutants, top's draw | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 (18 of 20 before the feeder change) | `signoff --only mutants` on the top, commits `60421ac` and `0342696` |
 | mutants, tile's draw | 26 of 30, 14 of 20 in control | 13 of 20 in control (miss) | tile's whole run, `runs/tile_closure.rst` |
 | coverage | 90% of lines and branches | top 99.1% / 98.7%, tile 97.7% / 96.1% before exclusions, 100% with them | `signoff --only coverage`, commit `0342696` |
-| tile cells | planned 27,000, ceiling 54,000 | 30,060 synthesized; see the run table for the routed count | tile flow |
+| tile cells | planned 27,000, ceiling 54,000 | 30,060 synthesized, 32,555 routed | tile flow and whole run |
 | top's own cells | planned 14,000, ceiling 28,000 | 35,182 synthesized, 40,893 placed (miss) | top flow, commit `4c46398` |
-| tile outline at 54% | 2:1 | 134.784 x 66.960 um (9,025 um2), 54.5% after placement | tile flow |
+| tile outline at 54% | 2:1 | 134.784 x 66.960 um (9,025 um2), 54.5% placed, 58.0% routed | tile flow |
 | top outline | about 3:1, channels at most 10 um | 561.600 x 171.720 um (96,438 um2, 3.27), channels 6.9 and 8.6 um | top flow |
-| tile setup and hold, both modes, SS and FF | met | 36 of 36 slack items pass | tile's first whole run, `runs/tile_closure.rst` |
+| tile setup and hold, both modes, SS, TT and FF | met | setup +18.7 ps at SS, hold +1.8 ps at FF | tile's whole run, `runs/tile_closure.rst` |
+| tile port skew | within 44.4 ps of the mean | 47.3 ps, 2 of 287 port registers (miss) | same |
+| tile IR drop | 1% | 0.57%, fed at the top's stack points | same |
+| tile DRC, LVS, routing, equivalence | clean | 0 router violations; drc, lvs, equiv and rtl pass | same |
+| tile power at the workload, typical | | 12.2 mW | same |
 | top setup after the tree, SS | met | -112 ps, 88 endpoints, all at feeder staging gate enables (miss) | `runs/top_clock_tree.rst` |
 | top clock balance | tiles' flops with the top's | top flops 568 to 613 ps (p10 to p90), tile flops about 590 ps | `runs/top_clock_tree.rst` |
-| scan shift, every chain | returns its pattern | 11 of 11 chains (4,664 flops a tile, 9,042 and 58 at the top) | `make gatesim` on the placed netlists |
-| four-state reset | no control output unknown | none unknown at either level | same |
-| idle power | at most 15% of full load | 4.0% | `make power-placed` (placement parasitics, ideal clocks) |
+| scan shift, every chain | returns its pattern | tile chain on the final netlist; 11 of 11 chains on the placed top (4,664 flops a tile, 9,042 and 58 at the top) | `make scan-shift-tile`, `make gatesim` on the placed netlists |
+| four-state reset | no control output unknown | none unknown: tile final netlist, top placed netlist | `make reset-x-tile`, `make gatesim` |
+| idle power | at most 15% of full load | 4.0%, an estimate (see open items) | `make power-placed` (placement parasitics, ideal clocks) |
 | half-rate power | at most 55% of full load | 49.4% | same |
-| flop gating share | as the plan | tile 99.9%, top 98.0% (placed) | `make level-metrics` on the placed and tree databases |
-| SLVT share | at most 28% of cells | tile 0.4%, top 0.9% | same |
+| flop gating share | as the plan | tile 99.87% (final), top 98.0% (after the tree) | `make level-metrics` |
+| SLVT share | at most 28% of cells | tile 0.39% (final), top 3.4% (after the tree) | same |
 
 Every figure names its run, and the run table is `runs/README.rst`.
 The SRAM has a typical-only view (derated 10%), so its paths are estimates.
 
 ### Open items and known weaknesses
 
-- The top's routing overflows over the north row, where the tiles' result and count buses converge on the sequencer and combiner in the north strip's centre. That is a floorplan matter for the next pass (spread the sequencer's holding entries along the strip or give the buses more of M5).
+- The top's global routing overflows (16,135 edges, mostly M6 over tiles 5 and 6), where the tiles' 1,784 result, count and bank wires converge on the sequencer and combiner in the north strip's centre. The next pass narrows the once-per-epoch `lc_*` count bus and spreads the sequencer and combiner along the strip (`runs/top_routing.rst`). Until then the top has no detailed route, GDS or whole sign-off run, and flat timing, the top's scan shift and reset checks on a final netlist and the power ratios on final netlists are not run.
 - The feeder's staging gate enables miss setup by about 110 ps after the tree, because a gate is clocked ahead of its own flops and the enable came through the block acceptance logic and a 430 um fan-out. The RTL change that registers the staging loads (one more cycle of latency, 245 more flops) has been written and passes the bench and the mutant bars, but the top is not yet built on it.
 - The first routed tile came from a synthesis that did not match the committed RTL; it failed equivalence and the final-netlist bench and was rebuilt (see `runs/tile_closure.rst`).
-- The tile's own mutant draw catches 13 of 20 in control logic. Five survivors sit in the slot's next entry, which no legal input fills (the reason is in `tb/pending`); the other two need directed runs.
+- The tile's own mutant draw catches 13 of 20 in control logic. Five survivors sit in the slot's next entry, which no legal input fills (the reason is in `signoff/pending`); the other two need directed runs.
+- The tile's port skew is 47.3 ps at SS against 44.4 ps, at the `mx_*` edge registers, which sit on a gated branch of their own.
 - The bench cannot provoke `STATUS.BANK_LATE`, does not predict which blocks drop under overrun (it checks an in-order subsequence), and does not catch a 12-bit saturating tile counter, which needs a longer epoch than the runs allow.
-- The power figures propagate combinational activity from the annotated registers, which probably overstates it (about three transitions a cycle on some nets), and were taken before the tree.
+- The power figures propagate combinational activity from the annotated registers and overstate it badly: the script gave 42.8 mW a tile on the placed netlists where sign-off measures 12.2 mW on the routed tile. The ratios need a gate-level activity dump before they can be trusted.
 - Both levels are well over the requirement's cell estimates (tile 30,000 against 27,000 even at one survivor; top 35,000 against 14,000, mostly the feeder's eight staging banks and their read multiplexers).
 - The requirements plan two survivors per block and accept 1 to 4 after trial synthesis. The count nearest the planned 27,000 cells was one, so the design is built with one, and two survivors remain a change of one package parameter.
 - Tile pins on the last M5 track before a reserved band sit one pitch from the band's blockage; the router cleared the spacing markers, but the pin script should leave that track free.
@@ -81,4 +86,4 @@ The test command is `bash .ci/run`, which runs `make ci`:
 - the top synthesized on views of the placed tile, with `signoff run signoff/mld_top.toml --early` on its netlist;
 - `scripts/check_floorplan.tcl`, which holds the placed tile to its floorplan and scan targets (outline, utilization, SRAM orientation and keep-out, pin sides, routing layers, M5 reservation, supplies, chains) and is seen to fail on a damaged copy.
 
-Open items stand in `tb/pending` and `signoff/pending` with their figures.
+Open items stand in `signoff/pending` with their figures.
