@@ -45,7 +45,7 @@ The last column says where the coverage stands after the first routed pass, with
      - ``rst_n`` during a bank write: gated banks and counts keep stale values because their clock is off, and later blocks differ from the model.
      - Every clock gate's enable includes the synchronized reset, both banks reset to the master's reset value, and the minimum reset length includes the gate latch.
      - Bench run ``reset_compute``; four-state reset simulation.
-     - covered: ``reset_compute`` passes, and the four-state reset simulation finds every control output known after the minimum reset at both levels (placed netlists; the final netlists are in the run table)
+     - covered: ``reset_compute`` passes, and the four-state reset simulation finds every control output known after the minimum reset on the final tile netlist and on the placed top
    * - DR-6
      - medium
      - A read completes just before ``rst_n`` falls and the port returns 0; a reset shorter than the handshake runs a request twice.
@@ -63,7 +63,7 @@ The last column says where the coverage stands after the first routed pass, with
      - At half rate the idle floor is paid in full, so a 15% idle target gives 57.5% at half rate.
      - Idle budgeted at 8%, so half rate is 54%. Input register gated by ``smp_valid``, edge registers by their incoming valid.
      - Power script on the ``workload``, ``half`` and ``idle`` activity from the final netlists.
-     - partly covered: on the placed netlists half rate is 49.4% and idle 4.0% of full load (placement parasitics, ideal clocks); the final-netlist figures are in the run table
+     - open: the script gives 49.4% at half rate and 4.0% idle on the placed netlists, but its propagated logic activity puts a tile at 42.8 mW where sign-off measures 12.2 mW, so the ratios are not yet trusted
    * - DR-9
      - medium
      - At 115 x 57 um the scan flops alone take 64% of the cell area at 54% utilization.
@@ -75,7 +75,7 @@ The last column says where the coverage stands after the first routed pass, with
      - With single reserved M5 tracks the straps are minimum-width wires, and their drop is counted by neither level.
      - Reserved tracks in evenly spaced bands with full-width straps between them. The tile's IR check is fed at the top's via-stack points.
      - Tile IR run with the stack points as sources; top IR run with bump sites.
-     - run: the tile's IR check is fed at the 232 stacks per rail over tile 0 and the top's at bump sites on a 40 um pitch; figures in the run table
+     - tile covered: fed at the 232 stacks per rail over tile 0, its drop is 0.57% against its 1% share; the top's run at bump sites on a 40 um pitch waits for a routed top
    * - DR-11
      - none
      - The cell ceilings (54,000 and 28,000) allow three times the estimates.

@@ -110,16 +110,16 @@ Rows before the clock tree have no overflow or DRC figures.
      - 0
      - 0 router violations, drc and lvs pass
      - failed equivalence and the final-netlist bench (stale synthesis)
-   * - rebuilt from synthesis
+   * - rebuilt from synthesis, whole sign-off
      - tile
-     - ``0342696``
-     - global route, then detailed route
-     - +6.1
+     - ``0342696`` synthesis, ``60421ac`` sign-off
+     - GDS and whole sign-off run (open on two rows)
+     - +18.7
      - 0.0
-     - +5.0
+     - +1.8
      - 0
-     - see ``tile_closure.rst``
-     - 
+     - 0 router violations, drc and lvs pass
+     - 32,555 cells, 59.3% utilization, IR 0.57%
    * - clock tree, trunk, gate clones and balanced branches
      - top
      - ``4c46398`` placement, ``5c2f44a`` flow
@@ -141,5 +141,7 @@ Rows before the clock tree have no overflow or DRC figures.
      - not run
      - M6 over tiles 5 and 6
 
+
+The figures of the last recorded whole run are in ``signoff.csv``, which ``signoff run --record`` writes.
 
 Records: ``tile_first_synthesis.rst`` (the survivor count), ``tile_placement.rst``, ``top_placement.rst``, ``tile_closure.rst``, ``top_clock_tree.rst`` and ``top_routing.rst``.

@@ -51,7 +51,7 @@ Rebuilt tile
 ------------
 
 The tile was rebuilt from the synthesis of commit ``0342696`` with the same scripts (``make tile-final``) and routed to 0 violations in 70 minutes, again held up by the same pin-and-band spacing markers.
-Its whole sign-off run (``signoff run signoff/mld_tile.toml --record``, 21 minutes at eight threads, RTL of commit ``60421ac``) passed 25 checks and failed two, which now stand in ``signoff/pending``:
+Its whole sign-off run (``signoff run signoff/mld_tile.toml --record``, 19 minutes at eight threads, RTL of commit ``60421ac``) passed 25 checks and failed two, which now stand in ``signoff/pending``, so the run ends open:
 
 ================================  ==================  ============================
 figure                            limit               rebuilt tile
@@ -75,3 +75,36 @@ coverage                          90%                 pass
 The project's own checks on the final netlist: the scan shift returns its pattern after 4,664 flops, and no tile output is unknown after the minimum reset (``make scan-shift-tile reset-x-tile``, both PASS; the self-test fails on its three damaged copies).
 The level figures (``make level-metrics``) give 58.0% utilization by the specification's formula, 99.87% of flops behind a clock gate, 0.39% SLVT cells, and flop clock arrivals of 391 to 457 ps at SS including the port's driving cell.
 The tile's power at the workload is under 30% of what the project's power script estimated from the placed netlists (42.8 mW a tile), which confirms that the script's propagated logic activity is far too high.
+
+The run's verdict lines, with the two rows in ``signoff/pending``:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  placement    4 of 4 items passed, 26 s
+   PASS  size         2 of 2 items passed, 50 s
+   PASS  structure    6 of 6 items passed, 56 s
+   PASS  grid         7 of 7 items passed, 59 s
+   PASS  design       14 of 14 items passed, 83 s
+   PASS  equiv        6 of 6 items passed, 131 s
+   PASS  parasitics   3 of 3 items passed, 148 s
+   PASS  electrical   19 of 19 items passed, 150 s
+   PASS  slack        36 of 36 items passed, 155 s
+   PASS  corners      11 of 11 items passed, 167 s
+   PASS  lvs          7 of 7 items passed, 196 s
+   PASS  macros       7 of 7 items passed, 252 s
+   PASS  routing      6 of 6 items passed, 292 s
+   PASS  bench        14 of 14 items passed, 586 s
+   PASS  crossings    2 of 2 items passed, 609 s
+   PASS  rtl          6 of 6 items passed, 686 s
+   PASS  coverage     7 of 7 items passed, 818 s
+   PASS  exceptions   3 of 3 items passed, 867 s
+   OPEN  clocks       9 of 10 items passed, 867 s
+   PASS  constrained  19 of 19 items passed, 868 s
+   PASS  sdc          20 of 20 items passed, 868 s
+   PASS  gatesim      22 of 22 items passed, 960 s
+   PASS  drc          3 of 3 items passed, 983 s
+   PASS  power        3 of 3 items passed, 1009 s
+   OPEN  mutants      1 of 2 items passed, 1095 s
+   PASS  ir           2 of 2 items passed, 1128 s
+   SIGNOFF OPEN mld_tile (not signed off): 25 passed; open: mutants, clocks; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
