@@ -86,4 +86,6 @@ The test command is `bash .ci/run`, which runs `make ci`:
 - the top synthesized on views of the placed tile, with `signoff run signoff/mld_top.toml --early` on its netlist;
 - `scripts/check_floorplan.tcl`, which holds the placed tile to its floorplan and scan targets (outline, utilization, SRAM orientation and keep-out, pin sides, routing layers, M5 reservation, supplies, chains) and is seen to fail on a damaged copy.
 
+The whole sign-off runs and the project's own checks on the final netlists, with their self-tests, are `make signoff`. It builds both levels to GDS first and takes several hours, so it is not part of CI.
+
 Open items stand in `signoff/pending` with their figures.
