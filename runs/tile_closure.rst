@@ -198,8 +198,8 @@ The top's DRC finds M4.W.3 markers on the tile grid's VIA45 landings over the SR
 pdngen widens the M4 of its cut arrays to the whole overlap with the pin, 0.120 x 0.096 um, and since the kit's SRAM has an empty GDS cell, that piece stands alone as four times the M4 width.
 The tile's whole run did not flag them because its DRC sample of 36 windows missed the SRAM.
 
-``trials/tile_sram_landing.diff`` limits the SRAM grid's connect to one cut per landing, so pdngen places the plain VIA45, whose M4 is 0.046 x 0.024 um.
-On a tile floorplan built with it (synthesis and floorplan at four threads, from the committed files plus the diff), every one of the 176 landings moved to the single via at the same place, and nothing else in the supply shapes, pins, obstructions or placement changed.
+A trial change to ``flow/tile/pdn.tcl`` (now in the flow, see the next section) limits the SRAM grid's connect to one cut per landing, so pdngen places the plain VIA45, whose M4 is 0.046 x 0.024 um.
+On a tile floorplan built with it (synthesis and floorplan at four threads, from the committed files plus the change), every one of the 176 landings moved to the single via at the same place, and nothing else in the supply shapes, pins, obstructions or placement changed.
 The kit's deck, run in KLayout on the streamed floorplan (flattened), gave:
 
 .. list-table::
@@ -228,4 +228,13 @@ The kit's deck, run in KLayout on the streamed floorplan (flattened), gave:
 
 The tile's abstract written from both floorplans is identical, because its M1 to M4 obstruction covers the whole tile and its M5 pins did not move.
 The SRAM supply then has 88 cuts a net instead of 176 (about 0.13 ohm against 0.07 ohm), which matters little at the SRAM's 0.18 mA of leakage, but sign-off's power gives the macro no current, so its IR check will not see it.
-A whole-tile DRC with all layers was not run, and the change needs a tile rebuild and then a top rebuild, so it is not in the flow yet.
+A whole-tile DRC with all layers was not run, and the change needs a tile rebuild and then a top rebuild, so it was kept as a trial at first.
+
+Tile with one VIA45 per SRAM landing
+------------------------------------
+
+The SRAM grid's connect in ``flow/tile/pdn.tcl`` now limits each landing to one cut (``-max_rows 1 -max_columns 1``), as in the trial above, and the tile was rebuilt by ``make tile-final`` from the same synthesis at eight threads (floorplan to GDS in 70 minutes, 65 of them in detailed routing, which ended at 0 violations).
+The rebuild placed and routed the tile exactly as before: its final netlist and its SPEF (past the header's date) are identical, its final DEF differs only in the SRAM landings (one via definition fewer, and the 88 landing vias of each supply net), and the top's tile views written from it (LEF and the three Liberty views, one corner a session) are byte for byte the ones the top was built on.
+So the top's clock tree, routing and everything before them stand unchanged, and only the top's finishing stage, which merges the tile's GDS, runs again.
+
+Its whole sign-off run (``signoff run signoff/mld_tile.toml -j 4 --record``, 31 minutes) ends SIGNOFF PASS with 27 checks passed, and the record's 20 figures are unchanged (``runs/signoff.csv``).

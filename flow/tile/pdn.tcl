@@ -39,4 +39,8 @@ add_pdn_connect -grid {core} -layers {M4 M5}
 # cross it land on them.
 define_pdn_grid -name {sram} -voltage_domains {CORE} -macro -cells {fakeregfile_128x64} \
   -halo {1.08 1.08 1.08 1.08} -grid_over_boundary
-add_pdn_connect -grid {sram} -layers {M4 M5}
+
+# One VIA45 per landing. A cut array widens its M4 to the pin's full
+# 0.096 um, and with the SRAM's GDS empty that piece stands alone as an even
+# multiple of the M4 width (M4.W.3). The single via's M4 is 0.024 um tall.
+add_pdn_connect -grid {sram} -layers {M4 M5} -max_rows 1 -max_columns 1
