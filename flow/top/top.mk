@@ -99,7 +99,8 @@ STAMP_INPUTS_top-cts = $(TOP_CLOSURE) $(TOP_SDC) flow/top/pre_cts.tcl flow/top/p
   flow/top/balance_gates.tcl flow/top/scan_chains.tcl flow/scripts/scan_insert.tcl \
   $(TILE_VIEWS)/mld_tile_slow.lib $(TILE_VIEWS)/mld_tile_fast.lib
 STAMP_INPUTS_top-route = $(TOP_CLOSURE) flow/top/pre_global_route.tcl flow/top/post_global_route.tcl
-STAMP_INPUTS_top-final = $(TOP_CLOSURE) flow/top/pre_final_report.tcl flow/top/floating_fill.tcl $(TILE_RESULTS)/6_final.gds
+STAMP_INPUTS_top-final = $(TOP_CLOSURE) flow/top/pre_final_report.tcl flow/top/floating_fill.tcl \
+  flow/top/eco_vt.tcl flow/top/eco_procs.tcl $(TILE_RESULTS)/6_final.gds
 $(call stamp,top-cts): $(TILE_VIEW_FILES)
 $(call stamp,top-final): $(TILE_RESULTS)/6_final.gds
 
@@ -115,10 +116,31 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
 	rm -f $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_3_fillcell.odb $@
 	$(TOP_ORFS) DONT_USE_CELLS="$(DONT_USE_BASE)" do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# The tile's GDS is merged into the top's.
+# Finishing: the flow's fill step, then the threshold voltage ECO on the
+# routed database (flow/top/eco_vt.tcl): an extraction (round 0) and rounds
+# of one session each, until a round makes no swap or ECO_VT_ROUNDS have
+# run. Its last database becomes the fill step's result, from which the
+# flow writes the final database, netlist, DEF and SPEF. The tile's GDS is
+# merged into the top's.
+ECO_VT_ROUNDS ?= 4
+
 $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(call stamp,top-final)
-	rm -f $(TOP_RESULTS)/6_*.odb $(TOP_RESULTS)/6_final.*
-	$(TOP_ORFS) DONT_USE_CELLS="$(DONT_USE_BASE)" do-finish
+	rm -f $(TOP_RESULTS)/6_*.odb $(TOP_RESULTS)/6_final.* $(TOP_RESULTS)/6_1_eco_vt_*
+	$(TOP_ORFS) DONT_USE_CELLS="$(DONT_USE_BASE)" do-6_1_fill do-6_1_fill.sdc
+	mv $(TOP_RESULTS)/6_1_fill.odb $(TOP_RESULTS)/6_1_fill_unrepaired.odb
+	last=0; \
+	for round in $$(seq 0 $(ECO_VT_ROUNDS)); do \
+	  $(TOP_ORFS) DONT_USE_CELLS="$(DONT_USE_BASE)" ECO_VT_INPUT=6_1_fill_unrepaired.odb ECO_VT_ROUND=$$round \
+	    RUN_SCRIPT=$(CURDIR)/flow/top/eco_vt.tcl RUN_LOG_NAME_STEM=6_1_eco_vt_$$round run; \
+	  test -f $(TOP_RESULTS)/6_1_eco_vt_$$round.count || exit 1; \
+	  test $$round = 0 && continue; \
+	  test -s $(TOP_RESULTS)/6_1_eco_vt_$$round.count || exit 1; \
+	  last=$$round; \
+	  test "$$(cat $(TOP_RESULTS)/6_1_eco_vt_$$round.count)" != 0 || break; \
+	done; \
+	test $$last != 0 || exit 1; \
+	cp $(TOP_RESULTS)/6_1_eco_vt_$$last.odb $(TOP_RESULTS)/6_1_fill.odb
+	$(TOP_ORFS) DONT_USE_CELLS="$(DONT_USE_BASE)" do-6_final.sdc do-6_report elapsed
 	$(TOP_ORFS) DONT_USE_CELLS="$(DONT_USE_BASE)" do-gds
 	test -s $(TOP_RESULTS)/6_final.odb
 
