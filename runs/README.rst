@@ -341,6 +341,46 @@ Rows before the clock tree have no overflow or DRC figures.
      - 0 (801,572 um)
      - 56 after round 8 (router's count); 15 shorts
      - IR passes; 228 slew misses at SS
+   * - P, whole run
+     - top
+     - as run P
+     - whole sign-off run (``top_signoff_p_whole.txt``, ``--record``): SIGNOFF OPEN, 23 checks pass, every miss in ``signoff/pending``
+     - -53.6 at sign-off (67 endpoints)
+     - -1,195 at sign-off
+     - -5.7 func and -7.6 shift at sign-off (FF)
+     - 0 (801,572 um)
+     - 56 (router's count); 11 shorts (LVS); 260 M4.W.3 and 6 other DRC markers in 217 of 1,083 windows
+     - 228 slew misses at SS
+   * - tile with one VIA45 per SRAM landing
+     - tile
+     - synthesis of ``0342696``, flow of ``331cb86``
+     - ``make tile-final`` from the floorplan; whole run (``--record``): SIGNOFF PASS, 27 checks
+     - as before (identical netlist, SPEF and timing views)
+     - 
+     - as before
+     - 0
+     - 0 after round 27; 352 M4.W.3 markers of the kit's deck gone at the SRAM
+     - DEF differs only in the SRAM landings
+   * - PE, run P finished by the committed finishing stage
+     - top
+     - as run P, finishing stage of ``40fa8c2`` (threshold voltage ECO), the tile of ``331cb86``
+     - ``make top-final`` from run P's routed database; whole run (``top_signoff_pe.txt``, ``--record``): SIGNOFF OPEN, 23 checks pass, every miss in ``signoff/pending``
+     - -53.6 as routed, -21.6 at sign-off (4 endpoints)
+     - -1,195 as routed, -39.0 at sign-off
+     - -4.9 func and -7.0 shift at sign-off (FF); TT passes
+     - as run P
+     - 56 (router's count, no wire changed); 11 shorts (LVS); 4 M4.S.2 DRC markers in the north-strip window, no M4.W.3
+     - 494 swaps in four rounds (202 slew drivers, 167 setup cells to SLVT, 125 hold cells to RVT); 45 slew misses at SS
+   * - Q, hold margin of 20 ps (trial)
+     - top
+     - run P's placement, ``HOLD_SLACK_MARGIN=20`` on the command line
+     - tree and global route, not taken
+     - -66.0 after the global route's repairs
+     - -424.7 after the global route's repairs
+     - 8,980 buffers after the tree; -50.5 after the global route's repairs
+     - 0 (817,486 um)
+     - not run
+     - the global route's hold repair sat at -52 ps on the due flops for 32 minutes
    * - ECO trial on run I's final database
      - top
      - ``e4da238``, four threads

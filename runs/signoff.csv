@@ -32,11 +32,11 @@ mld_top,core_area_um2,104606
 mld_top,die_area_um2,106142
 mld_top,excepted_endpoints,1628
 mld_top,exceptions,18
-mld_top,hold_slack_ns,-0.00758
+mld_top,hold_slack_ns,-0.007009
 mld_top,max_delays_ns,2.5888
 mld_top,period_ns,0.8888
-mld_top,power_mw,110.581
-mld_top,setup_slack_ns,-0.053618
+mld_top,power_mw,110.593
+mld_top,setup_slack_ns,-0.021602
 mld_top,synth_cells,38010
 mld_top,timed_endpoints,42882
 mld_top,wire_length_um,707669

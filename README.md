@@ -8,7 +8,7 @@ The design is documented in `doc/` (specification, interface, integration notes 
 
 ![Routed tile: SRAM at the west edge, datapath to the east](runs/tile_routed.png)
 
-**Status: not signed off.** The tile is routed, has its GDS and passes its whole sign-off run (SIGNOFF PASS, 27 checks, made again on the current RTL). The top's latest whole sign-off run is run I2's (`runs/top_signoff_i2.txt`): run I's placement (RTL `e4da238`) with the committed grid, routed by the flow of `80d7532`. It ends SIGNOFF FAIL with 22 checks passed, among them bench, equivalence, coverage, mutants, gatesim, power, levels and, since the grid change, IR (VSS 1.41%, VDD 1.57%, against run I's 20.7% on VSS). Routing fails on the router's 48 violations and 6 shorts in one north-strip window, and five checks stay open on listed misses: setup -72.6 ps at SS, hold -9.8 ps at FF (-22.9 ps in shift), 26 slew misses at SS, clock pin slew at TT, the 6 shorts in LVS, and 260 DRC markers on the tile grid's landings over the SRAM's power pins plus 8 in the north-strip window. Run P, the committed flow rebuilt from run I's synthesis, was routed (56 router violations) and judged by sign-off's timing, IR, routing and LVS checks only (`runs/top_signoff_p.txt`): IR passes, setup -53.6 ps, hold -5.7 ps at FF (-7.6 ps in shift), 15 shorts and 228 slew misses at SS. A post-route repair in the router's session (`eco_procs.tcl`) reached -9.3 ps setup and +10.1 ps hold on run I2's estimates, but on run P it stopped the tool with a segmentation fault, so it is not in the flow (see open items and `runs/top_routing.rst`).
+**Status: not signed off.** The tile is routed, has its GDS and passes its whole sign-off run (SIGNOFF PASS, 27 checks), rebuilt with one VIA45 per SRAM supply landing (placement, routing and timing views unchanged). The top's latest whole sign-off run is run PE's (`runs/top_signoff_pe.txt`, recorded in `runs/signoff.csv`): run P's routed top (the committed flow from run I's synthesis) finished by the committed finishing stage, whose threshold voltage ECO swaps 494 cells without touching a wire, with the rebuilt tile's GDS merged. It ends SIGNOFF OPEN: 23 checks pass, and every miss stands in `signoff/pending`: setup -21.6 ps at SS on 4 endpoints (run P: -53.6 ps on 67), hold -4.9 ps at FF in func and -7.0 ps in shift (run P: -5.7 and -7.6 ps), 45 slew misses at SS (run P: 228), clock pin slew at TT on 4 pins, the router's 56 violations and 11 shorts in one north-strip window, and 4 M4 spacing markers in the same window (the 260 M4.W.3 markers of runs I2 and P are gone with the tile fix). The setup paths left start on the tree builder's separate tree for ungated flops, and the hold paths left have no cell between a tile output or port and the register or pin they reach, so neither is in a swap's reach (see open items and `runs/top_routing.rst`).
 
 ## RTL freeze
 
@@ -44,23 +44,23 @@ The outlines at freeze, which are now locked goals:
 | tile power at the workload, typical | | 12.2 mW | same |
 | top setup after the tree, SS | met | -19.4 ps, 2 endpoints (the feeder's input gate enable), under the flow's constraints (miss) | `runs/top_routing.rst`, run I |
 | top global route | no overflow | 0 overflowing edges, 796,783 um; after its repair setup -4.8 ps, hold -15.7 ps under the flow's constraints | run I |
-| top detailed route | no violations | 48 after nine rounds (miss; run I: 84; run B, on the old grid, had 0 after six) | run I2 |
-| top setup and hold after routing | met | run P: setup -53.6 ps at SS (67 endpoints, TNS -1,195 ps); hold -5.7 ps at FF in func (43 endpoints), -7.6 ps in shift (45 endpoints) (miss; run I2: -72.6, -9.8 and -22.9 ps; run I: -48.2, -25.6 and -28.7 ps) | run P's timing checks, `runs/top_signoff_p.txt`; run I2's whole run |
-| top slew after routing | 200 ps | 26 pins over at SS (worst 286 ps), 12 at TT and FF on clock leaf buffers whose branch crosses a tile row (miss; run I: 188 at SS) | run I2's whole run |
-| flat timing across the hierarchy | met | func slow: setup -48.2 ps, hold -19.8 ps; func fast: hold -25.6 ps, 2 of the 100 worst hold paths cross a tile boundary; shift: setup and hold met at both corners (hold +9.1 ps at fast, where sign-off's timing check finds -28.7 ps on `scan_in[8]`; the difference is not traced) (miss) | `make flat-timing` on run I's final netlist and the final tile's, with the whole runs' SPEFs |
-| top IR drop | 2% | VSS 1.41%, VDD 1.57% with the grid of `92bf068` (run I: VSS 20.7% on the four VSS rails along the tiles' halo edges) | run I2's whole run |
-| top LVS | clean | 6 shorts between signal nets, all at the router's unresolved violations in the north strip (miss; run I: 16) | same |
-| top DRC | clean | 260 M4.W.3 markers on the tile grid's landings over the SRAM's power pins, whose kit GDS is empty, and 6 M4 and 2 V4 spacing markers in the north-strip window (miss) | same, 217 of 1,083 windows |
-| top power at the workload (sign-off, typical) | | 110.7 mW (run I2 the same) | run I's and run I2's whole runs |
+| top detailed route | no violations | 56 after nine rounds (miss; run I2: 48, run I: 84; run B, on the old grid, had 0 after six) | run P, and run PE, whose ECO keeps every wire |
+| top setup and hold after routing | met | setup -21.6 ps at SS (4 endpoints, TNS -39.0 ps); hold -4.9 ps at FF in func (11 endpoints), -7.0 ps in shift (13 endpoints), TT and SS met (miss; run P as routed: -53.6, -5.7 and -7.6 ps) | run PE's whole run, `runs/top_signoff_pe.txt` |
+| top slew after routing | 200 ps | 45 pins over at SS (worst 552 ps in the north-strip window), 2 at TT, 4 at FF (miss; run P as routed: 228, 12 and 8) | run PE's whole run |
+| flat timing across the hierarchy | met | func slow: setup -21.6 ps, hold -13.4 ps; func fast: hold -14.0 ps (190 endpoints), 99 of the 100 worst hold paths cross a tile boundary; shift: setup and hold met at both corners (hold +10.1 ps at fast) (miss) | `make flat-timing` on run PE's final netlist and the final tile's, with the whole runs' SPEFs |
+| top IR drop | 2% | VSS 1.41%, VDD 1.57% | run PE's whole run (run I2 and run P the same) |
+| top LVS | clean | 11 shorts between signal nets, all at the router's unresolved violations in the north strip (miss; run I2: 6, run I: 16) | run PE's whole run |
+| top DRC | clean | 4 M4.S.2 markers at x 361.6 to 362.3 um, y 181.6 to 182.2 um in the north-strip window, where detailed routing left its violations (miss; runs I2 and P also had 260 M4.W.3 markers on the tile grid's SRAM landings, gone with the tile fix) | run PE's whole run, 217 of 1,083 windows |
+| top power at the workload (sign-off, typical) | | 110.6 mW (run P the same, run I 110.7) | run PE's whole run |
 | top clock balance | tiles' flops with the top's | top flops 568 to 613 ps (p10 to p90), tile flops about 590 ps | `runs/top_clock_tree.rst` |
-| scan shift, every chain | returns its pattern | 10 of 10 chains on run I's final top netlist with the final tiles (47,374 flops) | `make gatesim` on the final netlists |
-| four-state reset | no control output unknown | none unknown: final tile netlist and run I's final top netlist | same |
-| idle power | at most 15% of full load | 10.3% (7.0% on the placed top with ideal clocks) | `make power` on run I's final top netlist with its SPEF and the final tile's: every tile replayed at gate level, the top register-mapped with its built tree |
+| scan shift, every chain | returns its pattern | 10 of 10 chains on run PE's final top netlist with the final tiles (47,374 flops) | `make gatesim` on the final netlists |
+| four-state reset | no control output unknown | none unknown: final tile netlist and run PE's final top netlist | same |
+| idle power | at most 15% of full load | 10.3% (7.0% on the placed top with ideal clocks) | `make power` on run PE's final top netlist with its SPEF and the final tile's (run I's gave the same ratios): every tile replayed at gate level, the top register-mapped with its built tree |
 | half-rate power | at most 55% of full load | 54.2% (52.6% placed) | same |
 | tile standard-cell power, full load window | | 17.7 mW per tile; top's own logic 29.4 mW; SRAM 49.5 mW for the eight tiles | same |
-| flop gating share | as the plan | tile 99.87%, top 96.90% | `make level-metrics` on the final tile and run I's final top, with the whole runs' SPEFs |
-| SLVT share | at most 28% of cells | tile 0.41%, top 1.35% | same |
-| top utilization, flop clock arrival | | 29.0% of the core outside the tiles' halos; flops 560 to 680 ps at SS (mean 591), 329 to 436 ps at FF | same |
+| flop gating share | as the plan | tile 99.87%, top 96.90% | `make level-metrics` on the final tile and run PE's final top, with the whole runs' SPEFs |
+| SLVT share | at most 28% of cells | tile 0.41%, top 2.34% (1.35% before the finishing ECO) | same |
+| top utilization, flop clock arrival | | 28.8% of the core outside the tiles' halos; flops 605 to 679 ps at SS (mean 634), 364 to 419 ps at FF | same |
 
 Every figure names its run, and the run table is `runs/README.rst`.
 The SRAM has a typical-only view (derated 10%), so its paths are estimates.
@@ -68,16 +68,16 @@ The SRAM has a typical-only view (derated 10%), so its paths are estimates.
 ### Open items and known weaknesses
 
 - Against the first whole run (RTL of `18c0c5c`), run I's whole run removed the supply stacks' 51,433 DRC markers and their LVS short and improved setup from -247.6 to -48.2 ps, but its VSS drop rose from 12.2% to 20.7%, traced to the four VSS rails along the tiles' halo edges that the M3 straps stopped short of. The grid of `92bf068` cuts its straps back less at the tiles and gives the channel's M5 VSS straps full stacks to M8, and run I2's whole run (run I's placement with that grid) passes IR at 1.57%. Run I2 was routed with a second electrical repair at global routing, since taken out, which is why its setup (-72.6 ps) is worse than run I's.
-- The 260 DRC markers sit on the tile grid's VIA45 landings over the SRAM's M4 power pins, 0.096 um tall, an even multiple of M4's minimum width; the kit's SRAM has an abstract and an empty GDS cell, so each landing stands alone. One VIA45 per landing clears them on a tile floorplan with an unchanged abstract (`runs/trials/tile_sram_landing.diff`, `runs/tile_closure.rst`); it needs a tile rebuild and then a top rebuild. The tile's own DRC sample of 36 windows missed the SRAM, which is why its whole run passes.
+- The 260 DRC markers of runs I2 and P sat on the tile grid's VIA45 landings over the SRAM's M4 power pins, 0.096 um tall, an even multiple of M4's minimum width; the kit's SRAM has an abstract and an empty GDS cell, so each landing stood alone. The tile grid now puts one VIA45 on each landing (`flow/tile/pdn.tcl`, `331cb86`), and the rebuilt tile is otherwise the same layout: identical netlist, SPEF and timing views, and a DEF that differs only in those vias (`runs/tile_closure.rst`). In the top's GDS with the rebuilt tile merged (run PE's whole run, 217 of 1,083 windows), the 260 markers are gone and 4 M4.S.2 markers remain, all in the north-strip window where detailed routing left its violations. The tile's own DRC sample of 36 windows misses the SRAM, which is why its whole run passed before the fix.
 - Run I (RTL of `e4da238`, flow of `df3f202`) cleared the combiner's partial sums: placed -1.2 ps, -19.4 ps after the tree, -4.8 ps after global routing. Restitching the chains by gate clone cut the hold repair at global routing from 43 to 23 minutes. Its hold misses after global routing (-15.7 ps) sit on the holdings' `due` flops: the tree builder gives the gate pins and the ungated flops separate trees that share about 80 of 700 ps, and the 5% derates act on the rest. A trial with the ungated flops behind branch buffers (run K) built one tree and halved the hold buffers, but lost 70 ps of setup after global routing, and was not taken.
-- Post-route repair. An ECO trial on run I's final database (repair on extracted wires, incremental routing of the changed nets) cut setup TNS from -1,015.2 to -334.2 ps but left hold at -17.1 ps on the `due` flops and 265 router violations against 84. A separate session that repaired run I2's routed database and called the router again laid every net once more over the old wires (two million violations in the first round, stopped). A repair in the router's own session was then written (`flow/top/post_detail_route.tcl`, `9c5db96`): clock nets with slow edges get a buffer beside their far sinks, then electrical, setup and hold repair on the extracted wires, then delay buffers on single input pins with setup room for the hold misses left, and an incremental route. On run I2's routed database it reached setup -9.3 ps and hold +10.1 ps at FF on estimates before its incremental route; the second call of the router in one session routed cleanly on the flow's small ASAP7 example design (141 nets, 0 violations after four rounds). On run P the setup repair stopped the tool with a segmentation fault in the router's pin access, which the router runs for every changed cell once it has routed in the session, so the hook is unset again and the post-route repair is still open. A threshold voltage swap alone (65 cells to SLVT) takes run P from -53.6 to -6.7 ps setup with hold unchanged, and sign-off's timing passed setup on it, but the global router that the swap needs loaded took the detailed wires off the 240 nets of the swapped cells, so it is not in the flow either (`runs/top_routing.rst`).
+- Post-route repair. Repairs that add or move cells after routing have not worked on the full top: an ECO on run I's final database with incremental routing left 265 router violations; a separate session that called the router again laid every net once more over the old wires (two million violations); a repair in the router's own session (`flow/top/post_detail_route.tcl`, `9c5db96`, reached -9.3 ps setup and +10.1 ps hold on run I2's estimates) stopped the tool with a segmentation fault in the router's pin access on run P, so its hook is unset. The finishing stage therefore repairs by threshold voltage swaps only (`flow/top/eco_vt.tcl`, `40fa8c2`), which keep every cell's outline and pin shapes and so every wire: an extraction in a session of its own, then rounds of one session each that time the last round's database, choose slew, setup and hold swaps with room in the other check, and write them. On run P it made 494 swaps in four rounds and took sign-off's setup from -53.6 to -21.6 ps, its TNS from -1,195 to -39 ps, and its SS slew misses from 228 to 45 (run PE). Inside one session the tool cannot time a swap (80 swaps read as -799.9 ps in the session against -28.1 ps from a fresh extraction, and reading the parasitics again stopped the tool), which is also why the earlier swap script on the first routed top was dropped; and the extraction reorders the routed wires, so the session that extracts writes no database (a first try that did lost ten short M2 pieces on their way to the GDS, found by sign-off's LVS). What is left needs cells added: hold buffers on tile outputs and ports, and a buffer beside the far sinks of the slow clock nets.
 - Run I's router leaves its last violations where global placement packed the register block and the combiner to 50% cell area and 11.2 signal pins per um2 (x 345 to 380 um at the top of the north strip; elsewhere in the strip 32% to 39% and 7.5 to 9.5). A placement density target of 0.45 instead of 0.55 (trial run L) lowered the densest placed window from 43.9% to 38.6% and its pins from 10.5 to 8.8 per um2, but stretched the sequencer's gate enables (-81.0 ps after the tree, -123.6 ps during the global route's repair), so it is not in the flow. Soft placement blockage stripes over a quarter of the strip under the register port's pins (trial M2, `runs/trials/top_relief_stripes.diff`) lowered the densest placed window to 41.9% and 9.4 pins per um2 at -1.4 ps placed, and went into the flow with `92bf068`. Run N, with them, placed at +0.6 ps, but its tree's hold repair stopped at -74.2 ps and its global route's setup repair ended at -85.4 ps on a clone of the sequencer's output gate enable, while run I's placement with the same grid (run I2) came through the tree and global routing at +0.2 ps setup and +10.0 ps hold. The stripes are therefore out of the flow again (`runs/trials/top_relief_stripes.diff` keeps them), and the north-strip window stays open.
 - Slews: run I's global route ended with 15 pins over 200 ps at SS although the flow's electrical repair ran before its timing repair, and the routed layout had 188. A second electrical repair at the end of global routing, 30% under the limit, was tried as a stage (`80d7532`) and taken out again (`1eeae61`): on run I's placement (run I2) it moved setup from +0.2 to -33.5 ps and hold from +10.0 to -5.4 ps, and the nets it repaired came back over 200 ps (up to 307 ps) after their incremental routes. The TT and FF misses are the nine leaf buffers on one clock net, which a bigger driver does not help (the wire sets the slew); that net needs a buffer of its own.
 - The tree builder gives the top's 325 ungated flops a tree of their own across both strips, and its long-wire repair then adds buffers branch by branch: run N's tree put two ungated flops of the feeder 285 ps apart at SS, and run I's due flops 125 ps behind the holding branch that launches into them at FF, which is where the hold repairs stop. Run O built the tree again on run N's placement with `CTS_BUF_DISTANCE` of 60 um: the builder's long-wire repair still found the same 10 long wires (average sink wire 228 um against 247 um), setup after the tree was -54.2 ps and its hold repair stopped at -60.1 ps, so the setting was taken out again. The tree's root sits in the channel between the tile rows, and its two branches cross the tile rows on 70 um wires to the feeder's ungated flops in the south strip and to the sequencer's, combiner's and register block's in the north; giving each strip's ungated flops a root of their own on the trunk, next to that strip's gates, is the next thing to try; run K's branch buffers per column, which left one tree above the gates and buffers, lost setup at global routing, so such roots must sit on the trunk's balanced part.
 - Run I's floorplan stitched its first chains with the scan order of `e4da238`, before the grouping by clock gate of `df3f202`; everything after it used `df3f202`. A rebuild from the committed files therefore gives a layout of the same kind, not the same layout.
 - Global placement of the top on the RTL of `554a37d` diverged (GPL-0307) in the column bands in all four tries: with the stock step bound, with a bound of 1.04 with and without timing-driven placement, and with 1.02. The bands' count registers are now placed by `flow/top/pre_global_place.tcl` and held until global placement is done.
-- `make signoff` has not been run from a clean checkout. The tile's part of it was rebuilt from the committed files in this pass and passes its whole run.
-- A threshold voltage swap script was tried on the first routed top and dropped, because sta's worst slack did not return to its value when the swaps were undone.
+- `make signoff` has not been run from a clean checkout. The tile was rebuilt from the committed files by `make tile-final` and passes its whole run. The top's synthesis and floorplan were rebuilt by make from the committed files once (set off by the power target, whose inputs reach back to the top's flow when its stage stamps are missing, and stopped during placement): both came out byte for byte as run I's, from which run P was built.
+- A hold margin of 20 ps before routing (run Q, run P's placement) put 8,980 hold buffers in at the tree (1,384 at 10 ps) and left global routing at -66.0 ps setup and -50.5 ps hold against run P's -11.9 and -3.1 ps, so the margin stays at 10 ps (`runs/top_routing.rst`).
 - The power ratios on run I's final top netlist (idle 10.3%, half-rate 54.2%) pass their limits but not the plan's budgets of 8% and 54%, shown in the report; on the placed top with ideal clocks they were 7.0% and 52.6%. The power check took the activity of the 271 clock gate clones from their original gates, since `833aef9`; before that it refused the final netlist.
 - The first routed tile came from a synthesis that did not match the committed RTL; it failed equivalence and the final-netlist bench and was rebuilt (see `runs/tile_closure.rst`).
 - Six of the tile's control mutants survive its own draw and four of the top's; `signoff/pending` gives for each why no legal input reaches it or why only power changes.
