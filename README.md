@@ -97,7 +97,7 @@ The project needs the machine's installed tools: OpenROAD-flow-scripts in `$FLOW
 | `make tile-final` | tile clock tree, routing, fill, final database, SPEF and GDS |
 | `make top-views` | tile abstract (LEF and Liberty per corner, one corner a session) from the final tile |
 | `make top-place` | top synthesized, floorplanned and placed (`build/mld_top/placed.odb`) |
-| `make top-final` | top clock tree, routing, fill, final database, SPEF and GDS with the tile merged |
+| `make top-final` | top clock tree, routing, fill, the threshold voltage ECO on the routed database, final database, SPEF and GDS with the tile merged |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels under `build/handoff/` |
 | `make signoff` | both levels to GDS, the whole sign-off run of each, and the project's own checks |
 | `make gatesim` | scan shift through every chain and the four-state reset check, on the final netlists |
