@@ -98,7 +98,7 @@ The project needs the machine's installed tools: OpenROAD-flow-scripts in `$FLOW
 | `make top-views` | tile abstract (LEF and Liberty per corner, one corner a session) from the final tile |
 | `make top-place` | top synthesized, floorplanned and placed (`build/mld_top/placed.odb`) |
 | `make top-final` | top clock tree, routing, fill, the threshold voltage ECO on the routed database, final database, SPEF and GDS with the tile merged |
-| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels under `build/handoff/` |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels under `build/handoff/` (made from the final tile and run PE) |
 | `make signoff` | both levels to GDS, the whole sign-off run of each, and the project's own checks |
 | `make gatesim` | scan shift through every chain and the four-state reset check, on the final netlists |
 | `make power` | idle, half-rate and full-load power on the final netlists: every tile replayed at gate level from the bench's port record, the top's own logic from its register activity |
