@@ -70,7 +70,7 @@ The SRAM has a typical-only view (derated 10%), so its paths are estimates.
 - Against the first whole run (RTL of `18c0c5c`), run I's whole run removed the supply stacks' 51,433 DRC markers and their LVS short and improved setup from -247.6 to -48.2 ps, but its VSS drop rose from 12.2% to 20.7%, traced to the four VSS rails along the tiles' halo edges that the M3 straps stopped short of. The grid of `92bf068` cuts its straps back less at the tiles and gives the channel's M5 VSS straps full stacks to M8, and run I2's whole run (run I's placement with that grid) passes IR at 1.57%. Run I2 was routed with a second electrical repair at global routing, since taken out, which is why its setup (-72.6 ps) is worse than run I's.
 - The 260 DRC markers of runs I2 and P sat on the tile grid's VIA45 landings over the SRAM's M4 power pins, 0.096 um tall, an even multiple of M4's minimum width; the kit's SRAM has an abstract and an empty GDS cell, so each landing stood alone. The tile grid now puts one VIA45 on each landing (`flow/tile/pdn.tcl`, `331cb86`), and the rebuilt tile is otherwise the same layout: identical netlist, SPEF and timing views, and a DEF that differs only in those vias (`runs/tile_closure.rst`). In the top's GDS with the rebuilt tile merged (run PE's whole run, 217 of 1,083 windows), the 260 markers are gone and 4 M4.S.2 markers remain, all in the north-strip window where detailed routing left its violations. The tile's own DRC sample of 36 windows misses the SRAM, which is why its whole run passed before the fix.
 - Run I (RTL of `e4da238`, flow of `df3f202`) cleared the combiner's partial sums: placed -1.2 ps, -19.4 ps after the tree, -4.8 ps after global routing. Restitching the chains by gate clone cut the hold repair at global routing from 43 to 23 minutes. Its hold misses after global routing (-15.7 ps) sit on the holdings' `due` flops: the tree builder gives the gate pins and the ungated flops separate trees that share about 80 of 700 ps, and the 5% derates act on the rest. A trial with the ungated flops behind branch buffers (run K) built one tree and halved the hold buffers, but lost 70 ps of setup after global routing, and was not taken.
-- Post-route repair. Repairs that add or move cells after routing have not worked on the full top: an ECO on run I's final database with incremental routing left 265 router violations; a separate session that called the router again laid every net once more over the old wires (two million violations); a repair in the router's own session (`flow/top/post_detail_route.tcl`, `9c5db96`, reached -9.3 ps setup and +10.1 ps hold on run I2's estimates) stopped the tool with a segmentation fault in the router's pin access on run P, so its hook is unset. The finishing stage therefore repairs by threshold voltage swaps only (`flow/top/eco_vt.tcl`, `40fa8c2`), which keep every cell's outline and pin shapes and so every wire: an extraction in a session of its own, then rounds of one session each that time the last round's database, choose slew, setup and hold swaps with room in the other check, and write them. On run P it made 494 swaps in four rounds and took sign-off's setup from -53.6 to -21.6 ps, its TNS from -1,195 to -39 ps, and its SS slew misses from 228 to 45 (run PE). Inside one session the tool cannot time a swap (80 swaps read as -799.9 ps in the session against -28.1 ps from a fresh extraction, and reading the parasitics again stopped the tool), which is also why the earlier swap script on the first routed top was dropped; and the extraction reorders the routed wires, so the session that extracts writes no database (a first try that did lost ten short M2 pieces on their way to the GDS, found by sign-off's LVS). What is left needs cells added: hold buffers on tile outputs and ports, and a buffer beside the far sinks of the slow clock nets.
+- Post-route repair. Repairs that add or move cells after routing have not worked on the full top: an ECO on run I's final database with incremental routing left 265 router violations; a separate session that called the router again laid every net once more over the old wires (two million violations); a repair in the router's own session (`flow/top/post_detail_route.tcl`, `9c5db96`, reached -9.3 ps setup and +10.1 ps hold on run I2's estimates) stopped the tool with a segmentation fault in the router's pin access on run P, so its hook is unset. The finishing stage therefore repairs by threshold voltage swaps only (`flow/top/eco_vt.tcl`, `40fa8c2`), which keep every cell's outline and pin shapes and so every wire: an extraction in a session of its own, then rounds of one session each that time the last round's database, choose slew, setup and hold swaps with room in the other check, and write them. On run P it made 494 swaps in four rounds and took sign-off's setup from -53.6 to -21.6 ps, its TNS from -1,195 to -39 ps, and its SS slew misses from 228 to 45 (run PE). Inside one session the tool cannot time a swap (80 swaps read as -799.9 ps in the session against -28.1 ps from a fresh extraction, and reading the parasitics again stopped the tool), which is also why the earlier swap script on the first routed top was dropped; and the extraction reorders the routed wires, so the session that extracts writes no database (a first try that did lost ten short M2 pieces on their way to the GDS, found by sign-off's LVS). What is left needs cells added: hold buffers on tile outputs and ports, and a buffer beside the far sinks of the slow clock nets. A probe of 26 such hold buffers on run PE, routed by the metal-only ECO steps in a fresh session, stopped in the router's first round with DRT-1231 (a pin without access point) after the router had taken on every net (`runs/top_routing.rst`).
 - Run I's router leaves its last violations where global placement packed the register block and the combiner to 50% cell area and 11.2 signal pins per um2 (x 345 to 380 um at the top of the north strip; elsewhere in the strip 32% to 39% and 7.5 to 9.5). A placement density target of 0.45 instead of 0.55 (trial run L) lowered the densest placed window from 43.9% to 38.6% and its pins from 10.5 to 8.8 per um2, but stretched the sequencer's gate enables (-81.0 ps after the tree, -123.6 ps during the global route's repair), so it is not in the flow. Soft placement blockage stripes over a quarter of the strip under the register port's pins (trial M2, `runs/trials/top_relief_stripes.diff`) lowered the densest placed window to 41.9% and 9.4 pins per um2 at -1.4 ps placed, and went into the flow with `92bf068`. Run N, with them, placed at +0.6 ps, but its tree's hold repair stopped at -74.2 ps and its global route's setup repair ended at -85.4 ps on a clone of the sequencer's output gate enable, while run I's placement with the same grid (run I2) came through the tree and global routing at +0.2 ps setup and +10.0 ps hold. The stripes are therefore out of the flow again (`runs/trials/top_relief_stripes.diff` keeps them), and the north-strip window stays open.
 - Slews: run I's global route ended with 15 pins over 200 ps at SS although the flow's electrical repair ran before its timing repair, and the routed layout had 188. A second electrical repair at the end of global routing, 30% under the limit, was tried as a stage (`80d7532`) and taken out again (`1eeae61`): on run I's placement (run I2) it moved setup from +0.2 to -33.5 ps and hold from +10.0 to -5.4 ps, and the nets it repaired came back over 200 ps (up to 307 ps) after their incremental routes. The TT and FF misses are the nine leaf buffers on one clock net, which a bigger driver does not help (the wire sets the slew); that net needs a buffer of its own.
 - The tree builder gives the top's 325 ungated flops a tree of their own across both strips, and its long-wire repair then adds buffers branch by branch: run N's tree put two ungated flops of the feeder 285 ps apart at SS, and run I's due flops 125 ps behind the holding branch that launches into them at FF, which is where the hold repairs stop. Run O built the tree again on run N's placement with `CTS_BUF_DISTANCE` of 60 um: the builder's long-wire repair still found the same 10 long wires (average sink wire 228 um against 247 um), setup after the tree was -54.2 ps and its hold repair stopped at -60.1 ps, so the setting was taken out again. The tree's root sits in the channel between the tile rows, and its two branches cross the tile rows on 70 um wires to the feeder's ungated flops in the south strip and to the sequencer's, combiner's and register block's in the north; giving each strip's ungated flops a root of their own on the trunk, next to that strip's gates, is the next thing to try; run K's branch buffers per column, which left one tree above the gates and buffers, lost setup at global routing, so such roots must sit on the trunk's balanced part.
