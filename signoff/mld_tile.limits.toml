@@ -30,3 +30,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.025]
+
+# outline at RTL freeze: 134.784 x 66.960 um, 2:1 at 54% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 9025.2
