@@ -63,7 +63,9 @@ proc m5_strap_centres {x_low x_high} {
 }
 
 # M5 tracks free for pins: outside the bands, two tracks from any strap,
-# and only every other track so each pin has an open neighbour
+# and only every other track so each pin has an open neighbour. The last
+# track of a period is left out too, since it lies one pitch from the next
+# band's blockage.
 proc m5_pin_xs {x_low x_high} {
   lassign [m5_band_settings] period tracks strap_every
   set xs [m5_track_xs]
@@ -75,7 +77,7 @@ proc m5_pin_xs {x_low x_high} {
   set free {}
   for {set index 0} {$index < [llength $xs]} {incr index} {
     set slot [expr {$index % $period}]
-    if {$slot < $tracks + 1 || ($slot - $tracks) % 2 == 0} {
+    if {$slot < $tracks + 1 || ($slot - $tracks) % 2 == 0 || $slot == $period - 1} {
       continue
     }
     set x [lindex $xs $index]
