@@ -2,42 +2,462 @@ Homespun-MLD integration notes
 ==============================
 
 Homespun-MLD is one of the blocks along the package edge of the compute chiplet.
-These notes give what the chip needs to know to place and connect it.
-Ports, registers and reset behaviour are in the interface description.
+It comes as one hard block, ``mld_top``, of 561.600 by 189.000 um, which holds the top's own logic (feeder, LMS combiner, sequencer and register port) and eight placed copies of the hardened tile ``mld_tile``.
+``make handoff`` writes its views under ``build/handoff/``: the GDS with the tiles merged, the LEF, Liberty at the slow, typical and fast corners, the netlist, the SPEF and the constraints of both modes.
+These notes give what the views don't show.
+Ports, registers and reset behaviour are in the Homespun-MLD interface description.
 
-Placement and pins
-------------------
+The block is not signed off.
+The views are those of run PE, the top's latest whole sign-off run, and of the tile's whole run on the tile of commit ``331cb86``, and the last section lists what is still open.
 
-The block is a rectangle of about 3:1, laid with its long side along the package edge.
-Samples, ``clk``, ``rst_n``, ``scan_en`` and ``scan_in`` are on the south edge, facing the front end.
-Decisions, the register port, ``reg_clk``, ``reg_rst_n`` and ``scan_out`` are on the north edge, facing the flit layer.
-Signals use M1 to M7 inside the block, and power uses M8 and M9.
+Outline and pins
+----------------
 
-Clocks and timing budgets
--------------------------
+The block is laid with its long side along the package edge, the south edge facing the front end and the north edge facing the flit layer.
+Every signal pin is an M5 shape of 0.024 by 0.192 um on the die edge, and every bus runs in bit order from west to east.
+Signals use M1 to M7 inside the block and power uses M8 and M9, and the abstract blocks M1 to M9 over the whole outline, so no chip wire can cross the block.
 
-============  ========  ===============================================================
-clock         period    budget outside the block
-============  ========  ===============================================================
-``clk``       888.8 ps  samples arrive 355 ps after the clock, decisions are needed 440 ps after it
-``reg_clk``   5 ns      register requests arrive 2.25 ns after the clock, acknowledge leaves 2.25 ns before it
-============  ========  ===============================================================
+The pins of run PE's final layout, with the x of the pin centres:
 
-The budgets count from the mean clock arrival at the block's port registers.
-The two clocks are asynchronous, and every crossing goes through a two-flop synchronizer.
-Each port is specified against a ``BUFx2`` driver and a 5 fF load.
-In scan shift both clocks run at 100 MHz with 4 ns budgets on every port.
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 8 24 8
 
-Power
------
+   * - pins
+     - count
+     - edge
+     - x (um)
+     - layer
+   * - ``smp_valid``
+     - 1
+     - S
+     - 23.580
+     - M5
+   * - ``smp_data[0]`` to ``[215]``
+     - 216
+     - S
+     - 25.884 to 537.996
+     - M5
+   * - ``scan_in[0]`` to ``[7]``
+     - 8
+     - S
+     - 60.540 to 487.596, in pairs
+     - M5
+   * - ``rst_n``
+     - 1
+     - S
+     - 274.812
+     - M5
+   * - ``scan_en``
+     - 1
+     - S
+     - 277.788
+     - M5
+   * - ``clk``
+     - 1
+     - S
+     - 280.812
+     - M5
+   * - ``scan_in[8]``, ``scan_in[9]``
+     - 2
+     - S
+     - 283.788, 286.812
+     - M5
+   * - ``scan_out[0]`` to ``[7]``
+     - 8
+     - N
+     - 129.276 to 556.332, in pairs
+     - M5
+   * - ``dec_valid``
+     - 1
+     - N
+     - 203.244
+     - M5
+   * - ``dec_data[0]`` to ``[29]``
+     - 30
+     - N
+     - 205.404 to 268.476
+     - M5
+   * - ``scan_out[8]``, ``scan_out[9]``
+     - 2
+     - N
+     - 277.788, 283.788
+     - M5
+   * - ``reg_rst_n``, ``reg_req``, ``reg_write``
+     - 3
+     - N
+     - 292.524, 293.484, 294.492
+     - M5
+   * - ``reg_addr[0]`` to ``[7]``
+     - 8
+     - N
+     - 295.452 to 302.316
+     - M5
+   * - ``reg_wdata[0]`` to ``[31]``
+     - 32
+     - N
+     - 303.276 to 333.660
+     - M5
+   * - ``reg_clk``
+     - 1
+     - N
+     - 336.972
+     - M5
+   * - ``reg_ack``
+     - 1
+     - N
+     - 340.428
+     - M5
+   * - ``reg_rdata[0]`` to ``[31]``
+     - 32
+     - N
+     - 341.676 to 381.228
+     - M5
+   * - ``VDD``
+     - 65 straps
+     - all
+     - 6.848 to 559.808, every 8.64
+     - M9
+   * - ``VSS``
+     - 65 straps
+     - all
+     - 3.648 to 556.608, every 8.64
+     - M9
 
-The block's top straps are on M8 and M9.
-Its static drop is signed off with the supply taken at bump sites on a 40 um pitch for each rail over the block, so the chip must feed it at least that densely.
+The scan pins of tiles ``k`` and ``k + 4`` sit side by side at the ends of column ``k``: ``scan_in`` at 60.540 and 62.508, 202.236 and 204.204, 343.932 and 345.900, and 485.628 and 487.596 um, ``scan_out`` at 129.276 and 131.244, 270.972 and 272.940, 412.668 and 414.636, and 554.364 and 556.332 um.
+The supply straps are 1.6 um wide and run the full height, from y 1.071 to 187.929 um.
+
+Inside, the tiles sit in two rows of four, all in R0, with their origins at x 0.864, 142.560, 284.256 and 425.952 um and y 23.760 um (tiles 0 to 3) and 99.360 um (tiles 4 to 7).
+
+Clocks
+------
+
+The two clocks are asynchronous, and every crossing between them goes through a two-flop synchronizer.
+There is no generated clock.
+The port budgets count from the mean clock arrival at the block's port registers, so the chip's tree should treat each clock pin as a sink with that insertion delay: the front end and the flit layer then launch and capture on the edge that the block's port registers see.
+These arrivals and the spread of the port registers around them are sign-off's figures on run PE's extracted layout:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 12 30 32
+
+   * - clock
+     - pin
+     - period
+     - mean arrival at the port registers, SS / TT / FF
+     - port register skew, SS / TT / FF (limit)
+   * - ``clk``
+     - S, x 280.812
+     - 888.8 ps
+     - 579.3 / 436.4 / 355.8 ps (248 registers)
+     - 32.9 / 23.9 / 18.8 ps (44.4 ps)
+   * - ``reg_clk``
+     - N, x 336.972
+     - 5 ns
+     - 168.8 / 121.6 / 95.1 ps (52 registers)
+     - 17.2 / 14.4 / 13.1 ps (250 ps)
+
+Behind the ports, ``clk`` reaches the top's 10,004 flops between 605.4 and 679.2 ps at SS (mean 633.5 ps) and between 364.0 and 419.0 ps at FF, and the clock pins of the eight tiles, whose own trees take 426.6 to 474.3 ps at SS and 239.4 to 276.0 ps at FF from the tile's pin to its flops.
+``reg_clk`` reaches 58 flops between 167.3 and 191.4 ps at SS.
+Those figures are ``make level-metrics`` on run PE's final top and on the final tile, with parasitics estimated from placement.
+In scan shift both clocks run at 100 MHz.
+
+Port budgets
+------------
+
+Each port is timed against a ``BUFx2_ASAP7_75t_R`` driver and a 5 fF load.
+The functional mode gives these delays outside the block, counted from the clock at the mean port register arrival:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 48
+
+   * - ports
+     - clock
+     - delay outside the block
+   * - ``smp_valid``, ``smp_data``
+     - ``clk``
+     - input delay at most 355 ps, at least 0
+   * - ``dec_valid``, ``dec_data``
+     - ``clk``
+     - output delay at most 440 ps, at least 0
+   * - ``reg_rst_n``, ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
+     - ``reg_clk``
+     - input delay at most 2.25 ns, at least 0
+   * - ``reg_ack``, ``reg_rdata``
+     - ``reg_clk``
+     - output delay at most 2.25 ns, at least 0
+   * - ``rst_n``, ``scan_in``, ``scan_out``
+     - ``clk`` (``scan_in[9]``, ``scan_out[9]``: ``reg_clk``)
+     - no budget; at most one compute period (888.8 ps) from or to the pin, no hold check
+
+In scan shift every port has 4 ns in and out, and ``scan_en`` is held high (low in functional mode).
+In run PE every port path meets its budget except two in shift mode at FF: ``scan_in[0]`` and ``scan_in[1]`` into the scan inputs of tiles 0 and 1 miss hold by 7.0 and 1.3 ps with the input delay of 0.
+Until the block gets delay cells there, the tester's paths to those pins need that much hold of their own.
+
+Resets
+------
+
+Both resets are active low and enter through a two-flop synchronizer in their own domain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 28 44
+
+   * - reset
+     - pin
+     - minimum length
+     - notes
+   * - ``rst_n``
+     - S, x 274.812
+     - 32 ``clk`` cycles and 4 ``reg_clk`` cycles
+     - may be asserted asynchronously; samples are taken from the 8th ``clk`` cycle after it rises, and ``reg_ack`` is low no later than 22 ns after it falls
+   * - ``reg_rst_n``
+     - N, x 292.524
+     - 4 ``reg_clk`` cycles
+     - timed as a register port input; ``reg_ack`` is low no later than 17.5 ns after it falls
+
+The length of ``rst_n`` covers its synchronizer, the reset pipeline to the tiles, the clock gate latch, the eight-cycle slot loop that clears the survivor store and the register side's synchronizer, as the Homespun-MLD specification derives in its section on resets.
+
+Supply grid and static drop
+---------------------------
+
+The chip feeds the block on its M9 straps.
+The static drop that sign-off judges assumes one bump site per rail every 40 um in x and y over the block, with the VSS grid offset by 20 um from the VDD grid in both directions and each site on its rail's nearest M9 strap (70 VDD and 56 VSS sites in the sign-off configuration's sources).
+The chip must feed each rail at least that densely, or the figures below do not hold.
+
+The 3% drop per rail is shared as 2% in the top and 1% in each tile.
+The top's grid has M1 and M2 rails, M3 straps every 3.456 um under its M5 straps, M4 straps every 6.48 um, and an M8 and M9 mesh of 1.6 um straps every 8.64 um, with stacks of four cut rows from M8 onto its own M5 straps and onto the tiles' M5 straps.
+The tile's M5 straps are its supply pins, a VDD and VSS pair every 4.608 um between the reserved bands below, and its IR check is fed at the 232 points per rail where the top's stacks land on them over tile 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 60
+
+   * - level
+     - share
+     - static drop at the workload, typical corner
+   * - ``mld_top`` (run PE)
+     - 2%
+     - VSS 1.41% (9.85 mV) at tile 0's supply pins, VDD 1.57% (11.0 mV) at tile 7's
+   * - ``mld_tile`` (whole run on ``331cb86``)
+     - 1%
+     - VSS 0.67% (4.66 mV) and VDD 0.62% (4.36 mV), both worst at the SRAM; 0.57% before the tile grid took one via per SRAM supply landing
+
+Run PE's sign-off power at the workload is 110.6 mW, of which 97.5 mW are the eight tiles at their own run's 12.2 mW each.
 Each SRAM is counted at 4 mW until a characterized model exists.
-The 3% drop per rail is shared as 2% in the top level and 1% inside each tile.
+
+M5 tracks over the tiles
+------------------------
+
+The top's buses to the farther tile of each column run on M5 over the nearer tile, and on M6 and M7.
+The tile reserves one third of its M5 tracks for them in evenly spaced bands: of every 24 tracks (1.152 um at the 0.048 um pitch, the first track at x 0.012 um in tile coordinates), tracks 0 to 7 are blocked inside the tile and left open in its abstract, which gives 117 bands across the tile.
+The tile's supply straps sit between the bands in every fourth period, and its pins sit on every other track of the rest, at least two tracks from a strap.
+
+The pin script now also leaves the last track of each period free, because a pin there lies one pitch from the next band's blockage (``flow/scripts/m5_bands.tcl``, commit ``821a587``).
+The tile in the hand-off predates that change and still has 43 of its 290 pins on that track.
+The router cleared the spacing markers there, and the change moves those pins only when the tile is built again, which changes its abstract, so the top must then be built again on it.
+
+SRAM model
+----------
+
+Each tile's SRAM (``fakeregfile_128x64``) comes with a typical Liberty view only and an empty GDS cell.
+Its own delays are therefore derated by 10% early and late at every corner, twice the 5% of the rest of the design, and every path into or out of it, in the tile and in the tile's timing views, is an estimate.
+Its clock to output is about 218 ps at SS.
+
+Tile views and flat timing
+--------------------------
+
+The top's sign-off times the tiles through their Liberty views.
+``make flat-timing`` instead links run PE's final netlist with the final tile's, each tile copy with its own extracted parasitics, and it finds more hold miss at the tile boundary than the views show:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - check (func mode unless named)
+     - top with the tile views (run PE's sign-off)
+     - flat (``make flat-timing`` on run PE)
+   * - setup at slow
+     - -21.6 ps
+     - -21.6 ps
+   * - hold at slow
+     - +9.1 ps
+     - -13.4 ps (9 endpoints)
+   * - hold at fast
+     - -4.9 ps (11 endpoints)
+     - -14.0 ps (190 endpoints)
+   * - hold at fast, shift mode
+     - -7.0 ps (13 endpoints)
+     - +10.1 ps
+
+In the flat run 99 of the 100 worst hold paths at fast cross a tile boundary, the worst from tile 3's count outputs into the combiner's count registers and from tile 7's result outputs into the sequencer's holding.
+**Not yet traced:** the gap between the tile views and flat timing (9.1 ps at fast and 22.5 ps at slow between the worst hold slacks) is not yet traced to its cause, so until it is the flat figures are the ones to use for hold at the tile boundary.
 
 Scan
 ----
 
-There are ten chains: ``scan_in[k]`` to ``scan_out[k]`` for tile ``k`` (0 to 7), chain 8 through the top's ``clk`` flops and chain 9 through its ``reg_clk`` flops.
-Every clock gate's test enable is ``scan_en``, so all gates are open in shift.
+There are ten chains: ``scan_in[k]`` to ``scan_out[k]`` through tile ``k`` (0 to 7), chain 8 through the top's ``clk`` flops and chain 9 through its ``reg_clk`` flops.
+Every clock gate's test enable is ``scan_en``, so every gate is open in shift.
+On run PE's final netlists every chain returns its pattern after its own length (47,374 flops in all, ``make gatesim``).
+
+Cell counts
+-----------
+
+The requirements planned 27,000 cells for the tile (at two survivors) and 14,000 for the top's own logic.
+The tile keeps that plan with a ceiling of 54,000.
+The top's plan is now 35,000 cells as synthesized, with a ceiling of 70,000, because the feeder's staging of sixteen vectors per tile is inherent to the block scheme.
+Note that sign-off's size check takes the figure in each limits file (54,000 and 70,000) as its planned count and passes up to 1.5 times that (81,000 and 105,000 cells), so the ceilings are kept by the tables below rather than by that check.
+Run PE's own check still read the earlier figure of 28,000 and passed 35,901 cells against 42,000.
+
+The tables count each level's synthesized netlist: run PE's, from run I's synthesis of commit ``e4da238``, and the final tile's, from the synthesis of ``0342696``.
+Logic cells leave out buffers and ties, as sign-off's size check does, and both totals equal that check's figures.
+The top's netlist keeps its hierarchy, so its split is exact.
+The tile's netlist is flat, so each cell is charged to the unit that its own name or its output net names, and an unnamed cell to the unit that most of its loads belong to, which makes the tile's split an attribution and its total exact.
+The tables come from:
+
+.. code-block:: text
+
+   python3 scripts/unit_cells.py build/mld_top/results/asap7/mld_top/base/1_2_yosys.v --top mld_top \
+     --macro mld_tile --liberty "$FLOW_HOME/platforms/asap7/lib/NLDM/*_TT_*.lib*"
+   python3 scripts/unit_cells.py build/mld_tile/results/asap7/mld_tile/base/1_2_yosys.v --top mld_tile \
+     --macro fakeregfile_128x64 --liberty "$FLOW_HOME/platforms/asap7/lib/NLDM/*_TT_*.lib*"
+
+The top's own logic:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - unit
+     - first estimate
+     - cells
+     - logic cells
+     - flops
+   * - feeder
+     - 9,500
+     - 19,165
+     - 17,985
+     - 5,999
+   * - of it, the eight staging banks
+     -
+     - 17,488
+     - 16,376
+     - 5,400
+   * - combiner, with its sums
+     - 2,000
+     - 10,031
+     - 9,719
+     - 2,246
+   * - sequencer, with its eight holdings
+     - 1,800
+     - 6,397
+     - 5,952
+     - 1,368
+   * - register port (registers, both sides of the port, reset)
+     - 700
+     - 2,413
+     - 2,244
+     - 449
+   * - top level
+     -
+     - 4
+     - 1
+     - 0
+   * - total (planned now 35,000, ceiling 70,000)
+     - 14,000
+     - 38,010
+     - 35,901
+     - 10,062
+
+The top's own logic is about 2.6 times its first estimate, and the staging banks are the largest part of it.
+Each bank has 675 flops: sixteen 36-bit vectors for its tile, the outgoing word and 63 of control.
+Its 16-to-1 read multiplexer over the 36 bits, with the control logic, adds about 1,370 cells, most of them NAND2, OA211, OR3 and inverters.
+A bank thus takes 2,047 logic cells, and the eight take 16,376, more than the feeder's whole estimate of 9,500.
+The rest of the overrun is spread, though: of the 21,901 logic cells above the estimate, the feeder gives 8,485, the combiner 7,719, the sequencer 4,152 and the register port 1,544.
+The combiner holds every tile's row of counts in the column bands (816 flops), the pipelined sum with its adders (886 flops, 408 of them in the column stage added after the RTL freeze) and the master (252 flops).
+Each of the sequencer's eight holdings keeps a captured and a held result with their sequence numbers and both due compares (142 flops a holding), and the register port holds the 36 coefficient shadows (252 flops) and the read multiplexer of the register map.
+
+The tile, with the plan's groups:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - units (plan's group)
+     - plan
+     - cells
+     - logic cells
+     - flops
+   * - filter and matrix banks
+     - 4,000
+     - 8,667
+     - 8,206
+     - 834
+   * - cancellation and branch metrics (distance)
+     - 9,000
+     - 4,873
+     - 4,582
+     - 368
+   * - candidates and selection
+     - 4,000
+     - 4,408
+     - 4,077
+     - 491
+   * - survivor state
+     - 4,500
+     - 1,626
+     - 1,520
+     - 602
+   * - error signs and counts (LMS counts)
+     - 2,500
+     - 7,317
+     - 6,912
+     - 1,421
+   * - slot control and SRAM port
+     - 2,000
+     - 1,808
+     - 1,676
+     - 280
+   * - tile level: edge registers, step pipeline, root, feeder and bank gates (gates)
+     - 1,000
+     - 1,360
+     - 1,352
+     - 668
+   * - total (ceiling 54,000)
+     - 27,000
+     - 30,059
+     - 28,325
+     - 4,664
+
+The SRAM macro is counted apart.
+The tile is 5% over its plan in logic cells, although it is built at one survivor and the plan was made at two.
+The survivor state and the distance array came out at a third and a half of their plan, while the filter with its banks is twice its plan and the LMS counts (two banks of 36 counters of 17 bits, 1,224 flops, with their adders) nearly three times.
+
+What is still open
+------------------
+
+Run PE's whole sign-off run ends SIGNOFF OPEN with 23 checks passed.
+Every miss stands in ``signoff/pending`` with its cause:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - check
+     - run PE
+   * - setup
+     - -21.6 ps at SS on 4 endpoints (TNS -39.0 ps), into the sequencer's output gate enable and ``combiner/sum/partial[152]``
+   * - hold
+     - -4.9 ps at FF in func (11 endpoints), -7.0 ps in shift (13 endpoints, the worst from ``scan_in[0]``); TT and SS met
+   * - slew
+     - 45 pins over 200 ps at SS, 2 at TT, 4 at FF, worst 552 ps in the north-strip window
+   * - clock pin slew
+     - 108.6 ps against 60 ps at TT on 4 of 10,062 clock pins
+   * - routing and LVS
+     - 56 router violations and 11 shorts between signal nets, all in one window of the north strip (x 352 to 373 um, y 179 to 185 um)
+   * - DRC
+     - 4 M4.S.2 markers in the same window, in 217 of 1,083 windows checked
+
+All of these lie inside the block, and none changes the pins, the outline or the supply grid above.
+The hold misses at ``scan_in[0]`` and ``scan_in[1]`` and the gap to flat timing are the ones that reach the chip's own timing.
