@@ -194,8 +194,10 @@ proc scan_head_net {bterm} {
 }
 
 # The pin that the chain's last QN drives: the scan output port itself or
-# the input of the buffer in front of it. A tie cell left from the RTL's
-# constant is removed.
+# the input of the buffers in front of it. A buffer counts only while it
+# drives nothing but the chain, since after repair the last flop's QN can
+# reach its functional loads through the same buffer. A tie cell left from
+# the RTL's constant is removed.
 proc scan_tail_load {bterm} {
   set block [ord::get_db_block]
   set load $bterm
@@ -207,6 +209,9 @@ proc scan_tail_load {bterm} {
     }
     set inst [$driver getInst]
     if {[scan_is_buffer [$inst getMaster]]} {
+      if {[$net getITermCount] + [$net getBTermCount] > 2} {
+        break
+      }
       set load [scan_input_iterm $inst]
       set net [$load getNet]
       continue
