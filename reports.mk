@@ -101,7 +101,7 @@ METRICS_CLOCKS_mld_tile = clk
 METRICS_CLOCKS_mld_top = clk reg_clk
 METRICS_SCRIPTS = scripts/level_metrics.tcl scripts/report_common.tcl
 METRICS_FIGURES = core_area_um2 macro_area_um2 macro_halo_area_um2 std_cell_area_um2 utilization_pct cells \
-  flops clock_gates gated_flops flop_gating_pct slvt_cells slvt_count_pct slvt_area_pct
+  flops clock_gates open_clock_gates gated_flops flop_gating_pct slvt_cells slvt_count_pct slvt_area_pct
 METRICS_CLOCK_FIGURES = sinks_% insertion_min_%_ps insertion_mean_%_ps insertion_max_%_ps \
   arrival_spread_%_ps skew_setup_%_ps skew_hold_%_ps
 

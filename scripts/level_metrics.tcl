@@ -164,18 +164,63 @@ proc clock_driver {iterm} {
   return "NULL"
 }
 
-proc reached_through_gate {iterm} {
+# Net that a signal comes from, past any buffers
+proc signal_root {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver "NULL"
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver $other
+      }
+    }
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return $net
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return $net
+    }
+  }
+  error "level metrics: buffer chain deeper than 64 cells on [$net getName]"
+}
+
+# A gate whose enable is the inverse of its own test enable is open in every
+# cycle. The top puts its flops without an enable behind such gates, for the
+# clock tree's sake, so their flops count as ungated here.
+proc open_gate {gate} {
+  set test [[$gate findITerm SE] getNet]
+  set enable [[$gate findITerm ENA] getNet]
+  if {$test eq "NULL" || $enable eq "NULL"} {
+    return 0
+  }
+  set enable [signal_root $enable]
+  set inverter "NULL"
+  foreach other [$enable getITerms] {
+    if {[$other isOutputSignal]} {
+      set inverter [$other getInst]
+    }
+  }
+  if {$inverter eq "NULL" || ![string match INV* [[$inverter getMaster] getName]]} {
+    return 0
+  }
+  set input [[$inverter findITerm A] getNet]
+  return [expr {$input ne "NULL" && [signal_root $input] eq [signal_root $test]}]
+}
+
+# Kind of clock a flop gets: gated, open (behind a gate that is open in
+# every cycle) or ungated
+proc clock_kind {iterm} {
   for {set depth 0} {$depth < 64} {incr depth} {
     set driver [clock_driver $iterm]
     if {$driver eq "NULL"} {
-      return 0
+      return ungated
     }
     set name [[[$driver getInst] getMaster] getName]
     if {[string match ICG* $name]} {
-      return 1
+      return [expr {[open_gate [$driver getInst]] ? "open" : "gated"}]
     }
     if {![regexp {^(BUF|INV|CKINV|HB)} $name]} {
-      return 0
+      return ungated
     }
     set iterm "NULL"
     foreach input [[$driver getInst] getITerms] {
@@ -189,6 +234,10 @@ proc reached_through_gate {iterm} {
     }
   }
   error "level metrics: clock path deeper than 64 cells at [[$driver getInst] getName]"
+}
+
+proc reached_through_gate {iterm} {
+  return [expr {[clock_kind $iterm] eq "gated"}]
 }
 
 set register_pins {}
@@ -206,11 +255,16 @@ foreach {pin iterm} $register_pins {
   incr gated [reached_through_gate $iterm]
 }
 set gates 0
+set open_gates 0
 foreach inst [$block getInsts] {
-  incr gates [string match ICG* [[$inst getMaster] getName]]
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    incr gates
+    incr open_gates [open_gate $inst]
+  }
 }
 figure flops $flops
 figure clock_gates $gates
+figure open_clock_gates $open_gates
 figure gated_flops $gated
 figure flop_gating_pct [format %.2f [expr {100.0 * $gated / $flops}]]
 
@@ -237,6 +291,7 @@ if {$spef ne "none"} {
 }
 set ::clock_tree_built 1
 source $sdc
+scan_case_at_flops $sdc
 set_propagated_clock [all_clocks]
 load_parasitics
 
@@ -265,6 +320,53 @@ dict for {clock times} [lsort -stride 2 -index 0 $arrivals] {
   figure ${clock}_insertion_mean_${corner}_ps [format %.1f $mean]
   figure ${clock}_insertion_max_${corner}_ps [format %.1f $most]
   figure ${clock}_arrival_spread_${corner}_ps [format %.1f [expr {$most - $least}]]
+}
+
+# Arrivals by clock and group of sinks: flops by the kind of clock they
+# get, the clock gates' own clock pins, and the clock pins of macros
+proc sink_group {pin group} {
+  set clocks [get_property $pin clocks]
+  set clock [expr {[llength $clocks] ? [get_name [lindex $clocks 0]] : "unclocked"}]
+  return ${clock}_$group
+}
+
+set groups {}
+foreach {pin iterm} $register_pins {
+  dict lappend groups [sink_group $pin [clock_kind $iterm]_flops] $pin
+}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[string match ICG* [$master getName]]} {
+    set pin [get_pins "[$inst getName]/CLK"]
+    dict lappend groups [sink_group $pin gate_pins] $pin
+  } elseif {[$master isBlock]} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isInputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+        set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+        dict lappend groups [sink_group $pin macro_pins] $pin
+      }
+    }
+  }
+}
+dict for {group pins} [lsort -stride 2 -index 0 $groups] {
+  set times {}
+  foreach pin $pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival ne ""} {
+      lappend times $arrival
+    }
+  }
+  if {![llength $times]} {
+    continue
+  }
+  set least [tcl::mathfunc::min {*}$times]
+  set most [tcl::mathfunc::max {*}$times]
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  figure ${group}_$corner [llength $times]
+  figure ${group}_arrival_min_${corner}_ps [format %.1f $least]
+  figure ${group}_arrival_mean_${corner}_ps [format %.1f $mean]
+  figure ${group}_arrival_max_${corner}_ps [format %.1f $most]
 }
 
 # report_clock_skew counts clock gating checks too, so its figure can exceed

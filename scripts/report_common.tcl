@@ -118,3 +118,32 @@ proc unloaded_unannotated_drivers {} {
   }
   return $dangling
 }
+
+# Scan enable of the mode at the flops
+#
+# OpenSTA passes no rising edge through a clock gate whose enable or test
+# enable is held at 1 by case analysis, so the flops behind it go untimed:
+# every gate in shift mode, and the top's free-running gates (enable is the
+# inverse of the test enable) in func mode. The mode's scan enable value is
+# therefore put on the scan flops' SE pins instead of the port, and the
+# gates' pins stay free.
+proc scan_case_at_flops {sdc} {
+  set file [open $sdc r]
+  set text [read $file]
+  close $file
+  if {![regexp {set_case_analysis\s+([01])\s+\[get_ports\s+scan_en\]} $text -> value]} {
+    error "no case analysis on scan_en in $sdc"
+  }
+  unset_case_analysis [get_ports scan_en]
+  set pins {}
+  foreach cell [get_cells -hierarchical *] {
+    if {[string match SDF* [get_property $cell ref_name]]} {
+      lappend pins [get_pins [get_full_name $cell]/SE]
+    }
+  }
+  if {![llength $pins]} {
+    error "no scan flop for the scan enable's case analysis"
+  }
+  set_case_analysis $value $pins
+  return [llength $pins]
+}
