@@ -44,3 +44,46 @@ The fix is in the RTL: the staging loads are to be taken from registered strobes
 Until then setup repair after the tree is bounded (400 iterations), because it otherwise circles on these paths for an hour.
 
 Not checked here: the fast corner's arrivals (the flow repairs both corners, and sign-off times both), and the tree on the routed database.
+
+One tree for every flop (trial R)
+---------------------------------
+
+Through run PE the top's 303 flops without an enable of their own hung straight on the net below the root stage, beside the 409 clock gates.
+The tree builder then split that net in two (``CTS-0011``, one tree "for macros" with the gates' clock pins and one "for registers" behind a chain of delay buffers), so those flops sat 24 buffers deep against 16 for the gates and shared only the root with the gated branches:
+
+.. code-block:: text
+
+   [INFO CTS-0011]  Clock net "clk_trunk_delay_0_out" for macros has 409 sinks.
+   [INFO CTS-0011]  Clock net "clk_trunk_delay_0_out_regs" for registers has 303 sinks.
+
+That split is where run PE's last setup paths start (the holdings' ``due_stay`` flops launched at 630 ps at SS into the output gate's enable) and where the hold repairs stopped on the ``due`` flops.
+``flow/top/pre_cts.tcl`` now gives each module's ungated flops a clock gate of their own whose enable is the inverse of its test enable, so that it is open in every cycle and in shift.
+These free-running gates are cloned by column like the others, every sink of the net below the root stage is then a gate, and the builder makes one tree.
+The cloning also caps a clone's span at 48 um (``CLOCK_GATE_SPAN``), so that no leaf net runs along the strip, and ``balance_gates.tcl`` balances to the mean of all flops when none is left ungated.
+Level metrics count flops behind a free-running gate as ungated, so the gating share stays what it was (96.90%).
+
+Trial R built the tree and global route on run P's placement with the same views:
+
+=====================================  ============  ============
+figure                                 run P         trial R
+=====================================  ============  ============
+free-running gates, clones             0, 273        25, 291
+sinks of the net below the root        409 + 303     453 gates
+gate balance target, stages            630.9, 280    608.9, 206
+setup after the tree's repair (SS)     -32.0 ps      -21.1 ps
+enable TNS after the tree's repair     -82.4 ps      -35.6 ps
+hold buffers at the tree               1,384         1,733
+setup after global route's repair      +0.18 ps      +0.18 ps
+hold buffers at global route           495           575
+global route, end: setup / hold        -11.9 / -3.1  -48.8 / +2.4
+=====================================  ============  ============
+
+Read back from each tree's database with placement parasitics and the flow's constraints, run P's tree stands at -77.8 ps (the feeder's epoch count) and trial R's at -48.6 ps (the feeder's input gate enable).
+At the end of trial R's global route the worst path is the reset pipeline's last flop into a combiner count gate's enable, 650 ps of buffered wire across the strip; run I2's whole run missed on the same kind of path.
+With the func constraints alone (``scan_en`` held at 0) that path reads +0.7 ps, because OpenSTA then passes no edge through a free-running gate and its flops go untimed; the flow leaves ``scan_en`` free and times them, and the project's own timing scripts now hold the scan enable at the flops' SE pins instead of the port.
+
+The first tree of trial R failed the equivalence check on 144 registers, all downstream of holding 2's entry flags.
+Restitching the chains by gate had moved a buffer that fed both the old chain's end and the functional loads of ``due_advance[0]``, which put that flop's fan-out on another flop's output.
+``scan_tail_load`` now stops at a buffer that drives anything besides the chain, and the trial's netlist after the fix passes the equivalence check (``signoff run --only equiv`` on a database written right after ``pre_cts.tcl``).
+
+Not checked: detailed routing and extraction of trial R; the fast corner's arrivals.

@@ -1,10 +1,10 @@
-# Gated branches brought into line with the ungated flops
+# Gated branches brought into line
 
-# The tree builder balances the flops hung straight on the tree, but leaves
-# a clock gate's branch early by up to 200 ps, and with it the gate, which
-# then samples its enable that much ahead of the flops that launch it.
-# Delay stages in front of each gate bring its flops to the mean arrival of
-# the ungated ones. Arrivals are read at the slow corner.
+# The tree builder leaves a clock gate's branch early by up to 200 ps, and
+# with it the gate, which then samples its enable that much ahead of the
+# flops that launch it. Delay stages in front of each early gate bring its
+# flops to the mean arrival of the ungated flops, or of all flops when every
+# flop has a gate. Arrivals are read at the slow corner.
 proc clock_loads {net} {
   set loads {}
   foreach iterm [$net getITerms] {
@@ -60,9 +60,13 @@ set block [ord::get_db_block]
 set stage_master [[ord::get_db] findMaster $::env(GATE_DELAY_CELL)]
 set stage_delay $::env(GATE_DELAY_PS)
 lassign [clock_sinks [$block findNet $::env(TOP_FLOP_CLOCK_NET)]] gates ungated
-set target [mean_arrival $ungated]
+set gated {}
+foreach gate $gates {
+  lappend gated {*}[lindex [clock_sinks [[$gate findITerm GCLK] getNet]] 1]
+}
+set target [mean_arrival [expr {[llength $ungated] ? $ungated : $gated}]]
 if {$target eq ""} {
-  error "gate balance: no ungated flop on $::env(TOP_FLOP_CLOCK_NET)"
+  error "gate balance: no flop behind $::env(TOP_FLOP_CLOCK_NET)"
 }
 
 set stages 0
@@ -93,5 +97,5 @@ foreach gate $gates {
   incr stages $count
   incr moved
 }
-puts [format "gate balance: ungated flops at %.1f ps, %d delay stages in front of %d of %d clock gates" \
+puts [format "gate balance: target %.1f ps, %d delay stages in front of %d of %d clock gates" \
   $target $stages $moved [llength $gates]]

@@ -17,8 +17,10 @@ export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 # the delay that balances the tiles against the flops ahead of the trunk.
 export TRUNK_DELAY_STAGES = 1
 
-# Largest group of flops behind one clock gate; larger gates are cloned.
+# Largest group of flops behind one clock gate, and its widest span in um;
+# larger gates are cloned.
 export CLOCK_GATE_GROUP = 32
+export CLOCK_GATE_SPAN = 48
 
 # Delay stages in front of the clock gates, one BUFx2 with its short wire
 # (about 18 ps at the slow corner), and the net whose ungated flops set the
@@ -33,9 +35,12 @@ export TOP_FLOP_CLOCK_NET = clk_trunk_delay_0_out
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 
-# Electrical repair keeps 10% in hand, as in the tile.
+# Electrical repair keeps 10% in hand, as in the tile, and after the tree
+# it also puts a repeater on every signal wire longer than 175 um, the
+# shortest limit at which the resizer expects no extra wire delay.
 export SLEW_MARGIN = 10
 export CAP_MARGIN = 10
+export SIGNAL_WIRE_LIMIT = 175
 
 # Routing
 #

@@ -91,6 +91,69 @@ foreach iterm $sinks {
   }
 }
 
+# Flops without a clock gate of their own get one that is open in every
+# cycle (its enable is the inverse of its test enable), one for each module.
+# Left on the trunk's net, they got a register tree of their own from the
+# tree builder, behind a delay chain that shared little with the gated
+# branches, and launched 100 ps after the gates that their paths enable.
+# With these gates every flop of the top sits one gate behind the trunk.
+set scan_en_net [$block findNet scan_en]
+set gate_master ""
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set gate_master [$inst getMaster]
+    break
+  }
+}
+set inverter_master [[ord::get_db] findMaster INVx2_ASAP7_75t_R]
+set free_flops [dict create]
+foreach iterm [$flop_net getITerms] {
+  set inst [$iterm getInst]
+  if {![$iterm isInputSignal] || ![[$inst getMaster] isSequential]
+      || [string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set module [regsub {/[^/]*$} [$inst getName] ""]
+  if {$module eq [$inst getName]} {
+    set module top
+  }
+  dict lappend free_flops $module $iterm
+}
+set free_gates 0
+dict for {module iterms} $free_flops {
+  set name [expr {$module eq "top" ? "free_gate" : "$module/free_gate"}]
+  set gate [odb::dbInst_create $block $gate_master $name]
+  set inverter [odb::dbInst_create $block $inverter_master "${name}_inverter"]
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    set box [[$iterm getInst] getBBox]
+    incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  set x [expr {$x / [llength $iterms]}]
+  set y [expr {$y / [llength $iterms]}]
+  foreach inst [list $gate $inverter] {
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+  }
+  set enable [odb::dbNet_create $block "${name}_enable"]
+  [$inverter findITerm A] connect $scan_en_net
+  [$inverter findITerm Y] connect $enable
+  [$gate findITerm ENA] connect $enable
+  [$gate findITerm SE] connect $scan_en_net
+  [$gate findITerm CLK] connect $flop_net
+  set gated [odb::dbNet_create $block "${name}_gclk"]
+  $gated setSigType CLOCK
+  [$gate findITerm GCLK] connect $gated
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $gated
+  }
+  incr free_gates
+}
+puts "clock trunk: $free_gates free-running gates for [llength [join [dict values $free_flops]]] ungated flops"
+
 # Clock gates are cloned into groups of at most CLOCK_GATE_GROUP flops
 # within one column. The feeder's staging gates each drive up to 300
 # flops, and a gated tree that large put the gate 300 ps ahead of its
@@ -102,6 +165,7 @@ proc sink_x {iterm} {
 }
 
 set group_size $::env(CLOCK_GATE_GROUP)
+set group_span $::env(CLOCK_GATE_SPAN)
 set clones 0
 foreach gate [$block getInsts] {
   if {![string match ICG* [[$gate getMaster] getName]]} {
@@ -117,11 +181,13 @@ foreach gate [$block getInsts] {
     }
   }
 
-  # Groups run west to east within each column, of equal size.
+  # Groups run west to east within each column, of equal size, and each
+  # spans at most CLOCK_GATE_SPAN, so that a clone's leaf nets stay short.
   set groups {}
   dict for {column iterms} $columns {
     set iterms [lsort -command {apply {{a b} {expr {[sink_x $a] - [sink_x $b]}}}} $iterms]
-    set count [expr {int(ceil(double([llength $iterms]) / $group_size))}]
+    set span [expr {double([sink_x [lindex $iterms end]] - [sink_x [lindex $iterms 0]]) / $::trunk_dbu}]
+    set count [expr {max(int(ceil(double([llength $iterms]) / $group_size)), int(ceil($span / $group_span)))}]
     set size [expr {int(ceil(double([llength $iterms]) / $count))}]
     for {set first 0} {$first < [llength $iterms]} {incr first $size} {
       lappend groups [lrange $iterms $first [expr {$first + $size - 1}]]
