@@ -381,6 +381,16 @@ Rows before the clock tree have no overflow or DRC figures.
      - 0 (817,486 um)
      - not run
      - the global route's hold repair sat at -52 ps on the due flops for 32 minutes
+   * - R, free-running gates (trial)
+     - top
+     - run P's placement, tree of ``290a373`` without the wire limit and the tile derate
+     - tree and global route (``top_clock_tree.rst``)
+     - -21.1 after the tree's repair; +0.2 after the global route's setup repair, -48.8 at its end (the reset stage into a count gate's enable)
+     - -161.4 at the global route's end
+     - 1,733 buffers after the tree, 575 at global route; +2.4 at its end
+     - not read
+     - not run
+     - one tree below the root stage (453 gates, no separate register tree); the first tree failed equivalence through the scan restitch, fixed in ``ba44821``
    * - ECO trial on run I's final database
      - top
      - ``e4da238``, four threads

@@ -45,6 +45,18 @@ proc sink_column {iterm} {
   return [expr {max(0, min(3, $column))}]
 }
 
+# Middle of a group of sinks, in database units
+proc sink_centre {iterms} {
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    set box [[$iterm getInst] getBBox]
+    incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
+}
+
 # Sinks leave the port net first, so that only the root stays on it.
 set clk_net [$block findNet clk]
 set sinks {}
@@ -124,17 +136,8 @@ dict for {module iterms} $free_flops {
   set name [expr {$module eq "top" ? "free_gate" : "$module/free_gate"}]
   set gate [odb::dbInst_create $block $gate_master $name]
   set inverter [odb::dbInst_create $block $inverter_master "${name}_inverter"]
-  set x 0
-  set y 0
-  foreach iterm $iterms {
-    set box [[$iterm getInst] getBBox]
-    incr x [expr {([$box xMin] + [$box xMax]) / 2}]
-    incr y [expr {([$box yMin] + [$box yMax]) / 2}]
-  }
-  set x [expr {$x / [llength $iterms]}]
-  set y [expr {$y / [llength $iterms]}]
   foreach inst [list $gate $inverter] {
-    $inst setLocation $x $y
+    $inst setLocation {*}[sink_centre $iterms]
     $inst setPlacementStatus PLACED
   }
   set enable [odb::dbNet_create $block "${name}_enable"]
@@ -197,14 +200,7 @@ foreach gate [$block getInsts] {
   # The gate keeps the first group.
   foreach iterms [lrange $groups 1 end] {
     set clone [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_clone$clones"]
-    set x 0
-    set y 0
-    foreach iterm $iterms {
-      set box [[$iterm getInst] getBBox]
-      incr x [expr {([$box xMin] + [$box xMax]) / 2}]
-      incr y [expr {([$box yMin] + [$box yMax]) / 2}]
-    }
-    $clone setLocation [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]
+    $clone setLocation {*}[sink_centre $iterms]
     $clone setPlacementStatus PLACED
     foreach pin {CLK ENA SE} {
       [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
@@ -221,14 +217,7 @@ foreach gate [$block getInsts] {
 
   # The original gate moves to the middle of its own group.
   set iterms [lindex $groups 0]
-  set x 0
-  set y 0
-  foreach iterm $iterms {
-    set box [[$iterm getInst] getBBox]
-    incr x [expr {([$box xMin] + [$box xMax]) / 2}]
-    incr y [expr {([$box yMin] + [$box yMax]) / 2}]
-  }
-  $gate setLocation [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]
+  $gate setLocation {*}[sink_centre $iterms]
 }
 puts "clock trunk: $clones clock gate clones, [llength [$flop_net getITerms]] pins on [$flop_net getName]"
 
