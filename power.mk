@@ -2,7 +2,7 @@
 # testbench's activity on the final netlists
 
 POWER_WORK = build/power
-POWER_BENCH = build/power/bench/mld_power_probe
+POWER_BENCH = $(POWER_WORK)/bench/mld_power_probe
 POWER_MODES = workload half idle
 POWER_TILES = 0 1 2 3 4 5 6 7
 POWER_JOBS ?= 2
@@ -15,6 +15,7 @@ POWER_TILE_SPEF ?= $(TILE_RESULTS)/6_final.spef
 POWER_TILE_LIB ?= $(TILE_VIEWS)/mld_tile_typical.lib
 POWER_CLOCK_TREE ?= 1
 POWER_CLOCK_TRANSITION ?= 25
+POWER_RUN ?= final netlists of both flows
 
 POWER_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 POWER_LIBS = $(foreach vt,LVT RVT SLVT,$(POWER_LIB_DIR)/asap7sc7p5t_AO_$(vt)_TT_nldm_211120.lib.gz \
@@ -28,16 +29,40 @@ POWER_BENCH_FILES := $(shell python3 -c 'import json; d = json.load(open("design
   models/fakeregfile_128x64.sv scripts/power/ICGx1_ASAP7_75t_L.sv \
   $(shell python3 -c 'import json; d = json.load(open("design.json")); print(" ".join(d["bench"]["files"]))') \
   scripts/power/mld_power_probe.sv
-POWER_SCOPE ?= mld_power_probe.bench.dut
 POWER_REPLAY = $(POWER_WORK)/replay
 POWER_REPLAY_MODEL = $(POWER_REPLAY)/model/obj/replay
-POWER_REPLAY_SCRIPTS = scripts/power/tile_replay.py scripts/power/tile_replay_tb.v scripts/gatesim/cell_models.py \
-  scripts/gatesim/liberty.py scripts/gatesim/netlist.py
+POWER_TOP_REPLAY = $(POWER_WORK)/top_replay
+POWER_TOP_MODEL = $(POWER_TOP_REPLAY)/model/obj/replay
+POWER_MODEL_SCRIPTS = scripts/power/tile_replay.py scripts/gatesim/cell_models.py scripts/gatesim/liberty.py \
+  scripts/gatesim/netlist.py
+POWER_ACTIVITY_FILES = $(foreach mode,$(POWER_MODES),$(POWER_WORK)/$(mode).saif.gz)
+
+# Units of the top by instance name, the first match counting
+POWER_TOP_UNITS = clock_tree "clkbuf*" clock_tree "clkload*" clock_tree "delaybuf*" clock_tree "clk_*" \
+  feeder "feeder/*" combiner "combiner/*" sequencer "sequencer/*" register_port "registers/*" \
+  register_port "port/*" register_port "port_clk_side/*" reset "reset/*" inserted_buffers "*"
 
 .PHONY: power power-placed power-selftest
-.PRECIOUS: $(POWER_WORK)/%.window $(POWER_WORK)/%.activity $(POWER_WORK)/%.replay $(POWER_WORK)/%.tiles
+.PRECIOUS: $(POWER_WORK)/%.window $(POWER_WORK)/%.top.ports $(POWER_WORK)/%.replay $(POWER_WORK)/%.top.replay \
+  $(POWER_WORK)/%.saif.gz $(POWER_WORK)/%.top.pins $(POWER_WORK)/%.tiles
 
 power: $(POWER_WORK)/power.rpt
+
+# The netlists, parasitics and tile view are taken as given. The targets
+# depend on a stamp of each file's checksum and never on the file itself,
+# so that make cannot reach back into a flow through the file's own rule.
+POWER_INPUT_top_netlist = $(POWER_TOP_NETLIST)
+POWER_INPUT_top_spef = $(POWER_TOP_SPEF)
+POWER_INPUT_tile_netlist = $(POWER_TILE_NETLIST)
+POWER_INPUT_tile_spef = $(POWER_TILE_SPEF)
+POWER_INPUT_tile_lib = $(POWER_TILE_LIB)
+power_input = $(POWER_WORK)/inputs/$(1).sha256
+
+$(POWER_WORK)/inputs/%.sha256: FORCE
+	@mkdir -p $(dir $@)
+	@test -f "$(POWER_INPUT_$*)" || { echo "power: $* $(POWER_INPUT_$*) not found"; exit 1; }
+	@sha256sum $(POWER_INPUT_$*) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "power: $* is $(POWER_INPUT_$*)"; fi
 
 # Before the top is routed: its netlist and placement parasitics from the
 # placed database, with ideal clocks, and the final tile. The database is
@@ -52,42 +77,40 @@ power-placed:
 	  POWER_NETLIST=$(POWER_PLACED)/mld_top.v POWER_SPEF=$(POWER_PLACED)/mld_top.spef \
 	  openroad -exit -no_init scripts/power/placed_views.tcl > $(POWER_PLACED)/mld_top.log 2>&1
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) power POWER_WORK=$(POWER_PLACED) POWER_CLOCK_TREE=0 \
-	  POWER_TOP_NETLIST=$(POWER_PLACED)/mld_top.v POWER_TOP_SPEF=$(POWER_PLACED)/mld_top.spef
+	  POWER_TOP_NETLIST=$(POWER_PLACED)/mld_top.v POWER_TOP_SPEF=$(POWER_PLACED)/mld_top.spef \
+	  POWER_BENCH=$(POWER_BENCH) POWER_RUN="placed top with ideal clocks, $(POWER_RUN)"
 
-# Bench with the dump wrapper and the tiles' port record
+# Bench with the port records of the top and the tiles
 $(POWER_BENCH): $(POWER_BENCH_FILES) design.json
 	mkdir -p $(dir $@)
 	verilator --binary --timing --trace -j $(POWER_JOBS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
 	  --top-module mld_power_probe --Mdir $(dir $@)obj -o ../$(notdir $@) \
 	  $(POWER_BENCH_FILES) > $(dir $@)build.log 2>&1
 
-# Each run goes twice: once to find its window, then to dump the window
-# and record every tile's ports from the start.
+# Each run goes twice: once to find its window, then to record the ports
+# of the top and of every tile from the start to the window's end.
 $(POWER_WORK)/%.window: $(POWER_BENCH) scripts/power/window.py
 	mkdir -p $(POWER_WORK)
 	$(POWER_BENCH) +test=$* > $(POWER_WORK)/$*.bench.log 2>&1
 	python3 scripts/power/window.py $(POWER_WORK)/$*.bench.log $* > $@.part
 	mv $@.part $@
 
-# Top: register activity from the RTL dump, mapped onto the top's netlist
-$(POWER_WORK)/%.activity: $(POWER_WORK)/%.window scripts/power/activity.py $(POWER_TOP_NETLIST)
-	$(POWER_BENCH) +test=$* +dump_file=$(POWER_WORK)/$*.vcd +ports_prefix=$(POWER_WORK)/$*.tile $$(cat $<) \
-	  > $(POWER_WORK)/$*.dump.log 2>&1
-	python3 scripts/power/activity.py --vcd $(POWER_WORK)/$*.vcd --scope $(POWER_SCOPE) --top mld_top \
-	  --netlist $(POWER_TOP_NETLIST) --least $(POWER_LEAST) \
-	  --start-ns $$(sed 's/.*start_ns=\([0-9.]*\).*/\1/' $<) --end-ns $$(sed 's/.*end_ns=\([0-9.]*\).*/\1/' $<) \
-	  --out $@.part
-	rm -f $(POWER_WORK)/$*.vcd
+$(POWER_WORK)/%.top.ports: $(POWER_WORK)/%.window
+	rm -f $@
+	$(POWER_BENCH) +test=$* +ports_prefix=$(POWER_WORK)/$*.tile +top_ports=$@.part $$(cat $<) \
+	  > $(POWER_WORK)/$*.record.log 2>&1
+	grep -q "^POWER PROBE window" $(POWER_WORK)/$*.record.log
 	mv $@.part $@
 
 # Tiles: every tile's recorded ports replayed on the tile's netlist, its
 # outputs compared with the RTL's in every cycle, and every net dumped over
 # the window
-$(POWER_REPLAY_MODEL): $(POWER_TILE_NETLIST) $(POWER_SRAM_MODEL) $(POWER_REPLAY_SCRIPTS)
+$(POWER_REPLAY_MODEL): $(call power_input,tile_netlist) $(POWER_SRAM_MODEL) $(POWER_MODEL_SCRIPTS) \
+  scripts/power/tile_replay_tb.v
 	python3 scripts/power/tile_replay.py build --netlist $(POWER_TILE_NETLIST) --liberty-dir $(POWER_LIB_DIR) \
 	  --sram-model $(POWER_SRAM_MODEL) --work $(POWER_REPLAY)/model --jobs $(POWER_JOBS)
 
-$(POWER_WORK)/%.replay: $(POWER_WORK)/%.activity $(POWER_REPLAY_MODEL)
+$(POWER_WORK)/%.replay: $(POWER_WORK)/%.top.ports $(POWER_REPLAY_MODEL)
 	mkdir -p $(POWER_REPLAY)
 	rm -f $@
 	for tile in $(POWER_TILES); do \
@@ -97,49 +120,88 @@ $(POWER_WORK)/%.replay: $(POWER_WORK)/%.activity $(POWER_REPLAY_MODEL)
 	done
 	for tile in $(POWER_TILES); do echo "tile $$tile"; cat $(POWER_REPLAY)/$*.tile$$tile.summary; done > $@
 
-# One timing session per mode annotates each tile's dump in turn. A dump
-# is checked against its mode's window before it is read.
-$(POWER_WORK)/%.tiles: $(POWER_WORK)/%.replay scripts/power/tile_power.tcl $(POWER_TILE_SPEF) constraints/mld_tile.sdc
+# Top: its recorded ports replayed on the top's netlist, with the tiles'
+# recorded outputs in place of the tiles. The top's outputs and the tiles'
+# inputs are compared with the RTL's, and every net of the top is dumped
+# over the window.
+$(POWER_TOP_MODEL): $(call power_input,top_netlist) $(POWER_MODEL_SCRIPTS) scripts/power/top_replay.py \
+  scripts/power/top_replay_tb.v
+	python3 scripts/power/top_replay.py build --netlist $(POWER_TOP_NETLIST) --liberty-dir $(POWER_LIB_DIR) \
+	  --work $(POWER_TOP_REPLAY)/model --jobs $(POWER_JOBS)
+
+$(POWER_WORK)/%.top.replay: $(POWER_WORK)/%.top.ports $(POWER_TOP_MODEL)
+	mkdir -p $(POWER_TOP_REPLAY)
+	rm -f $@
+	python3 scripts/power/top_replay.py run --model $(POWER_TOP_MODEL) --ports $< --tile-ports $(POWER_WORK)/$*.tile \
+	  --window "$$(cat $(POWER_WORK)/$*.window)" --vcd $(POWER_TOP_REPLAY)/$*.vcd.gz --summary $@.part
+	mv $@.part $@
+
+# Activity file of the whole design in each mode: the top's dump with each
+# tile's dump below its instance, every connected pin of both netlists.
+# Every dump is checked against the mode's window first.
+$(POWER_WORK)/%.saif.gz: $(POWER_WORK)/%.replay $(POWER_WORK)/%.top.replay scripts/power/saif.py \
+  $(call power_input,top_netlist) $(call power_input,tile_netlist)
+	python3 scripts/power/tile_replay.py check --summary $(POWER_WORK)/$*.top.replay \
+	  --window "$$(cat $(POWER_WORK)/$*.window)" --vcd $(POWER_TOP_REPLAY)/$*.vcd.gz
 	for tile in $(POWER_TILES); do \
 	  python3 scripts/power/tile_replay.py check --summary $(POWER_REPLAY)/$*.tile$$tile.summary \
 	    --window "$$(cat $(POWER_WORK)/$*.window)" --vcd $(POWER_REPLAY)/$*.tile$$tile.vcd.gz || exit 1; \
 	done
-	POWER_LIBS="$(POWER_LIBS)" POWER_SRAM_CELLS="$(POWER_SRAM_CELLS)" POWER_LEAST=$(POWER_LEAST) \
-	POWER_TILE_NETLIST=$(POWER_TILE_NETLIST) POWER_TILE_SPEF=$(POWER_TILE_SPEF) POWER_TILE_SDC=constraints/mld_tile.sdc \
-	POWER_VCD_SCOPE=tile_replay_tb/dut POWER_OUT_DIR=$(POWER_REPLAY) POWER_FIGURES=$@.part \
-	POWER_RUNS="$(foreach tile,$(POWER_TILES),$*.tile$(tile) $(POWER_REPLAY)/$*.tile$(tile).vcd.gz)" \
-	  sta -no_init -exit scripts/power/tile_power.tcl > $(POWER_WORK)/$*.tiles.log 2>&1
+	python3 scripts/power/saif.py write --design mld_top \
+	  --top $(POWER_TOP_REPLAY)/$*.vcd.gz top_replay_tb/dut $(POWER_TOP_NETLIST) \
+	  $(foreach tile,$(POWER_TILES),--instance "tiles[$(tile)].tile" $(POWER_REPLAY)/$*.tile$(tile).vcd.gz \
+	    tile_replay_tb/dut $(POWER_TILE_NETLIST)) --out $@
+
+# Pin activities of the top and of each tile, from the mode's activity file.
+# The file goes to sta as pin lists, because sta's own SAIF reader takes
+# no divider inside a flat instance name, and the top's names hold them.
+$(POWER_WORK)/%.top.pins: $(POWER_WORK)/%.saif.gz scripts/power/saif.py
+	python3 scripts/power/saif.py pins --saif $< --list mld_top $@.part \
+	  $(foreach tile,$(POWER_TILES),--list "mld_top/tiles[$(tile)].tile" $(POWER_REPLAY)/$*.tile$(tile).pins)
 	mv $@.part $@
 
-# One timing session annotates and reports the top in all three modes
-$(POWER_WORK)/top.figures: $(foreach mode,$(POWER_MODES),$(POWER_WORK)/$(mode).activity) scripts/power/power.tcl \
-  $(POWER_TOP_SPEF) $(POWER_TILE_LIB) constraints/mld_top.sdc
-	POWER_LIBS="$(POWER_LIBS)" POWER_TILE_LIB=$(POWER_TILE_LIB) POWER_TOP_NETLIST=$(POWER_TOP_NETLIST) \
-	POWER_TOP_SPEF=$(POWER_TOP_SPEF) POWER_CLOCK_TREE=$(POWER_CLOCK_TREE) \
-	POWER_CLOCK_TRANSITION=$(POWER_CLOCK_TRANSITION) POWER_SDC=constraints/mld_top.sdc \
-	POWER_OUT_DIR=$(POWER_WORK) POWER_FIGURES=$@.part \
-	POWER_MODES="$(foreach mode,$(POWER_MODES),$(mode) $(POWER_WORK)/$(mode).activity)" \
-	  sta -no_init -exit scripts/power/power.tcl > $(POWER_WORK)/power.log 2>&1
+# One timing session per mode annotates each tile in turn
+$(POWER_WORK)/%.tiles: $(POWER_WORK)/%.top.pins scripts/power/gate_power.tcl $(call power_input,tile_spef) \
+  $(call power_input,tile_netlist) constraints/mld_tile.sdc
+	POWER_LIBS="$(POWER_LIBS)" POWER_DESIGN=mld_tile POWER_NETLIST=$(POWER_TILE_NETLIST) \
+	POWER_SPEF=$(POWER_TILE_SPEF) POWER_SDC=constraints/mld_tile.sdc POWER_CLOCK_TREE=1 \
+	POWER_MACROS="$(POWER_SRAM_CELLS)" POWER_MACRO_COUNT=1 POWER_UNITS="" POWER_LEAST=$(POWER_LEAST) \
+	POWER_OUT_DIR=$(POWER_REPLAY) POWER_FIGURES=$@.part \
+	POWER_RUNS="$(foreach tile,$(POWER_TILES),$*.tile$(tile) $(POWER_REPLAY)/$*.tile$(tile).pins)" \
+	  sta -no_init -exit scripts/power/gate_power.tcl > $(POWER_WORK)/$*.tiles.log 2>&1
+	mv $@.part $@
+
+# One timing session annotates and reports the top in all three modes, the
+# tiles linked as their typical timing view
+$(POWER_WORK)/top.figures: $(foreach mode,$(POWER_MODES),$(POWER_WORK)/$(mode).top.pins) scripts/power/gate_power.tcl \
+  $(call power_input,top_netlist) $(call power_input,top_spef) $(call power_input,tile_lib) constraints/mld_top.sdc
+	POWER_LIBS="$(POWER_LIBS) $(POWER_TILE_LIB)" POWER_DESIGN=mld_top POWER_NETLIST=$(POWER_TOP_NETLIST) \
+	POWER_SPEF=$(POWER_TOP_SPEF) POWER_SDC=constraints/mld_top.sdc POWER_CLOCK_TREE=$(POWER_CLOCK_TREE) \
+	POWER_CLOCK_TRANSITION=$(POWER_CLOCK_TRANSITION) POWER_MACROS=mld_tile POWER_MACRO_COUNT=8 \
+	POWER_UNITS='$(POWER_TOP_UNITS)' POWER_LEAST=$(POWER_LEAST) POWER_OUT_DIR=$(POWER_WORK) POWER_FIGURES=$@.part \
+	POWER_RUNS="$(foreach mode,$(POWER_MODES),$(mode) $(POWER_WORK)/$(mode).top.pins)" \
+	  sta -no_init -exit scripts/power/gate_power.tcl > $(POWER_WORK)/power.log 2>&1
 	mv $@.part $@
 
 $(POWER_WORK)/power.rpt: $(POWER_WORK)/top.figures $(foreach mode,$(POWER_MODES),$(POWER_WORK)/$(mode).tiles) \
   scripts/power/report.py
-	python3 scripts/power/report.py --top $< --least $(POWER_LEAST) --out $@ \
-	  $(foreach mode,$(POWER_MODES),--mode $(mode) $(POWER_WORK)/$(mode).activity $(POWER_WORK)/$(mode).replay \
+	python3 scripts/power/report.py --top $< --run "$(POWER_RUN)" --least $(POWER_LEAST) --out $@ \
+	  $(foreach mode,$(POWER_MODES),--mode $(mode) $(POWER_WORK)/$(mode).top.replay $(POWER_WORK)/$(mode).replay \
 	    $(POWER_WORK)/$(mode).tiles)
 
-# The self-test damages one input of each method and expects a refusal:
-# for the top a dump read at the wrong scope and pins outside the netlist,
-# for the tiles a netlist with one cell swapped, a dump of the wrong window
-# and a dump whose names miss the netlist.
+# The self-test damages one input of each step and expects a refusal: a
+# netlist with one cell swapped at either level, a tile dump of the wrong
+# window, a dump whose names miss the netlist, and each level's pins given
+# to the other level's netlist.
 POWER_SELFTEST = $(POWER_WORK)/selftest
 
-power-selftest: $(POWER_WORK)/idle.replay $(POWER_TOP_NETLIST) $(POWER_TILE_NETLIST)
+power-selftest: $(POWER_WORK)/idle.replay $(POWER_WORK)/idle.top.replay $(call power_input,top_netlist) \
+  $(call power_input,tile_netlist) $(call power_input,tile_spef) $(call power_input,tile_lib)
 	rm -rf $(POWER_SELFTEST)
 	mkdir -p $(POWER_SELFTEST)
-	python3 scripts/power/selftest.py --work $(POWER_SELFTEST) --bench $(POWER_BENCH) --scope $(POWER_SCOPE) \
+	python3 scripts/power/selftest.py --work $(POWER_SELFTEST) \
 	  --top-netlist $(POWER_TOP_NETLIST) --tile-netlist $(POWER_TILE_NETLIST) --tile-spef $(POWER_TILE_SPEF) \
 	  --tile-lib $(POWER_TILE_LIB) --liberty-dir $(POWER_LIB_DIR) --sram-model $(POWER_SRAM_MODEL) \
 	  --libs "$(POWER_LIBS)" --sram-cells "$(POWER_SRAM_CELLS)" --least $(POWER_LEAST) --jobs $(POWER_JOBS) \
-	  --model $(POWER_REPLAY_MODEL) --replay $(POWER_REPLAY) --window $(POWER_WORK)/idle.window \
+	  --model $(POWER_REPLAY_MODEL) --top-model $(POWER_TOP_MODEL) --window $(POWER_WORK)/idle.window \
 	  --ports $(POWER_WORK)/idle.tile0.ports --report $(POWER_SELFTEST)/power-selftest.rpt

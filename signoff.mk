@@ -17,12 +17,22 @@ signoff-top: $(TOP_RESULTS)/6_final.gds $(TILE_VIEW_FILES) signoff-tile
 	signoff run signoff/mld_top.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/mld_top
 
 # Hand-off views of each level: GDS, LEF, Liberty per corner, netlist,
-# SPEF and the constraints of both modes
+# SPEF and the constraints of both modes, and the activity files of the
+# power check with its report. The activity files must come from the
+# netlists handed off, which their input stamps record.
 HANDOFF = build/handoff
+power_source = test "$$(cut -d' ' -f1 $(call power_input,$(1)) 2>/dev/null)" = "$$(sha256sum < $(2) | cut -d' ' -f1)" \
+  || { echo "handoff: the activity files do not come from $(2)"; exit 1; }
 
 handoff: $(TILE_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.gds $(TILE_VIEW_FILES)
+	for file in $(POWER_ACTIVITY_FILES) $(POWER_WORK)/power.rpt; do \
+	  test -f $$file || { echo "handoff: $$file not found, make power writes it"; exit 1; }; \
+	done
+	$(call power_source,top_netlist,$(TOP_RESULTS)/6_final.v)
+	$(call power_source,tile_netlist,$(TILE_RESULTS)/6_final.v)
 	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/mld_tile $(HANDOFF)/mld_top
+	mkdir -p $(HANDOFF)/mld_tile $(HANDOFF)/mld_top $(HANDOFF)/activity
+	cp $(POWER_ACTIVITY_FILES) $(POWER_WORK)/power.rpt $(HANDOFF)/activity/
 	cp $(TILE_RESULTS)/6_final.gds $(HANDOFF)/mld_tile/mld_tile.gds
 	cp $(TILE_RESULTS)/6_final.v $(HANDOFF)/mld_tile/mld_tile.v
 	cp $(TILE_RESULTS)/6_final.spef $(HANDOFF)/mld_tile/mld_tile.spef

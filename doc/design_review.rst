@@ -64,7 +64,7 @@ Run PE is the top's latest whole sign-off run, whose bench runs on the RTL and o
      - At half rate the idle floor is paid in full, so a 15% idle target gives 57.5% at half rate.
      - Idle budgeted at 8%, so half rate is 54%. Input register gated by ``smp_valid``, edge registers by their incoming valid.
      - Power script on the ``workload``, ``half`` and ``idle`` activity from the final netlists.
-     - covered on run PE's final netlists (``make power``), with every tile replayed at gate level from the bench's port record (outputs compared with the RTL every cycle): idle 10.3% and half rate 54.2% of full load, within the limits of 15% and 55% but over the budgets of 8% and 54% (open; on the placed top with ideal clocks they were 7.0% and 52.6%). The top's own logic still takes register-mapped activity with propagated logic, which overstates it (29.4 mW, 17% of the standard-cell total)
+     - covered on run PE's final netlists (``make power``), with the top and every tile replayed at gate level from the bench's port records (the top's outputs and the tiles' inputs and outputs compared with the RTL every cycle): idle 10.0% and half rate 54.0% of full load, within the limits of 15% and 55% but over the budgets of 8% and 54% (open; on the placed top with ideal clocks and register-mapped activity they were 7.0% and 52.6%). At half rate every unit of the top lies within 0.1 mW of the line from its idle to its full-load power, no clock gate stays open and the four unused tiles' feeder buses are quiet, so the half-rate miss is the idle floor's: 16.9 mW, of which the tiles take 10.0 mW and the top's clock tree 4.1 mW
    * - DR-9
      - medium
      - At 115 x 57 um the scan flops alone take 64% of the cell area at 54% utilization.

@@ -1,5 +1,5 @@
 `timescale 1ps/1ps
-// Testbench wrapper that dumps the design's activity over one window and records the tiles' ports
+// Testbench wrapper that records the ports of the top and of every tile up to the end of one window
 module mld_power_probe;
 
   import mld_pkg::*;
@@ -10,22 +10,22 @@ module mld_power_probe;
   real start_ns;
   real end_ns;
 
-  // The bench runs unchanged. With +dump_file the dump opens at
-  // +dump_start_ns and the run stops at +dump_end_ns, so the file holds
-  // exactly the window.
+  // The bench runs unchanged. With +dump_end_ns the run stops there, and
+  // with +dump_file as well the dump opens at +dump_start_ns, so the file
+  // holds exactly the window.
   initial begin
-    if ($value$plusargs("dump_file=%s", dump_file)) begin
+    if ($value$plusargs("dump_end_ns=%f", end_ns)) begin
       start_ns = 0.0;
-      end_ns = 0.0;
       void'($value$plusargs("dump_start_ns=%f", start_ns));
-      void'($value$plusargs("dump_end_ns=%f", end_ns));
       if (end_ns <= start_ns) begin
         $display("POWER PROBE FAIL: empty window %0.1f to %0.1f ns", start_ns, end_ns);
         $finish;
       end
       #(start_ns * 1000.0);
-      $dumpfile(dump_file);
-      $dumpvars(0, bench.dut);
+      if ($value$plusargs("dump_file=%s", dump_file)) begin
+        $dumpfile(dump_file);
+        $dumpvars(0, bench.dut);
+      end
       #((end_ns - start_ns) * 1000.0);
       $display("POWER PROBE window %0.1f to %0.1f ns", start_ns, end_ns);
       $finish;
@@ -82,6 +82,43 @@ module mld_power_probe;
       if (file != 0) begin
         $fwrite(file, "%0d %h %h\n", $time, inputs, outputs);
       end
+    end
+  end
+
+  // Port record of the top
+  //
+  // With +top_ports the top's inputs (clocks first) and outputs are written
+  // whenever any of them changes, one line each: the time in ps, then the
+  // inputs and the outputs in hex, in the order of the top's replay
+  // testbench. A time step can give several lines, of which the last holds
+  // the settled values.
+  int top_file;
+  string top_ports;
+  logic [273:0] top_inputs;
+  logic [73:0] top_outputs;
+
+  assign top_inputs = {bench.dut.clk, bench.dut.reg_clk, bench.dut.rst_n, bench.dut.reg_rst_n, bench.dut.smp_valid,
+                       bench.dut.smp_data, bench.dut.reg_req, bench.dut.reg_write, bench.dut.reg_addr,
+                       bench.dut.reg_wdata, bench.dut.scan_en, bench.dut.scan_in};
+  assign top_outputs = {bench.dut.dec_valid, bench.dut.dec_data, bench.dut.reg_ack, bench.dut.reg_rdata,
+                        bench.dut.scan_out};
+
+  initial begin
+    top_file = 0;
+    #0;
+    if ($value$plusargs("top_ports=%s", top_ports)) begin
+      top_file = $fopen(top_ports, "w");
+      if (top_file == 0) begin
+        $display("POWER PROBE FAIL: cannot write %s", top_ports);
+        $finish;
+      end
+      $fwrite(top_file, "%0d %h %h\n", $time, top_inputs, top_outputs);
+    end
+  end
+
+  always @(top_inputs or top_outputs) begin
+    if (top_file != 0) begin
+      $fwrite(top_file, "%0d %h %h\n", $time, top_inputs, top_outputs);
     end
   end
 

@@ -16,11 +16,11 @@ import netlist  # noqa: E402
 SHIFT_CYCLES = 100
 
 
-def swap_output_cell(source, target, port):
-    """Copy of a tile netlist whose cell driving port is swapped between buffer and inverter."""
+def swap_output_cell(source, target, design, port):
+    """Copy of a netlist whose cell driving port is swapped between buffer and inverter."""
     with open(source) as handle:
         text = handle.read()
-    module = netlist.Parser(text).modules()["mld_tile"]
+    module = netlist.Parser(text).modules()[design]
     driver = next((instance for instance in module.instances if port in instance.pins.get("Y", [])), None)
     if driver is None:
         raise SystemExit("selftest: no cell drives %s" % port)
@@ -37,6 +37,22 @@ def swap_output_cell(source, target, port):
     return "%s %s -> %s (drives %s)" % (driver.name, driver.cell, swapped, port)
 
 
+def flip_tile_input(source, target, window, tile=3, bit=103):
+    """Copies of the tiles' port records with one recorded input bit of one tile flipped in the window's middle."""
+    values = [float(value) * 1000.0 for value in re.findall(r"=([\d.]+)", window)]
+    middle = (values[0] + values[1]) / 2
+    for index in range(8):
+        with open("%s%d.ports" % (source, index)) as handle:
+            lines = handle.readlines()
+        if index == tile:
+            line = next(number for number, text in enumerate(lines) if int(text.split()[0]) >= middle)
+            stamp, inputs, outputs = lines[line].split()
+            lines[line] = "%s %0*x %s\n" % (stamp, len(inputs), int(inputs, 16) ^ 1 << bit, outputs)
+        with open("%s%d.ports" % (target, index), "w") as handle:
+            handle.writelines(lines)
+    return "tile %d input bit %d flipped at %s ps in the record" % (tile, bit, stamp)
+
+
 def shifted(window, cycles, period_ns=0.8888):
     values = dict(re.findall(r"\+(dump_start_ns|dump_end_ns)=([\d.]+)", window))
     return "+dump_start_ns=%.4f +dump_end_ns=%.4f" % (float(values["dump_start_ns"]) + cycles * period_ns,
@@ -45,8 +61,8 @@ def shifted(window, cycles, period_ns=0.8888):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    for option in ("work", "bench", "scope", "top-netlist", "tile-netlist", "tile-spef", "tile-lib", "liberty-dir",
-                   "sram-model", "libs", "sram-cells", "model", "replay", "window", "ports", "report"):
+    for option in ("work", "top-netlist", "tile-netlist", "tile-spef", "tile-lib", "liberty-dir",
+                   "sram-model", "libs", "sram-cells", "model", "top-model", "window", "ports", "report"):
         parser.add_argument("--" + option, required=True)
     parser.add_argument("--least", default="0.95")
     parser.add_argument("--jobs", default="2")
@@ -78,14 +94,19 @@ def main():
         return good
 
     replay = [sys.executable, os.path.join(HERE, "tile_replay.py")]
+    top_replay = [sys.executable, os.path.join(HERE, "top_replay.py")]
+    power = ["sta", "-no_init", "-exit", os.path.join(HERE, "gate_power.tcl")]
     good_summary = os.path.join(work, "good.summary")
     good_vcd = os.path.join(work, "good.vcd.gz")
     tile_power = {
-        "POWER_LIBS": arguments.libs, "POWER_SRAM_CELLS": arguments.sram_cells, "POWER_LEAST": arguments.least,
-        "POWER_TILE_NETLIST": arguments.tile_netlist, "POWER_TILE_SPEF": arguments.tile_spef,
-        "POWER_TILE_SDC": "constraints/mld_tile.sdc", "POWER_OUT_DIR": work,
-        "POWER_RUNS": "idle.tile0 %s" % good_vcd,
+        "POWER_LIBS": arguments.libs, "POWER_DESIGN": "mld_tile", "POWER_NETLIST": arguments.tile_netlist,
+        "POWER_SPEF": arguments.tile_spef, "POWER_SDC": "constraints/mld_tile.sdc", "POWER_CLOCK_TREE": "1",
+        "POWER_MACROS": arguments.sram_cells, "POWER_MACRO_COUNT": "1", "POWER_UNITS": "",
+        "POWER_LEAST": arguments.least, "POWER_OUT_DIR": work,
     }
+    top_power = dict(tile_power, POWER_LIBS=arguments.libs + " " + arguments.tile_lib, POWER_DESIGN="mld_top",
+                     POWER_NETLIST=arguments.top_netlist, POWER_SPEF="", POWER_SDC="constraints/mld_top.sdc",
+                     POWER_CLOCK_TREE="1", POWER_MACROS="mld_tile", POWER_MACRO_COUNT="8")
 
     # Tiles: replay, dump window and annotation
     case("tile-replay", replay + ["run", "--model", arguments.model, "--ports", arguments.ports, "--window", window,
@@ -93,7 +114,7 @@ def main():
          note="netlist as built")
     mutant = os.path.join(work, "swapped", "mld_tile.v")
     os.makedirs(os.path.dirname(mutant), exist_ok=True)
-    change = swap_output_cell(arguments.tile_netlist, mutant, "rs_data[0]")
+    change = swap_output_cell(arguments.tile_netlist, mutant, "mld_tile", "rs_data[0]")
     case("tile-swap-build", replay + ["build", "--netlist", mutant, "--liberty-dir", arguments.liberty_dir,
                                       "--sram-model", arguments.sram_model, "--work", os.path.join(work, "swapped"),
                                       "--jobs", arguments.jobs], True, note=change)
@@ -104,49 +125,73 @@ def main():
          r"compared cycles differ from the RTL", note="one cell swapped")
     case("tile-window-good", replay + ["check", "--summary", good_summary, "--window", window, "--vcd", good_vcd],
          True, note="dump of the window")
+    early_vcd = os.path.join(work, "early.vcd.gz")
     case("tile-early-replay", replay + ["run", "--model", arguments.model, "--ports", arguments.ports,
-                                       "--window", shifted(window, -SHIFT_CYCLES),
-                                       "--vcd", os.path.join(work, "early.vcd.gz"),
+                                       "--window", shifted(window, -SHIFT_CYCLES), "--vcd", early_vcd,
                                        "--summary", os.path.join(work, "early.summary")], True,
          note="replay %d cycles earlier" % SHIFT_CYCLES)
     case("tile-window-wrong", replay + ["check", "--summary", good_summary, "--window", window,
-                                        "--vcd", os.path.join(work, "early.vcd.gz")], False, r"dump spans",
+                                        "--vcd", early_vcd], False, r"dump spans",
          note="dump %d cycles early" % SHIFT_CYCLES)
-    case("tile-annotation", ["sta", "-no_init", "-exit", os.path.join(HERE, "tile_power.tcl")], True,
-         environment=dict(tile_power, POWER_VCD_SCOPE="tile_replay_tb/dut",
-                          POWER_FIGURES=os.path.join(work, "good.tiles")), note="dump read at its scope")
-    case("tile-scope", ["sta", "-no_init", "-exit", os.path.join(HERE, "tile_power.tcl")], False,
-         r"annotates \d+ of \d+ nets", environment=dict(tile_power, POWER_VCD_SCOPE="tile_replay_tb",
-                                                        POWER_FIGURES=os.path.join(work, "scope.tiles")),
-         note="dump read one level too high")
 
-    # Top: register mapping from the RTL dump
-    start, end = re.findall(r"=([\d.]+)", window)
-    rtl_vcd = os.path.join(work, "idle.vcd")
-    case("top-dump", [arguments.bench, "+test=idle", "+dump_file=" + rtl_vcd] + window.split(), True,
-         note="RTL dump of the idle window")
-    mapping = [sys.executable, os.path.join(HERE, "activity.py"), "--vcd", rtl_vcd, "--top", "mld_top",
-               "--netlist", arguments.top_netlist, "--least", arguments.least, "--start-ns", start, "--end-ns", end]
-    good_activity = os.path.join(work, "good.activity")
-    case("top-mapping", mapping + ["--scope", arguments.scope, "--out", good_activity], True,
-         note="dump read at its scope")
-    case("top-scope", mapping + ["--scope", arguments.scope.rsplit(".", 1)[0], "--out",
-                                 os.path.join(work, "scope.activity")], False, r"FAIL only 0 of \d+ registers",
-         note="dump read one level too high")
-    renamed = os.path.join(work, "renamed.activity")
-    if os.path.isfile(good_activity):
-        with open(good_activity) as source, open(renamed, "w") as target:
-            for line in source:
-                target.write(line.replace("tiles[", "tile[", 1) if line.startswith("tiles[") else line)
-    case("top-pins", ["sta", "-no_init", "-exit", os.path.join(HERE, "power.tcl")], False,
-         r"pins of .* are not in the netlist",
-         environment={"POWER_LIBS": arguments.libs, "POWER_TILE_LIB": arguments.tile_lib,
-                      "POWER_TOP_NETLIST": arguments.top_netlist, "POWER_TOP_SPEF": "", "POWER_CLOCK_TREE": "0",
-                      "POWER_CLOCK_TRANSITION": "25", "POWER_SDC": "constraints/mld_top.sdc", "POWER_OUT_DIR": work,
-                      "POWER_FIGURES": os.path.join(work, "renamed.figures"), "POWER_MODES": "idle " + renamed},
-         note="tile pins renamed")
-    if os.path.exists(rtl_vcd):
-        os.remove(rtl_vcd)
+    # Top: replay against the RTL with the tiles' records in their place
+    tile_ports = arguments.ports[:-len("0.ports")]
+    top_ports = tile_ports[:-len(".tile")] + ".top.ports"
+    case("top-replay", top_replay + ["run", "--model", arguments.top_model, "--ports", top_ports,
+                                     "--tile-ports", tile_ports, "--window", window,
+                                     "--vcd", os.path.join(work, "top.vcd.gz"),
+                                     "--summary", os.path.join(work, "top.summary")], True, note="netlist as built")
+    damaged = os.path.join(work, "damaged.tile")
+    note = flip_tile_input(tile_ports, damaged, window)
+    case("top-tile-inputs", top_replay + ["run", "--model", arguments.top_model, "--ports", top_ports,
+                                          "--tile-ports", damaged, "--window", window,
+                                          "--vcd", os.path.join(work, "damaged.vcd.gz"),
+                                          "--summary", os.path.join(work, "damaged.summary")], False,
+         r"compared cycles differ from the RTL", note=note)
+    top_mutant = os.path.join(work, "top_swapped", "mld_top.v")
+    os.makedirs(os.path.dirname(top_mutant), exist_ok=True)
+    change = swap_output_cell(arguments.top_netlist, top_mutant, "mld_top", "dec_valid")
+    case("top-swap-build", top_replay + ["build", "--netlist", top_mutant, "--liberty-dir", arguments.liberty_dir,
+                                         "--work", os.path.join(work, "top_swapped"), "--jobs", arguments.jobs],
+         True, note=change)
+    case("top-swap", top_replay + ["run", "--model", os.path.join(work, "top_swapped", "obj", "replay"),
+                                   "--ports", top_ports, "--tile-ports", tile_ports, "--window", window,
+                                   "--vcd", os.path.join(work, "top_swapped.vcd.gz"),
+                                   "--summary", os.path.join(work, "top_swapped.summary")], False,
+         r"compared cycles differ from the RTL", note="one cell swapped")
+
+    # Activity file: every dump of the window, each level's pins read into
+    # its own netlist
+    good_saif = os.path.join(work, "good.saif.gz")
+    saif = [sys.executable, os.path.join(HERE, "saif.py")]
+    top_part = ["write", "--design", "mld_top", "--top", os.path.join(work, "top.vcd.gz"), "top_replay_tb/dut",
+                arguments.top_netlist]
+    case("activity-file", saif + top_part + ["--instance", "tiles[0].tile", good_vcd, "tile_replay_tb/dut",
+                                             arguments.tile_netlist, "--out", good_saif], True,
+         note="dumps of the window")
+    case("activity-window", saif + top_part + ["--instance", "tiles[0].tile", early_vcd, "tile_replay_tb/dut",
+                                               arguments.tile_netlist, "--out", os.path.join(work, "early.saif.gz")],
+         False, r"spans", note="tile dump %d cycles early" % SHIFT_CYCLES)
+    case("activity-names", saif + top_part + ["--instance", "tiles[0].tile", os.path.join(work, "top.vcd.gz"),
+                                              "top_replay_tb/dut", arguments.tile_netlist,
+                                              "--out", os.path.join(work, "names.saif.gz")],
+         False, r"no value for", note="top dump given for a tile")
+    top_pins = os.path.join(work, "top.pins")
+    tile_pins = os.path.join(work, "tile0.pins")
+    case("activity-pins", saif + ["pins", "--saif", good_saif, "--list", "mld_top", top_pins,
+                                  "--list", "mld_top/tiles[0].tile", tile_pins], True, note="top and tile 0")
+    case("tile-annotation", power, True,
+         environment=dict(tile_power, POWER_FIGURES=os.path.join(work, "good.tiles"),
+                          POWER_RUNS="idle.tile0 %s" % tile_pins), note="tile's own pins")
+    case("tile-scope", power, False, r"pins of .* are not in the netlist",
+         environment=dict(tile_power, POWER_FIGURES=os.path.join(work, "scope.tiles"),
+                          POWER_RUNS="idle.tile0 %s" % top_pins), note="top's pins given for the tile")
+    case("top-annotation", power, True,
+         environment=dict(top_power, POWER_FIGURES=os.path.join(work, "good.figures"),
+                          POWER_RUNS="idle %s" % top_pins), note="top's own pins")
+    case("top-scope", power, False, r"pins of .* are not in the netlist",
+         environment=dict(top_power, POWER_FIGURES=os.path.join(work, "scope.figures"),
+                          POWER_RUNS="idle %s" % tile_pins), note="tile's pins given for the top")
 
     widths = [18, 9, 9, 6, 7]
     lines = ["Power self-test", "tile netlist  %s" % arguments.tile_netlist, "top netlist   %s" % arguments.top_netlist,

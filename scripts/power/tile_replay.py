@@ -38,38 +38,44 @@ def run(command, log_path):
     return output
 
 
-def build(arguments):
-    for path in (arguments.netlist, arguments.sram_model):
+def compile_model(netlist, liberty_dir, external, sources, testbench, work, jobs):
+    """Verilator model of a gate-level netlist under its replay testbench; the cell types it uses."""
+    for path in [netlist] + sources:
         if not os.path.isfile(path):
             raise Failure("%s not found" % path)
     verilator = shutil.which("verilator")
     if verilator is None:
         raise Failure("verilator not found")
-    os.makedirs(arguments.work, exist_ok=True)
+    os.makedirs(work, exist_ok=True)
 
-    models = os.path.join(arguments.work, "cells.v")
+    models = os.path.join(work, "cells.v")
     try:
-        cells, modules = cell_models.generate([arguments.netlist], cell_models.liberty_files(arguments.liberty_dir),
-                                              ["fakeregfile_128x64"], models)
+        cells, modules = cell_models.generate([netlist], cell_models.liberty_files(liberty_dir), external, models)
     except cell_models.ModelError as error:
         raise Failure("cell models: %s" % error)
-    if "mld_tile" not in modules:
-        raise Failure("module mld_tile not in %s" % arguments.netlist)
 
     # The model is built without optimization, because the compiler spends
     # far longer on the flat netlist than the replay of a few thousand cycles
     # takes unoptimized.
-    object_dir = os.path.join(arguments.work, "obj")
+    object_dir = os.path.join(work, "obj")
     shutil.rmtree(object_dir, ignore_errors=True)
-    command = [verilator, "--binary", "--timing", "--trace", "--trace-underscore", "-j", str(arguments.jobs),
+    command = [verilator, "--binary", "--timing", "--trace", "--trace-underscore", "-j", str(jobs),
                "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-MULTIDRIVEN", "-Wno-LATCH",
                "-MAKEFLAGS", "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0",
-               "--top-module", "tile_replay_tb", "--Mdir", object_dir, "-o", "replay",
-               os.path.join(HERE, "tile_replay_tb.v"), models, arguments.netlist, arguments.sram_model]
+               "--top-module", os.path.splitext(os.path.basename(testbench))[0], "--Mdir", object_dir, "-o", "replay",
+               testbench, models, netlist] + sources
     started = time.time()
-    run(command, os.path.join(arguments.work, "build.log"))
-    print("tile replay: model of %s with %d cell types built in %.0f s"
-          % (arguments.netlist, len(cells), time.time() - started))
+    run(command, os.path.join(work, "build.log"))
+    return cells, modules, time.time() - started
+
+
+def build(arguments):
+    cells, modules, seconds = compile_model(arguments.netlist, arguments.liberty_dir, ["fakeregfile_128x64"],
+                                            [arguments.sram_model], os.path.join(HERE, "tile_replay_tb.v"),
+                                            arguments.work, arguments.jobs)
+    if "mld_tile" not in modules:
+        raise Failure("module mld_tile not in %s" % arguments.netlist)
+    print("tile replay: model of %s with %d cell types built in %.0f s" % (arguments.netlist, len(cells), seconds))
 
 
 def read_record(path):
@@ -97,11 +103,9 @@ def window_bounds(text):
     return float(found["dump_start_ns"]), float(found["dump_end_ns"])
 
 
-def replay(arguments):
-    if not os.path.isfile(arguments.model):
-        raise Failure("replay model %s not found" % arguments.model)
-    rows = read_record(arguments.ports)
-    start_ns, end_ns = window_bounds(arguments.window)
+def window_cycles(rows, window):
+    """Period (ps), first and last record line of a window as window.py prints it."""
+    start_ns, end_ns = window_bounds(window)
 
     # The record must step by one clock period throughout, so that a line
     # number is a cycle number.
@@ -117,66 +121,95 @@ def replay(arguments):
     if first is None or last is None or last <= first:
         raise Failure("window %.1f to %.1f ns is outside the record (%d to %d ps)"
                       % (start_ns, end_ns, rows[0][0], rows[-1][0]))
-    if last >= MAX_CYCLES:
-        raise Failure("window ends at cycle %d, the testbench holds %d" % (last, MAX_CYCLES))
+    return period, first, last
 
-    if not arguments.vcd.endswith(".vcd.gz"):
-        raise Failure("dump %s should be named *.vcd.gz" % arguments.vcd)
-    os.makedirs(os.path.dirname(os.path.abspath(arguments.vcd)), exist_ok=True)
-    plain = arguments.vcd[:-3]
-    memory = plain + ".memh"
-    with open(memory, "w") as handle:
+
+def write_record(rows, last, path):
+    with open(path, "w") as handle:
         for _, inputs, outputs in rows[:last + 1]:
             handle.write("%073x\n" % (inputs << OUTPUT_BITS | outputs))
-    for path in (plain, arguments.vcd, arguments.summary):
+
+
+def simulate(command, vcd, label):
+    """Output and run time of a replay model, its dump compressed to vcd."""
+    if not vcd.endswith(".vcd.gz"):
+        raise Failure("dump %s should be named *.vcd.gz" % vcd)
+    os.makedirs(os.path.dirname(os.path.abspath(vcd)), exist_ok=True)
+    plain = vcd[:-3]
+    for path in (plain, vcd):
         if os.path.exists(path):
             os.remove(path)
-
     started = time.time()
-    output = run([arguments.model, "+record=" + memory, "+dump=" + plain, "+cycles=%d" % last,
-                  "+dump_from=%d" % first, "+half_period=%d" % (period // 2)], plain + ".log")
+    output = run(command + ["+dump=" + plain], plain + ".log")
     seconds = time.time() - started
-    os.remove(memory)
     if os.path.isfile(plain):
-        with open(plain, "rb") as source, gzip.open(arguments.vcd, "wb", compresslevel=3) as target:
+        with open(plain, "rb") as source, gzip.open(vcd, "wb", compresslevel=3) as target:
             shutil.copyfileobj(source, target, 1 << 20)
         os.remove(plain)
-
     found = re.search(r"^REPLAY cycles (\d+) dump_from (\d+) first_compared (-?\d+) compared (\d+) mismatches (\d+)",
                       output, re.M)
     if found is None:
-        raise Failure("no replay summary in %s.log" % plain)
-    cycles, dump_from, first_compared, compared, mismatches = (int(value) for value in found.groups())
+        raise Failure("no %s summary in %s.log" % (label, plain))
+    return output, seconds, [int(value) for value in found.groups()]
+
+
+def summarize(label, source, window, period, first, last, output, seconds, counts, vcd, summary, extra=()):
+    """Summary file of a replay, with its verdict; the problems found."""
+    start_ns, end_ns = window_bounds(window)
+    _, _, first_compared, compared, mismatches = counts
     problems = []
     if mismatches:
         problems.append("%d of %d compared cycles differ from the RTL" % (mismatches, compared))
     if first_compared < 0 or first_compared > first:
         problems.append("outputs judged from cycle %d, after the window's start at %d" % (first_compared, first))
-    problems.extend(span_problems(arguments.vcd, first * period, last * period))
+    problems.extend(span_problems(vcd, first * period, last * period))
 
     lines = [
-        "ports %s" % arguments.ports,
+        "ports %s" % source,
         "period_ps %d" % period,
         "window_ns %.3f %.3f" % (start_ns, end_ns),
         "window_cycles %d %d" % (first, last),
         "first_compared %d" % first_compared,
         "compared %d" % compared,
         "mismatches %d" % mismatches,
-        "replay_seconds %.1f" % seconds,
-        "vcd %s" % arguments.vcd,
     ]
+    lines.extend(extra)
+    lines.append("replay_seconds %.1f" % seconds)
+    lines.append("vcd %s" % vcd)
     for message in re.findall(r"^REPLAY MISMATCH .*$", output, re.M):
         lines.append("# %s" % message)
     for problem in problems:
         lines.append("# FAIL %s" % problem)
     lines.append("result %s" % ("FAIL" if problems else "PASS"))
-    with open(arguments.summary, "w") as handle:
+    with open(summary, "w") as handle:
         handle.write("\n".join(lines) + "\n")
-    print("tile replay: %s, cycles %d to %d, %d compared, %d mismatches, %.1f s"
-          % (os.path.basename(arguments.ports), first, last, compared, mismatches, seconds))
+    print("%s: %s, cycles %d to %d, %d compared, %d mismatches, %.1f s"
+          % (label, os.path.basename(source), first, last, compared, mismatches, seconds))
     for problem in problems:
-        print("tile replay: FAIL %s" % problem)
-    if problems:
+        print("%s: FAIL %s" % (label, problem))
+    return problems
+
+
+def replay(arguments):
+    if not os.path.isfile(arguments.model):
+        raise Failure("replay model %s not found" % arguments.model)
+    rows = read_record(arguments.ports)
+    period, first, last = window_cycles(rows, arguments.window)
+    if last >= MAX_CYCLES:
+        raise Failure("window ends at cycle %d, the testbench holds %d" % (last, MAX_CYCLES))
+
+    if not arguments.vcd.endswith(".vcd.gz"):
+        raise Failure("dump %s should be named *.vcd.gz" % arguments.vcd)
+    if os.path.exists(arguments.summary):
+        os.remove(arguments.summary)
+    memory = arguments.vcd[:-3] + ".memh"
+    write_record(rows, last, memory)
+    output, seconds, counts = simulate([arguments.model, "+record=" + memory, "+cycles=%d" % last,
+                                        "+dump_from=%d" % first, "+half_period=%d" % (period // 2)],
+                                       arguments.vcd, "tile replay")
+    os.remove(memory)
+    if summarize("tile replay", arguments.ports, arguments.window, period, first, last, output, seconds, counts,
+                 arguments.vcd, arguments.summary):
         sys.exit(1)
 
 

@@ -48,9 +48,9 @@ Run PE is built from the RTL of `e4da238` with the flow of `2944ee0` and the fin
 | top clock balance | tiles' flops with the top's | top flops 568 to 613 ps (p10 to p90), tile flops about 590 ps | the tree on the placed top of `4c46398` (Top clock tree) |
 | scan shift, every chain | returns its pattern | 10 of 10 chains (47,374 flops) | `make gatesim` on run PE's final top netlist with the final tiles |
 | four-state reset | no control output unknown | none unknown: final tile netlist and run PE's final top netlist | same |
-| idle power | at most 15% of full load | 10.3% (7.0% on the placed top with ideal clocks) | `make power` on run PE's final top netlist with its SPEF and the final tile's: every tile replayed at gate level, the top register-mapped with its built tree |
-| half-rate power | at most 55% of full load | 54.2% (52.6% placed) | same |
-| tile standard-cell power, full load window | | 17.7 mW per tile; top's own logic 29.4 mW; SRAM 49.5 mW for the eight tiles | same |
+| idle power | at most 15% of full load | 10.0% (7.0% on the placed top with ideal clocks and register-mapped activity) | `make power` on run PE's final top netlist with its SPEF and the final tile's: the top and every tile replayed at gate level, the top with its built tree |
+| half-rate power | at most 55% of full load | 54.0% (52.6% placed) | same |
+| tile standard-cell power, full load window | | 17.7 mW per tile; top's own logic 26.9 mW; SRAM 49.5 mW for the eight tiles | same |
 | flop gating share | as the plan | tile 99.87%, top 96.90% | `make level-metrics` on the final tile and run PE's final top |
 | SLVT share | at most 28% of cells | tile 0.41%, top 2.34% (1.35% before the finishing ECO) | same |
 | top utilization, flop clock arrival | | 28.8% of the core outside the tiles' halos; flops 605 to 679 ps at SS (mean 634), 364 to 419 ps at FF | same, with parasitics estimated from placement |
@@ -71,7 +71,7 @@ Open, each with its figures in `signoff/pending`:
 Known weaknesses, each described in the [Top-level run history](runs/top_history.rst):
 
 - no repair that adds cells after routing works on the full top, which is what the hold and slew misses need;
-- the power ratios miss the plan's budgets of 8% and 54%, and the top's own logic power is overstated;
+- the power ratios miss the plan's budgets of 8% and 54%, because the idle floor (mostly the tiles' clocks and the top's clock tree) is 10% of full load and half rate pays it in full;
 - flat timing finds hold -14.0 ps at the tile boundary against -4.9 ps with the tile views, and that gap is not yet traced (Homespun-MLD integration notes, section Tile views and flat timing);
 - `make signoff` has not been run from a clean checkout, and a rebuild gives a layout of the same kind, not the same layout;
 - both levels are over the requirements' cell estimates, and sign-off's size check reads the ceiling as its plan;
@@ -94,10 +94,10 @@ The project needs the machine's installed tools: OpenROAD-flow-scripts in `$FLOW
 | `make top-views` | tile abstract (LEF and Liberty per corner, one corner a session) from the final tile |
 | `make top-place` | top synthesized, floorplanned and placed (`build/mld_top/placed.odb`) |
 | `make top-final` | top clock tree, routing, fill, the threshold voltage ECO on the routed database, final database, SPEF and GDS with the tile merged |
-| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels under `build/handoff/` (made from the final tile and run PE) |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels under `build/handoff/` (made from the final tile and run PE), with the power check's activity files of the same netlists |
 | `make signoff` | both levels to GDS, the whole sign-off run of each, and the project's own checks |
 | `make gatesim` | scan shift through every chain and the four-state reset check, on the final netlists |
-| `make power` | idle, half-rate and full-load power on the final netlists: every tile replayed at gate level from the bench's port record, the top's own logic from its register activity |
+| `make power` | idle, half-rate and full-load power on the final netlists: the top and every tile replayed at gate level from the bench's port records, with one SAIF activity file of the whole design per mode |
 | `make flat-timing`, `make level-metrics` | flat timing across the hierarchy, and each level's utilization, gating share, SLVT share and clock arrivals |
 | `make ci` | the checks of every landing (below) |
 
