@@ -4,6 +4,10 @@
 SIGNOFF_OUT = build/signoff
 SIGNOFF_JOBS ?= 8
 
+# --record for a run that goes into runs/signoff.csv, --release for the
+# release bars
+SIGNOFF_FLAGS ?=
+
 .PHONY: signoff signoff-tile signoff-top handoff
 
 # The tile's run must pass or stand open before the top's, which reads its
@@ -11,10 +15,10 @@ SIGNOFF_JOBS ?= 8
 signoff: signoff-tile signoff-top gatesim power power-selftest flat-timing level-metrics reports-selftest handoff
 
 signoff-tile: $(TILE_RESULTS)/6_final.gds
-	signoff run signoff/mld_tile.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/mld_tile
+	signoff run signoff/mld_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/mld_tile
 
 signoff-top: $(TOP_RESULTS)/6_final.gds $(TILE_VIEW_FILES) signoff-tile
-	signoff run signoff/mld_top.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/mld_top
+	signoff run signoff/mld_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/mld_top
 
 # Hand-off views of each level: GDS, LEF, Liberty per corner, netlist,
 # SPEF and the constraints of both modes, and the activity files of the
