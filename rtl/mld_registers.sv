@@ -276,30 +276,54 @@ module mld_registers
     assign coef_shadow[COEF_W*k +: COEF_W] = value;
   end
 
-  // read mux, signed fields sign-extended
-  always_comb begin
-    read_value = '0;
-    case (access_addr)
-      ADDR_CTRL: read_value[1:0] = {adapt, enable};
-      ADDR_TILE_EN: read_value[TILES-1:0] = tile_enable;
-      ADDR_EPOCH_LEN: read_value[3:0] = epoch_length;
-      ADDR_IDLE_GAP: read_value[5:0] = idle_gap;
-      ADDR_POSTCURSOR: read_value = {{(32-COEF_W){post_shadow[COEF_W-1]}}, post_shadow};
-      ADDR_LMS_STEP: read_value[3:0] = lms_step;
-      ADDR_STATUS: read_value[9:0] = {in_flight, load_busy, 5'd0, status};
-      ADDR_BLOCK_COUNT: read_value = block_count;
-      ADDR_DROP_COUNT: read_value = drop_count;
-      ADDR_MASTER_POST: read_value = {{(32-COEF_W){master_post[COEF_W-1]}}, master_post};
-      default: read_value = '0;
-    endcase
-    for (int k = 0; k < COEFS; k++) begin
-      if (access_addr == ADDR_COEF + 8'(k)) begin
-        read_value = {{(32-COEF_W){coef_shadow[COEF_W*k+COEF_W-1]}}, coef_shadow[COEF_W*k +: COEF_W]};
-      end
-      if (access_addr == ADDR_MASTER + 8'(k)) begin
-        read_value = {{(32-COEF_W){master[COEF_W*k+COEF_W-1]}}, master[COEF_W*k +: COEF_W]};
+  // read selection: each row of six shadows and six master words selects its
+  // own field, and the addressed field is sign-extended once after the OR
+  logic [WIRES-1:0] row_hit;
+  logic [WIRES-1:0][COEF_W-1:0] row_field;
+  logic [COEF_W-1:0] field;
+  logic [31:0] register_value;
+
+  for (genvar i = 0; i < WIRES; i++) begin : read_row
+    logic coef_hit;
+    logic master_hit;
+
+    always_comb begin
+      row_hit[i] = 1'b0;
+      row_field[i] = '0;
+      for (int j = 0; j < WIRES; j++) begin
+        coef_hit = access_addr == ADDR_COEF + 8'(WIRES * i + j);
+        master_hit = access_addr == ADDR_MASTER + 8'(WIRES * i + j);
+        row_hit[i] = row_hit[i] | coef_hit | master_hit;
+        row_field[i] = row_field[i] | ({COEF_W{coef_hit}} & coef_shadow[COEF_W*(WIRES*i+j) +: COEF_W])
+          | ({COEF_W{master_hit}} & master[COEF_W*(WIRES*i+j) +: COEF_W]);
       end
     end
   end
+
+  always_comb begin
+    field = '0;
+    for (int i = 0; i < WIRES; i++) begin
+      field = field | row_field[i];
+    end
+  end
+
+  always_comb begin
+    register_value = '0;
+    case (access_addr)
+      ADDR_CTRL: register_value[1:0] = {adapt, enable};
+      ADDR_TILE_EN: register_value[TILES-1:0] = tile_enable;
+      ADDR_EPOCH_LEN: register_value[3:0] = epoch_length;
+      ADDR_IDLE_GAP: register_value[5:0] = idle_gap;
+      ADDR_POSTCURSOR: register_value = {{(32-COEF_W){post_shadow[COEF_W-1]}}, post_shadow};
+      ADDR_LMS_STEP: register_value[3:0] = lms_step;
+      ADDR_STATUS: register_value[9:0] = {in_flight, load_busy, 5'd0, status};
+      ADDR_BLOCK_COUNT: register_value = block_count;
+      ADDR_DROP_COUNT: register_value = drop_count;
+      ADDR_MASTER_POST: register_value = {{(32-COEF_W){master_post[COEF_W-1]}}, master_post};
+      default: register_value = '0;
+    endcase
+  end
+
+  assign read_value = (|row_hit) ? {{(32-COEF_W){field[COEF_W-1]}}, field} : register_value;
 
 endmodule

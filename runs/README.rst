@@ -391,6 +391,16 @@ Rows before the clock tree have no overflow or DRC figures.
      - not read
      - not run
      - one tree below the root stage (453 gates, no separate register tree); the first tree failed equivalence through the scan restitch, fixed in ``ba44821``
+   * - S, register block fence with free-running gates (trial)
+     - top
+     - run P's floorplan, flow of ``e2be625`` with the fence of ``trials/top_register_fence.diff``
+     - placement, tree and global route (``top_placement.rst``), not taken
+     - +0.0 after the tree's repair
+     - 
+     - 1,565 buffers after the tree; the global route's hold repair sat at -60 to -38 ps on column 2's count registers
+     - 0 (775,932 um)
+     - not run
+     - north-strip hot spot moved one window west (x 315 to 350 um at 95.0%)
    * - ECO trial on run I's final database
      - top
      - ``e4da238``, four threads

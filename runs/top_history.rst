@@ -33,6 +33,10 @@ Function and outlines stayed the same through every change below.
      - run H: setup -222.2 ps after global routing on the combiner's partial sums
      - each column adds its two tiles' counts in a stage of its own next to its band, and each half adds its two columns in the next, so a dump takes one more cycle
      - bench 16 of 16 (latency 148 cycles), 27 of 30 and 16 of 20, coverage passes
+   * - this change
+     - the north-strip window report (``runs/top_window_report.txt``): the register block's read selection, 1,248 cells of a priority chain over all 72 coefficient words with a sign extension per word, sat in the window where detailed routing left all its markers, and a placement fence for the block only moved the hot spot one window west (``runs/top_placement.rst``)
+     - each row of six shadows and six master words selects its own field by one-hot AND-OR, and the addressed field is sign-extended once after the OR; Yosys proves the module equivalent (911 of 911 points), with 2,314 generic gates instead of 3,478 and 86 multiplexers instead of 2,358
+     - bench 16 of 16, 27 of 30 and 16 of 20, coverage passes
 
 In run G the due flops' next value still waited for the output stage's load, which is the OR over all sixteen entries, and the entries of columns 0 and 3 sit at the ends of the strip, so that path crossed the strip twice in one cycle.
 In run H each half added four 17-bit counts from two column bands about 390 um apart in one cycle, 17 levels of logic and the wire.

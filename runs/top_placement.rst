@@ -29,3 +29,36 @@ The second run was made by ``make top-place`` at commit ``4c46398`` with four th
 The placed top passes the project's floorplan and scan check (outline, tile grid and orientation, channels, pin sides, layers, supplies, both chains).
 Not run yet: clock tree, routing, IR drop, and the sign-off crossings check.
 The flow printed an ``awk`` syntax error while it evaluated the top configuration before the tile views existed; the run went on and its results are complete, but the message needs a guard in the configuration.
+
+The north-strip routing window
+------------------------------
+
+Runs I to PE left every detailed-routing marker of the top in one window of the north strip, at x 345 to 380 um.
+``flow/top/report_window.tcl`` reports what fills such a window and what draws it there; its output for run P, placed and routed, is ``top_window_report.txt``.
+In run P the window above the column bands held the register block's read selection and coefficient shadows on top of the combiner's master rows, 66.5% of its area and 16.2 signal pins per um2 once placed (the strip's mean 45.8%), and 622 repeaters of the strip's east-west buses landed on the same rows.
+37 of the router's 56 markers named a register-block net or cell.
+The read selection alone was 1,248 cells, a priority chain over all 72 coefficient words with a sign extension per word, and 1,042 of them served one read data bit each.
+
+Trial S moved the register block into a placement fence of its own in the column bands under the register port (``trials/top_register_fence.diff``), on run P's floorplan with the free-running gates of the clock tree.
+Its placement took the block out of the strip above the bands, and global routing came out 3% shorter (775,932 um against 801,572 um) with no overflow.
+The congestion map, from the heat map of the global route run again on each tree database (``flow/top/congestion_image.tcl``, windows by ``scripts/congestion_windows.py``), shows the hot spot moved one window west rather than gone:
+
+==================  =====================  =====================
+north strip window  run P, mean (> 90%)    trial S, mean (> 90%)
+==================  =====================  =====================
+x 280 to 315 um     79.2% (264 bins)       85.6% (890 bins)
+x 315 to 350 um     92.0% (1,370 bins)     95.0% (1,832 bins)
+x 350 to 385 um     94.2% (1,750 bins)     84.9% (552 bins)
+x 385 to 420 um     82.1% (499 bins)       66.2% (53 bins)
+whole strip         64.4% (4,497 bins)     61.6% (3,728 bins)
+==================  =====================  =====================
+
+Pictures: ``top_congestion_p.png`` and ``top_congestion_s.png``.
+The fence also crowded the count registers of column 2, whose band it shares, and the global route's hold repair sat at -60 ps on ``combiner/count[6].data[47]`` for over 20 minutes, where trial R, without the fence, reached its margin.
+The fence is therefore out of the flow again.
+
+The cause is the read selection's size, so it was rewritten: each row of six shadows and six master words selects its own field with one-hot AND-OR logic, and the addressed field is sign-extended once after the OR.
+Yosys proves the new module equivalent to the old one (911 of 911 points), with 2,314 generic gates instead of 3,478 and 86 multiplexers instead of 2,358.
+On the new RTL the bench passes 16 of 16, the top's mutant draw 27 of 30 and 16 of 20, and coverage passes (``signoff run signoff/mld_top.toml --only lock,design,bench,mutants,coverage``).
+The closing run is the first placement of the new RTL; the window is judged there again.
+Earlier attempts at this window, each with its record: a lower placement density (trial L), soft blockage stripes over a quarter of the strip (trial M2 and run N), and the fence of trial S.

@@ -1,7 +1,6 @@
-# Fences for global placement: the feeder in the south strip, the register
-# block in the column bands under the register port, and the rest of the
-# top's logic in the north strip above the bands, with each column's count
-# registers placed in its band beforehand
+# Fences for global placement: the feeder in the south strip and the rest of
+# the top's logic in the north strip above the column bands, with each
+# column's count registers placed in its band beforehand
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -37,32 +36,6 @@ for {set column 0} {$column < 4} {incr column} {
   dict set bands $column [list $x_low $x_high]
 }
 
-# Register block
-#
-# The register block and the clk side of the register port go into the
-# bands under the register port's pins, 16 um wider on either side. In the
-# shared strip the block's read selection and coefficient shadows sat on the
-# combiner's master rows, where the repeaters of the strip's east-west buses
-# also land, and detailed routing left all its markers there. The bands
-# hold only count registers there, about 6% of their area.
-set port_low [$core xMax]
-set port_high [$core xMin]
-foreach bterm [$block getBTerms] {
-  if {[string match "reg_*" [$bterm getName]]} {
-    foreach bpin [$bterm getBPins] {
-      set box [$bpin getBBox]
-      set port_low [expr {min($port_low, [$box xMin])}]
-      set port_high [expr {max($port_high, [$box xMax])}]
-    }
-  }
-}
-if {$port_low >= $port_high} {
-  error "placement fences: no register port pins"
-}
-set register_margin [expr {round(16.0 * $dbu)}]
-dict set strips registers [list [expr {max([$core xMin], $port_low - $register_margin)}] $north_bottom \
-  [expr {min([$core xMax], $port_high + $register_margin)}] $band_top]
-
 set groups [dict create]
 set members [dict create]
 dict for {strip box} $strips {
@@ -92,8 +65,6 @@ foreach inst [$block getInsts] {
   set strip north
   if {[string match "feeder/*" $name]} {
     set strip south
-  } elseif {[regexp {^(registers|port_clk_side)/} $name]} {
-    set strip registers
   }
   [dict get $groups $strip] addInst $inst
   dict incr members $strip
