@@ -395,9 +395,9 @@ Rows before the clock tree have no overflow or DRC figures.
      - top
      - run P's floorplan, flow of ``e2be625`` with the fence of ``trials/top_register_fence.diff``
      - placement, tree and global route (``top_placement.rst``), not taken
-     - +0.0 after the tree's repair
-     - 
-     - 1,565 buffers after the tree; the global route's hold repair sat at -60 to -38 ps on column 2's count registers
+     - +0.0 after the tree's repair, +0.2 at the global route's end
+     - 0.0 at the global route's end
+     - 1,565 buffers after the tree; the global route's hold repair sat at -60 to -38 ps on column 2's count registers and ended at -37.9
      - 0 (775,932 um)
      - not run
      - north-strip hot spot moved one window west (x 315 to 350 um at 95.0%)
