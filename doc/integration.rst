@@ -289,10 +289,15 @@ The top's sign-off times the tiles through their Liberty views.
      - -14.0 ps (190 endpoints)
    * - hold at fast, shift mode
      - -7.0 ps (13 endpoints)
-     - +10.1 ps
+     - -19.5 ps (192 endpoints)
 
 In the flat run 99 of the 100 worst hold paths at fast cross a tile boundary, the worst from tile 3's count outputs into the combiner's count registers and from tile 7's result outputs into the sequencer's holding.
-**Not yet traced:** the gap between the tile views and flat timing (9.1 ps at fast and 22.5 ps at slow between the worst hold slacks) is not yet traced to its cause, so until it is the flat figures are the ones to use for hold at the tile boundary.
+The flat shift figures hold the scan enable at the flops' SE pins; held at the port, OpenSTA passes no edge through the clock gates and an earlier flat run read +10.1 ps with every gated flop untimed.
+
+The gap came from the way the views were written (Tile views against flat timing, the run record ``runs/top_view_trace.rst``).
+``write_timing_model`` gives each tile output one clock-to-output arc from the latest arrival, which the top also read for hold, it computes the input checks without the tile's derates, and the tile's SDC drove every input through a BUFx2.
+The views written by the flow since ``054f47c`` carry an early arc beside the late one, the tile's own derates in the input checks, and edge bounds at the pins, and on run PE they read every boundary path within 0.1 ps of flat timing or pessimistic, for hold and setup at both corners.
+The scan paths from ``scan_in[k]`` into a tile's ``scan_in`` pin are the exception: their timing exception cannot reach the insertion delay inside the view's check, so flat timing stays the check for them.
 
 Scan
 ----

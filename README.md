@@ -40,7 +40,7 @@ Run PE is built from the RTL of `e4da238` with the flow of `2944ee0` and the fin
 | top setup and hold after routing | met | setup -21.6 ps at SS (4 endpoints, TNS -39.0 ps); hold -4.9 ps at FF in func (11 endpoints), -7.0 ps in shift (13 endpoints), TT and SS met (miss; run P as routed: -53.6 ps on 67 endpoints, -5.7 and -7.6 ps) | run PE's whole run |
 | top slew after routing | 200 ps | 45 pins over at SS (worst 552 ps in the north-strip window), 2 at TT, 4 at FF (miss; run P as routed: 228, 12 and 8) | run PE's whole run |
 | top clock pin slew | 60 ps at TT | 108.6 ps on 4 of 10,062 pins (miss) | run PE's whole run |
-| flat timing across the hierarchy | met | func slow: setup -21.6 ps, hold -13.4 ps; func fast: hold -14.0 ps (190 endpoints), 99 of the 100 worst hold paths cross a tile boundary; shift: setup and hold met at both corners (hold +10.1 ps at fast) (miss) | `make flat-timing` on run PE's final netlist and the final tile's, with the whole runs' SPEFs |
+| flat timing across the hierarchy | met | func slow: setup -21.6 ps, hold -13.4 ps; func fast: hold -14.0 ps (190 endpoints); shift: hold -13.4 ps at slow and -19.5 ps at fast (192 endpoints), with the scan enable held at the flops (the port-held figure of +10.1 ps had left the gated flops untimed); 99 of the 100 worst fast hold paths cross a tile boundary (miss) | `make flat-timing` at `e82554b` on run PE's final netlist and the final tile's, with the whole runs' SPEFs (`runs/top_flat_timing_pe.txt`) |
 | top IR drop | 2% | VSS 1.41%, VDD 1.57% | run PE's whole run (runs I2 and P the same) |
 | top LVS | clean | 11 shorts between signal nets, all at the router's unresolved violations in the north strip (miss; run I2: 6, run I: 16) | run PE's whole run |
 | top DRC | clean | 4 M4.S.2 markers at x 361.6 to 362.3 um, y 181.6 to 182.2 um in the north-strip window (miss; the 260 M4.W.3 markers of runs I2 and P are gone with the tile fix) | run PE's whole run, 217 of 1,083 windows |
@@ -72,7 +72,7 @@ Known weaknesses, each described in the [Top-level run history](runs/top_history
 
 - no repair that adds cells after routing works on the full top, which is what the hold and slew misses need;
 - the power ratios miss the plan's budgets of 8% and 54%, because the idle floor (mostly the tiles' clocks and the top's clock tree) is 10% of full load and half rate pays it in full;
-- flat timing finds hold -14.0 ps at the tile boundary against -4.9 ps with the tile views, and that gap is not yet traced (Homespun-MLD integration notes, section Tile views and flat timing);
+- the tile views read boundary hold 10 ps better than flat timing on run PE; the views are now written to match or be pessimistic (`runs/top_view_trace.rst`), but no routed top has been built on them yet
 - `make signoff` has not been run from a clean checkout, and a rebuild gives a layout of the same kind, not the same layout;
 - both levels are over the requirements' cell estimates, and sign-off's size check reads the ceiling as its plan;
 - the tile in the hand-off has 43 pins on the last M5 track before a reserved band, which the pin script now leaves free from the next tile rebuild on;
