@@ -20,6 +20,10 @@ foreach inst [$block getInsts] {
 }
 puts "count registers released: $released"
 
+# Port buffers come after the fences so that each sits at its own pin
+# rather than in the strip of the logic it serves.
+buffer_ports
+
 # Reset fan-out
 #
 # The reset pipeline's last stage reaches some 830 pins over the whole die,
@@ -27,7 +31,9 @@ puts "count registers released: $released"
 # after global routing (-48.8 ps into a combiner gate's enable). The RTL
 # lets that stage be cloned in layout, so each column of each strip gets a
 # copy beside its loads. Loads in the register side's clock domain stay on
-# the original, which the crossing check names.
+# the original, which the crossing check names. The copies come after the
+# port buffers, since buffer_ports refuses a netlist edited behind the
+# parasitics estimate, and the estimate is made again at the end.
 lassign $::env(TILE_ORIGIN) origin_x origin_y
 lassign $::env(TILE_PITCH) column_pitch row_pitch
 set dbu [$block getDbUnitsPerMicron]
@@ -84,10 +90,6 @@ dict for {group iterms} $reset_groups {
   incr copies
 }
 puts "reset fan-out: $copies copies of the last stage, [llength [[[$reset_inverter findITerm Y] getNet] getITerms]] pins left on the original"
-
-# Port buffers come after the fences so that each sits at its own pin
-# rather than in the strip of the logic it serves.
-buffer_ports
 
 scan_stitch [top_scan_chains]
 if {[scan_check scan_en [top_scan_chains]]} {
