@@ -411,7 +411,17 @@ Rows before the clock tree have no overflow or DRC figures.
      - not run
      - 265 after nine rounds (84 before)
      - 176 cells added, 48 resized, 528 nets rerouted
+   * - cell ECO on run PE's final database
+     - top
+     - as run P, four threads
+     - hold buffers and one clock leaf split, detailed route in a session of its own, extraction (``top_eco_cells.rst``)
+     - -21.6 before, -21.8 after (SS)
+     - -38.9 before, -39.4 after
+     - -6.4 before, -5.8 after from the clock split (FF); the 26 repaired endpoints at +7.5 to +32.6
+     - not run
+     - 0 after six rounds (56 before)
+     - 27 cells added, 95 nets rerouted
 
 The figures of the last recorded whole run are in ``signoff.csv``, which ``signoff run --record`` writes.
 
-Records: ``tile_first_synthesis.rst`` (the survivor count), ``tile_placement.rst``, ``top_placement.rst``, ``tile_closure.rst``, ``top_clock_tree.rst`` and ``top_routing.rst``.
+Records: ``tile_first_synthesis.rst`` (the survivor count), ``tile_placement.rst``, ``top_placement.rst``, ``tile_closure.rst``, ``top_clock_tree.rst``, ``top_routing.rst`` and ``top_eco_cells.rst``.

@@ -100,7 +100,8 @@ STAMP_INPUTS_top-cts = $(TOP_CLOSURE) $(TOP_SDC) flow/top/pre_cts.tcl flow/top/p
   $(TILE_VIEWS)/mld_tile_slow.lib $(TILE_VIEWS)/mld_tile_fast.lib
 STAMP_INPUTS_top-route = $(TOP_CLOSURE) flow/top/pre_global_route.tcl flow/top/post_global_route.tcl
 STAMP_INPUTS_top-final = $(TOP_CLOSURE) flow/top/pre_final_report.tcl flow/top/floating_fill.tcl \
-  flow/top/eco_vt.tcl flow/top/eco_procs.tcl $(TILE_RESULTS)/6_final.gds
+  flow/top/eco_vt.tcl flow/top/eco_procs.tcl $(TILE_RESULTS)/6_final.gds \
+  $(if $(filter 1,$(ECO_CELLS)),flow/top/eco_cells.tcl)
 $(call stamp,top-cts): $(TILE_VIEW_FILES)
 $(call stamp,top-final): $(TILE_RESULTS)/6_final.gds
 
@@ -119,10 +120,42 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
 # Finishing: the flow's fill step, then the threshold voltage ECO on the
 # routed database (flow/top/eco_vt.tcl): an extraction (round 0) and rounds
 # of one session each, until a round makes no swap or ECO_VT_ROUNDS have
-# run. Its last database becomes the fill step's result, from which the
-# flow writes the final database, netlist, DEF and SPEF. The tile's GDS is
-# merged into the top's.
+# run, and the cell ECO where it is turned on. The last database becomes
+# the fill step's result, from which the flow writes the final database,
+# netlist, DEF and SPEF. The tile's GDS is merged into the top's.
 ECO_VT_ROUNDS ?= 4
+
+# Cell ECO after the threshold voltage ECO (ECO_CELLS = 0 turns it off):
+# hold delay buffers and clock leaf splits chosen from round 0's extraction
+# (flow/top/eco_cells.tcl), routed in a session of their own. A pin that
+# stops the router with DRT-1231 is added to the next attempt's nets to
+# route again. A further session extracts the result for its timing. On
+# run PE it took about 2.5 hours at four threads and 23 GB.
+ECO_CELLS ?= 1
+ECO_CELLS_ATTEMPTS ?= 3
+# Clock leaf splits are off unless given an edge (ps). On run PE a split at
+# 110 ps cost 5.8 ps of hold at a moved sink's scan input, which the hold
+# endpoints, chosen before the split, do not cover.
+ECO_CELLS_CLOCK_SLEW_PS ?=
+TOP_ECO_CELLS = $(TOP_ORFS) DONT_USE_CELLS="$(DONT_USE_BASE)" ECO_CELLS_CLOCK_SLEW_PS=$(ECO_CELLS_CLOCK_SLEW_PS) \
+  ECO_CELLS_REROUTE=$(TOP_RESULTS)/6_1_eco_cells_reroute.txt RUN_SCRIPT=$(CURDIR)/flow/top/eco_cells.tcl
+
+define top_eco_cells
+	rm -f $(TOP_RESULTS)/6_1_eco_cells* $(TOP_LOGS)/6_1_eco_cells_*.log
+	touch $(TOP_RESULTS)/6_1_eco_cells_reroute.txt
+	for attempt in $$(seq 1 $(ECO_CELLS_ATTEMPTS)); do \
+	  $(TOP_ECO_CELLS) ECO_CELLS_STEP=repair RUN_LOG_NAME_STEM=6_1_eco_cells_$$attempt run; \
+	  test -f $(TOP_RESULTS)/6_1_eco_cells.count && break; \
+	  named=$$(wc -l < $(TOP_RESULTS)/6_1_eco_cells_reroute.txt); \
+	  sed -n 's/.*DRT-1231. Pin \(.*\) does not have access point.*/\1/p' $(TOP_LOGS)/6_1_eco_cells_$$attempt.log \
+	    >> $(TOP_RESULTS)/6_1_eco_cells_reroute.txt; \
+	  test $$(wc -l < $(TOP_RESULTS)/6_1_eco_cells_reroute.txt) -gt $$named || exit 1; \
+	done
+	test -s $(TOP_RESULTS)/6_1_eco_cells.count
+	$(TOP_ECO_CELLS) ECO_CELLS_STEP=extract RUN_LOG_NAME_STEM=6_1_eco_cells_extract run
+	grep -q '^eco eco_cells' $(TOP_LOGS)/6_1_eco_cells_extract.log
+	cp $(TOP_RESULTS)/6_1_eco_cells.odb $(TOP_RESULTS)/6_1_fill.odb
+endef
 
 $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(call stamp,top-final)
 	rm -f $(TOP_RESULTS)/6_*.odb $(TOP_RESULTS)/6_final.* $(TOP_RESULTS)/6_1_eco_vt_*
@@ -140,6 +173,7 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(call stamp,top-final)
 	done; \
 	test $$last != 0 || exit 1; \
 	cp $(TOP_RESULTS)/6_1_eco_vt_$$last.odb $(TOP_RESULTS)/6_1_fill.odb
+	$(if $(filter 1,$(ECO_CELLS)),$(top_eco_cells))
 	$(TOP_ORFS) DONT_USE_CELLS="$(DONT_USE_BASE)" do-6_final.sdc do-6_report elapsed
 	$(TOP_ORFS) DONT_USE_CELLS="$(DONT_USE_BASE)" do-gds
 	test -s $(TOP_RESULTS)/6_final.odb

@@ -1,0 +1,481 @@
+# Cell ECO on the routed top, one attempt a session (top.mk runs them)
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(TOP_FLOW)/eco_procs.tcl
+
+proc eco_cells_env {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+# Pin shapes of an instance terminal on one layer, in die coordinates
+proc eco_pin_shapes {iterm layer} {
+  set inst [$iterm getInst]
+  set master [$inst getMaster]
+  set width [$master getWidth]
+  set height [$master getHeight]
+  lassign [$inst getLocation] x0 y0
+  set boxes {}
+  foreach mpin [[$iterm getMTerm] getMPins] {
+    foreach box [$mpin getGeometry] {
+      set tech_layer [$box getTechLayer]
+      if {$tech_layer eq "NULL" || [$tech_layer getName] ne $layer} {
+        continue
+      }
+      lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] xl yl xh yh
+      switch [$inst getOrient] {
+        MX { lassign [list $xl [expr {$height - $yh}] $xh [expr {$height - $yl}]] xl yl xh yh }
+        MY { lassign [list [expr {$width - $xh}] $yl [expr {$width - $xl}] $yh] xl yl xh yh }
+        R180 {
+          lassign [list [expr {$width - $xh}] [expr {$height - $yh}] [expr {$width - $xl}] \
+            [expr {$height - $yl}]] xl yl xh yh
+        }
+      }
+      lappend boxes [list [expr {$x0 + $xl}] [expr {$y0 + $yl}] [expr {$x0 + $xh}] [expr {$y0 + $yh}]]
+    }
+  }
+  return $boxes
+}
+
+# Decoded wire of a net: a list of {layer x1 y1 x2 y2} for segments and
+# {via x y} for vias, where via is the via's name
+proc eco_wire_shapes {wire} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set shapes {}
+  set layer ""
+  set prev {}
+  set op [$decoder next]
+  while {$op != $odb::dbWireDecoder_END_DECODE} {
+    if {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION \
+        $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
+      set layer [[$decoder getLayer] getName]
+      set prev {}
+    } elseif {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+      if {$op == $odb::dbWireDecoder_POINT} {
+        lassign [$decoder getPoint] x y
+      } else {
+        lassign [$decoder getPoint_ext] x y
+      }
+      if {$prev ne {} && $prev ne [list $x $y]} {
+        lappend shapes [list $layer {*}$prev $x $y]
+      }
+      set prev [list $x $y]
+    } elseif {$op == $odb::dbWireDecoder_TECH_VIA} {
+      if {$prev ne {}} {
+        lappend shapes [list [[$decoder getTechVia] getName] {*}$prev]
+      }
+    } elseif {$op == $odb::dbWireDecoder_VIA} {
+      if {$prev ne {}} {
+        lappend shapes [list [[$decoder getVia] getName] {*}$prev]
+      }
+    }
+    set op [$decoder next]
+  }
+  return $shapes
+}
+
+# Routed nets that stop the router of a fresh session with DRT-1231 (a pin
+# without access point). The first routing split wires on its workers'
+# edges (gcell lines). A fresh session keeps routed nets fixed in its first
+# rounds but still sweeps the whole die, and where a split point lies on a
+# pin of the net, the worker on the segment's side of the line takes that
+# pin into the net and stops when the pin's access point lies across the
+# line. Returns {net pin layer x y} for each such point.
+proc eco_split_pins {} {
+  set block [ord::get_db_block]
+  set grid [$block getGCellGrid]
+  foreach x [$grid getGridX] {
+    set lines_x($x) 1
+  }
+  foreach y [$grid getGridY] {
+    set lines_y($y) 1
+  }
+  set found {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+      continue
+    }
+    # Segment ends on a gcell line: {layer x y axis side}, side -1 where
+    # the segment lies below or left of the line
+    set ends {}
+    foreach shape [eco_wire_shapes [$net getWire]] {
+      if {[llength $shape] != 5} {
+        continue
+      }
+      lassign $shape layer x1 y1 x2 y2
+      if {$y1 == $y2} {
+        foreach {x other} [list $x1 $x2 $x2 $x1] {
+          if {[info exists lines_x($x)]} {
+            lappend ends [list $layer $x $y1 x [expr {$other < $x ? -1 : 1}]]
+          }
+        }
+      } else {
+        foreach {y other} [list $y1 $y2 $y2 $y1] {
+          if {[info exists lines_y($y)]} {
+            lappend ends [list $layer $x1 $y y [expr {$other < $y ? -1 : 1}]]
+          }
+        }
+      }
+    }
+    if {$ends eq {}} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set bbox [$iterm getBBox]
+      lassign [[$iterm getInst] getLocation] inst_x inst_y
+      set points {}
+      foreach point [$iterm getPrefAccessPoints] {
+        lassign [$point getPoint] ap_x ap_y
+        lappend points [list [expr {$inst_x + $ap_x}] [expr {$inst_y + $ap_y}]]
+      }
+      if {$points eq {}} {
+        continue
+      }
+      foreach end $ends {
+        lassign $end layer x y axis side
+        if {$x < [$bbox xMin] || $x > [$bbox xMax] || $y < [$bbox yMin] || $y > [$bbox yMax]} {
+          continue
+        }
+        set on_pin 0
+        foreach box [eco_pin_shapes $iterm $layer] {
+          lassign $box xl yl xh yh
+          if {$x >= $xl && $x <= $xh && $y >= $yl && $y <= $yh} {
+            set on_pin 1
+          }
+        }
+        if {!$on_pin} {
+          continue
+        }
+        set line [expr {$axis eq "x" ? $x : $y}]
+        set across 1
+        foreach point $points {
+          set coord [lindex $point [expr {$axis eq "x" ? 0 : 1}]]
+          if {($side < 0 && $coord <= $line) || ($side > 0 && $coord >= $line)} {
+            set across 0
+          }
+        }
+        if {$across} {
+          lappend found [list [$net getName] [[$iterm getInst] getName]/[[$iterm getMTerm] getName] $layer $x $y]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# Routed nets with M1 wires or first-level vias inside a new cell, where
+# its pins would short them (the fill that stood there has no pins)
+proc eco_blocking_nets {insts} {
+  set boxes {}
+  foreach inst $insts {
+    set box [$inst getBBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$inst getName]]
+  }
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set hit 0
+    foreach shape [eco_wire_shapes [$net getWire]] {
+      if {[llength $shape] == 5} {
+        lassign $shape layer x1 y1 x2 y2
+        if {$layer ne "M1"} {
+          continue
+        }
+      } else {
+        lassign $shape via x1 y1
+        if {![string match VIA12* $via]} {
+          continue
+        }
+        set x2 $x1
+        set y2 $y1
+      }
+      foreach box $boxes {
+        lassign $box xl yl xh yh name
+        if {min($x1, $x2) < $xh && max($x1, $x2) > $xl && min($y1, $y2) < $yh && max($y1, $y2) > $yl} {
+          puts "eco: [$net getName] has M1 or V1 inside new cell $name"
+          set hit 1
+        }
+      }
+    }
+    if {$hit} {
+      lappend nets [$net getName]
+    }
+  }
+  return $nets
+}
+
+set eco_step [eco_cells_env ECO_CELLS_STEP repair]
+set eco_output 6_1_eco_cells.odb
+set eco_count_file $::env(RESULTS_DIR)/6_1_eco_cells.count
+set eco_drc_file $::env(REPORTS_DIR)/6_1_eco_cells_drc.rpt
+
+# Endpoints in the report after the repair, one a line
+set eco_endpoint_file $::env(REPORTS_DIR)/6_1_eco_cells_endpoints.txt
+
+# The extract step writes no database: the extractor reorders the routed
+# wires of the database that it reads.
+if {$eco_step eq "extract"} {
+  load_design $eco_output 5_route.sdc
+  set_propagated_clock [all_clocks]
+  eco_extract $::env(OBJECTS_DIR)/eco_cells.spef
+  eco_report eco_cells
+  if {[file exists $eco_endpoint_file]} {
+    set stream [open $eco_endpoint_file r]
+    foreach name [split [string trim [read $stream]] "\n"] {
+      set pin [get_pins -quiet $name]
+      if {$pin eq ""} {
+        puts "eco cells: endpoint $name not found"
+        continue
+      }
+      puts [format "eco cells: endpoint %-72s hold %7.2f ps  setup %7.2f ps" $name \
+        [get_property $pin slack_min] [get_property $pin slack_max]]
+    }
+    close $stream
+  }
+  report_check_types -max_slew -max_capacitance -violators
+  exit
+}
+
+file delete -force $eco_count_file $::env(RESULTS_DIR)/$eco_output
+set hold_limit [eco_cells_env ECO_CELLS_HOLD_PS 1.0]
+set setup_room [eco_cells_env ECO_CELLS_SETUP_ROOM_PS 40.0]
+set hold_max [eco_cells_env ECO_CELLS_HOLD_BUFFERS 100]
+set hold_buffer [eco_cells_env ECO_HOLD_BUFFER BUFx2_ASAP7_75t_R]
+set clock_slew [eco_cells_env ECO_CELLS_CLOCK_SLEW_PS ""]
+set reroute_limit [eco_cells_env ECO_CELLS_MAX_REROUTE 500]
+
+load_design [eco_cells_env ECO_CELLS_INPUT 6_1_fill.odb] 5_route.sdc
+set_propagated_clock [all_clocks]
+foreach corner {slow fast} {
+  read_spef -corner $corner [eco_cells_env ECO_CELLS_SPEF $::env(OBJECTS_DIR)/eco_vt.spef]
+}
+eco_report before
+
+# Hold endpoints, read in full before any query that frees the paths
+set ends [find_timing_paths -path_delay min -corner fast -group_path_count $hold_max \
+  -endpoint_path_count 1 -sort_by_slack -slack_max $hold_limit]
+set hold_pins {}
+foreach path_end $ends {
+  lappend hold_pins [get_full_name [$path_end pin]] [expr {[$path_end slack] * 1e12}]
+}
+set ends {}
+puts "eco cells: [expr {[llength $hold_pins] / 2}] hold endpoints below $hold_limit ps at the fast corner"
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Snapshot of nets and cells before the edits
+set net_sigs [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    dict set net_sigs [$net getName] [eco_net_signature $net]
+  }
+}
+set inst_masters [dict create]
+foreach inst [$block getInsts] {
+  dict set inst_masters [$inst getName] [[$inst getMaster] getName]
+}
+
+log_cmd global_route -start_incremental -allow_congestion
+remove_fillers
+# insert_buffer legalizes at once and needs the detailed placer's grid; every
+# cell is held for this pass.
+eco_legalize_new {}
+
+# Hold delay buffers
+set hold_count 0
+set endpoints {}
+foreach {name slack} $hold_pins {
+  set pin [get_pins -quiet $name]
+  set setup [get_property $pin slack_max]
+  if {$setup ne "" && $setup < $setup_room} {
+    puts [format "eco cells: hold %s (%.2f ps) skipped, setup slack %.1f ps" $name $slack $setup]
+    continue
+  }
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] ok x y
+  incr hold_count
+  insert_buffer -buffer_cell $hold_buffer -net [get_nets -of_objects $pin] -load_pins [list $pin] \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name eco_cells_holdbuf_$hold_count -net_name eco_cells_holdnet_$hold_count
+  lappend endpoints $name
+  puts [format "eco cells: hold %s (%.2f ps, setup %.1f ps) gets %s" $name $slack $setup $hold_buffer]
+}
+
+# Clock leaf splits. The gates' delay stages and the trunk's nets keep their
+# balance and are left alone. The moved sinks see their clock later, and the
+# hold endpoints above were chosen before that: on run PE one split left
+# -5.8 ps of hold at a moved sink's scan input.
+if {$clock_slew ne ""} {
+  eco_split_clock_nets $clock_slew $::env(ECO_CLOCK_BUFFER) \
+    [eco_cells_env ECO_CELLS_CLOCK_KEEP_NETS "$::env(ECO_CLOCK_KEEP_NETS) delaynet_* *clk_trunk*"]
+}
+
+set stream [open $eco_endpoint_file w]
+puts $stream [join $endpoints "\n"]
+close $stream
+
+# Legalize the new cells only
+eco_legalize_new $inst_masters
+
+# New cells on row sites inside the core; overlaps are left to the
+# legalizer's own check
+set new_insts {}
+foreach inst [$block getInsts] {
+  if {![dict exists $inst_masters [$inst getName]]} {
+    lappend new_insts $inst
+  }
+}
+set clock_count 0
+foreach inst $new_insts {
+  if {[[$inst getMaster] getName] eq $::env(ECO_CLOCK_BUFFER)} {
+    incr clock_count
+  }
+}
+set moved 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $inst_masters $name] && [dict get $inst_masters $name] ne [[$inst getMaster] getName]} {
+    incr moved
+  }
+}
+set core [$block getCoreArea]
+set off_row 0
+foreach inst $new_insts {
+  set box [$inst getBBox]
+  set on_row 0
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$box yMin] == [$row_box yMin] && [$box xMin] >= [$row_box xMin] && [$box xMax] <= [$row_box xMax]
+        && ([$box xMin] - [$row_box xMin]) % [[$row getSite] getWidth] == 0} {
+      set on_row 1
+      break
+    }
+  }
+  if {!$on_row || [$box xMin] < [$core xMin] || [$box xMax] > [$core xMax]} {
+    incr off_row
+    puts "eco cells: [$inst getName] at [$inst getLocation] is not on a row site"
+  }
+}
+if {$off_row > 0} {
+  error "eco cells: $off_row new cells off the row grid"
+}
+puts "eco cells: [llength $new_insts] new cells placed on row sites, $moved cells resized"
+
+filler_placement $::env(FILL_CELLS)
+
+# Nets whose pins changed or moved
+set reroute [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $net_sigs $name] || [dict get $net_sigs $name] ne [eco_net_signature $net]} {
+    dict set reroute $name changed
+  }
+}
+set changed_count [dict size $reroute]
+
+# Wires split on a worker's edge over a pin whose access point is across it
+set split_count 0
+foreach found [eco_split_pins] {
+  lassign $found net_name pin_name layer x y
+  if {![dict exists $reroute $net_name]} {
+    dict set reroute $net_name split
+    incr split_count
+  }
+  puts "eco cells: split wire of $net_name on $pin_name ($layer at $x $y)"
+}
+
+# Wires of other nets over the new cells' pins
+set blocked_count 0
+foreach net_name [eco_blocking_nets $new_insts] {
+  if {![dict exists $reroute $net_name]} {
+    dict set reroute $net_name blocking
+    incr blocked_count
+  }
+}
+
+# Pins named in DRT-1231 by earlier attempts, one a line
+set named_count 0
+set reroute_file [eco_cells_env ECO_CELLS_REROUTE ""]
+if {$reroute_file ne "" && [file exists $reroute_file]} {
+  set stream [open $reroute_file r]
+  foreach line [split [read $stream] "\n"] {
+    set line [string trim $line]
+    if {$line eq ""} {
+      continue
+    }
+    set slash [string last / $line]
+    set inst [$block findInst [string range $line 0 [expr {$slash - 1}]]]
+    set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $line [expr {$slash + 1}] end]]}]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "eco cells: pin $line from $reroute_file not found"
+    }
+    set net_name [[$iterm getNet] getName]
+    if {![dict exists $reroute $net_name]} {
+      dict set reroute $net_name named
+      incr named_count
+    }
+  }
+  close $stream
+}
+
+if {[dict size $reroute] > $reroute_limit} {
+  error "eco cells: [dict size $reroute] nets to route again, more than $reroute_limit"
+}
+dict for {net_name kind} $reroute {
+  set wire [[$block findNet $net_name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco cells: [dict size $reroute] nets to route again: $changed_count changed, $split_count split on a pin,\
+ $blocked_count over a new cell, $named_count named by the router"
+
+log_cmd global_route -end_incremental -allow_congestion
+global_connect
+
+# ECO_CELLS_DRY = 1 stops here, with the edits checked and nothing written
+if {[eco_cells_env ECO_CELLS_DRY 0]} {
+  exit
+}
+
+set_thread_count $::env(NUM_CORES)
+set droute_args [list -output_drc $eco_drc_file -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
+log_cmd detailed_route {*}$droute_args
+set antenna_rounds 0
+while {[check_antennas] && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+  repair_antennas
+  detailed_route {*}$droute_args
+  incr antenna_rounds
+}
+set antenna_nets [check_antennas]
+orfs_write_db $::env(RESULTS_DIR)/$eco_output
+
+set violations 0
+set stream [open $eco_drc_file r]
+foreach line [split [read $stream] "\n"] {
+  if {[string match "violation type:*" [string trim $line]]} {
+    incr violations
+  }
+}
+close $stream
+
+set stream [open $eco_count_file w]
+puts $stream "hold_buffers $hold_count"
+puts $stream "clock_buffers $clock_count"
+puts $stream "nets_changed $changed_count"
+puts $stream "nets_split_on_pin $split_count"
+puts $stream "nets_over_new_cell $blocked_count"
+puts $stream "nets_named_by_router $named_count"
+puts $stream "router_violations $violations"
+puts $stream "antenna_rounds $antenna_rounds"
+puts $stream "antenna_nets $antenna_nets"
+close $stream
+puts "eco cells: $hold_count hold buffers, $clock_count clock buffers, $violations router violations"
