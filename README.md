@@ -70,7 +70,7 @@ Open, each with its figures in `signoff/pending`:
 
 Known weaknesses, each described in the [Top-level run history](runs/top_history.rst):
 
-- no repair that adds cells after routing works on the full top, which is what the hold and slew misses need;
+- the finishing stage's cell ECO (`runs/top_eco_cells.rst`) routed 26 hold buffers into run PE with the router's violations down from 56 to 0, but that database has not had a whole sign-off run, and clock leaf splits stay off because the one tried cost 5.8 ps of hold;
 - the power ratios miss the plan's budgets of 8% and 54%, because the idle floor (mostly the tiles' clocks and the top's clock tree) is 10% of full load and half rate pays it in full;
 - the tile views read boundary hold 10 ps better than flat timing on run PE; the views are now written to match or be pessimistic (`runs/top_view_trace.rst`), but no routed top has been built on them yet
 - `make signoff` has not been run from a clean checkout, and a rebuild gives a layout of the same kind, not the same layout;
