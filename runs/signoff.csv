@@ -7,18 +7,18 @@ mld_tile,bench_idle_end_ns,1356.9
 mld_tile,bench_idle_start_ns,468.9
 mld_tile,bench_latency_cycles,148
 mld_tile,bench_vectors_per_cycle,6
-mld_tile,cell_area_um2,4914.66
+mld_tile,cell_area_um2,4912.91
 mld_tile,core_area_um2,8808.42
 mld_tile,die_area_um2,9025.14
 mld_tile,excepted_endpoints,0
 mld_tile,exceptions,2
-mld_tile,hold_slack_ns,0.001781
+mld_tile,hold_slack_ns,0.000565
 mld_tile,period_ns,0.8888
-mld_tile,power_mw,12.1865
-mld_tile,setup_slack_ns,0.022029
+mld_tile,power_mw,12.175
+mld_tile,setup_slack_ns,0.014402
 mld_tile,synth_cells,30059
 mld_tile,timed_endpoints,19206
-mld_tile,wire_length_um,152463
+mld_tile,wire_length_um,152237
 mld_top,bench_full_end_ns,1175.7
 mld_top,bench_full_start_ns,266.4
 mld_top,bench_half_end_ns,1220.1

@@ -9,7 +9,7 @@ The design is documented in `doc/`: the specification, the interface description
 ![Routed top of run P (run PE's wires): the feeder in the south strip, two rows of four tiles, the sequencer, combiner and register port in the north strip](runs/top_routed_p.png)
 
 **Status: not signed off.**
-The tile is routed, has its GDS and passes its whole sign-off run (SIGNOFF PASS, 27 checks), rebuilt with one VIA45 per SRAM supply landing (placement, routing and timing views unchanged).
+The tile was rebuilt by `make tile-final` in a clean clone whose build folder started empty (commit `69e5c2e`, pins off the last M5 track before each reserved band) and passes its whole sign-off run there (SIGNOFF PASS, 28 checks with the die area goal, `runs/tile_signoff_close.txt`).
 The top's latest whole sign-off run is run PE ([run PE's sign-off summary](runs/top_signoff_pe.txt)), which ends SIGNOFF OPEN with 23 checks passed and every miss in `signoff/pending`.
 Run PE is run P's routed top (the committed flow from run I's synthesis) finished by the committed finishing stage, whose threshold voltage ECO swaps 494 cells without touching a wire, with the rebuilt tile's GDS merged.
 
@@ -26,14 +26,14 @@ Run PE is built from the RTL of `e4da238` with the flow of `2944ee0` and the fin
 | mutants, top's draw | 26 of 30, 14 of 20 in control | 27 of 30, 16 of 20 | run PE's whole run |
 | mutants, tile's draw | 26 of 30, 14 of 20 in control | 27 of 30, 14 of 20 | tile's whole run |
 | coverage | 90% of lines and branches | 100% with the listed exclusions; before them top 99.1% / 98.7%, tile 97.7% / 96.1% | run PE's and the tile's whole runs; before exclusions `signoff --only coverage` at `0342696` |
-| tile cells | planned 27,000, ceiling 54,000 | 28,325 logic cells (30,059 synthesized), 32,555 routed | tile's whole run |
+| tile cells | planned 27,000, ceiling 54,000 | 28,325 logic cells, 32,528 placed | tile's whole run in a clean clone at `69e5c2e` (`runs/tile_signoff_close.txt`) |
 | top's own cells | planned 35,000 as synthesized, ceiling 70,000 (first estimate 14,000) | 35,901 logic cells (38,010 synthesized), 51,489 placed | run PE's whole run (size check), synthesis of `e4da238` |
 | tile outline at 54% | 2:1 | 134.784 x 66.960 um (9,025 um2), 54.5% placed, 58.0% routed | tile flow, tile's whole run |
 | top outline | about 3:1, channels at most 10 um | 561.600 x 189.000 um (106,142 um2, 2.97), channels 6.9 and 8.6 um | top flow (Top global routing) |
-| tile setup and hold, both modes, SS, TT and FF | met | setup +22.0 ps at SS, hold +1.8 ps at FF | tile's whole run |
-| tile port skew | within 44.4 ps of the mean | 33.9 ps at SS, after a final-stage ECO | same |
-| tile IR drop | 1% | VSS 0.67%, VDD 0.62%, fed at the top's stack points (0.57% before one via per SRAM supply landing) | same |
-| tile DRC, LVS, routing, equivalence | clean | 0 router violations; drc, lvs, equiv and rtl pass | same |
+| tile setup and hold, both modes, SS, TT and FF | met | setup +14.4 ps at SS, hold +0.6 ps at FF | same |
+| tile port skew | within 44.4 ps of the mean | 36.2 ps at SS, after the finishing ECO | same |
+| tile IR drop | 1% | 0.67%, fed at the top's stack points | same |
+| tile DRC, LVS, routing, equivalence | clean | 0 router violations; drc, lvs, equiv and rtl pass; die area 9,025.1 um2 within its goal | same |
 | tile power at the workload, typical | | 12.2 mW | same |
 | top global route | no overflow | 0 overflowing edges, 801,572 um; after its repairs setup -11.9 ps, hold -3.1 ps under the flow's constraints | run P |
 | top detailed route | no violations | 56 after nine rounds (miss) | run P, and run PE, whose ECO keeps every wire |
@@ -75,7 +75,7 @@ Known weaknesses, each described in the [Top-level run history](runs/top_history
 - the tile views read boundary hold 10 ps better than flat timing on run PE; the views are now written to match or be pessimistic (`runs/top_view_trace.rst`), but no routed top has been built on them yet
 - `make signoff` has not been run from a clean checkout, and a rebuild gives a layout of the same kind, not the same layout;
 - both levels are over the requirements' cell estimates, and sign-off's size check reads the ceiling as its plan;
-- the tile in the hand-off has 43 pins on the last M5 track before a reserved band, which the pin script now leaves free from the next tile rebuild on;
+- the hand-off views under `build/handoff/` still come from run PE and the earlier tile, whose pins sat on the last M5 track before a reserved band;
 - the bench cannot provoke `STATUS.BANK_LATE`, and some control mutants survive for reasons given in `signoff/pending`.
 
 ## RTL freeze
