@@ -238,3 +238,27 @@ The rebuild placed and routed the tile exactly as before: its final netlist and 
 So the top's clock tree, routing and everything before them stand unchanged, and only the top's finishing stage, which merges the tile's GDS, runs again.
 
 Its whole sign-off run (``signoff run signoff/mld_tile.toml -j 4 --record``, 31 minutes) ends SIGNOFF PASS with 27 checks passed, and the record's 20 figures are unchanged (``runs/signoff.csv``).
+
+Rebuild with pins off the bands' last track
+-------------------------------------------
+
+The pin script now leaves the last M5 track of each band period free, one pitch from the next band's blockage, and the scan restitch keeps a shared buffer where it was.
+``make tile-final`` rebuilt the tile from these in a clean clone whose build folder started empty (commit ``69e5c2e``).
+Its first whole run failed hold by 1.8 ps at FF on one path, the scan input into the chain's first flop (``error.error_negative[12]``), through the port buffer and one hold buffer:
+
+.. code-block:: text
+
+   fail hold/func/FF: -0.001758 ns (at least 0), scan_in to error.error_negative[12]$_DFF_P_/SI; 1 of 9419 endpoints miss
+
+The finishing ECO (``flow/tile/eco.tcl``) now moves the LVT buffers on that path to RVT and that flop's leaf clock buffer to SLVT, all of the same footprint, so only the finishing stage ran again.
+The path then read +3.7 ps on sign-off's extraction, and the whole run (``--record``, ``tile_signoff_close.txt``) passes, 28 checks:
+
+==================  ===========  ========================
+figure              ``331cb86``  ``69e5c2e`` (clean clone)
+==================  ===========  ========================
+setup at SS         +22.0 ps     +14.4 ps
+hold at FF          +1.8 ps      +0.6 ps
+port skew at SS     33.9 ps      36.2 ps
+IR drop             0.67%        0.67%
+power (workload)    12.2 mW      12.2 mW
+==================  ===========  ========================
