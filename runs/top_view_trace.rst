@@ -113,3 +113,83 @@ The flat runs reproduce ``build/flat_timing_pe`` (hold -13.97 ps at FF, -13.43 p
 
 Not run: sign-off with the new views, the typical corner (its view was written, with SS's bounds, and not compared), shift mode, and the top flow on the new views.
 The transition bounds come from run PE's top and hold only as long as the top's edges stay within them; flat timing is the check on that.
+
+Top hand-off views
+------------------
+
+The top's own Liberty views, which ``make handoff`` copies into the hand-off, are written by ``flow/top/top_views.tcl`` from run PE's final database and SPEF, one corner a session.
+They had the same faults as the tile's.
+The corrections now live in ``flow/scripts/timing_views.tcl``, which both view scripts source, and the tile's views come out of it exactly as before.
+For the top they do the following:
+
+1. The top SDC is read with ``set_driving_cell`` stubbed. It drives every data port from a BUFx2_ASAP7_75t_R, whose delay went into every input check of the old views.
+2. Early paths start from an ideal edge at every port. Late paths start from the edge that the SDC's BUFx2 gives into run PE's port nets, rounded up to 5 ps (table below). These are the conditions that the top was signed off in, so a parent whose edges stay within them reads the top no faster than sign-off did. The SDC's 200 ps transition limit would cover any legal net, but the port budgets were set for a BUFx2 neighbour at the package edge, and the views keep that assumption.
+3. Each output gets an early clock-to-output arc beside the late one, and each input check gets the change that the top's 5% derates make to the worst required time at that input.
+4. ``scan_out[0]`` to ``[9]`` have no hold check (``set_false_path -hold``), so no early path ends there. Their early arcs are taken from the earliest arrival at the port.
+
+===========  =========  =========  =========
+port         FF, ps     TT, ps     SS, ps
+===========  =========  =========  =========
+``clk``      20.3 / 25  27.9 / 30  42.9 / 45
+``reg_clk``  30.5 / 35  41.9 / 45  64.0 / 65
+data inputs  7.6 / 10   10.1 / 15  15.2 / 20
+===========  =========  =========  =========
+
+Each cell gives the slowest BUFx2 edge under sign-off's SDC and the late bound of the views.
+
+The top also showed a fault that the tile hardly has.
+``write_timing_model`` tables a clock-to-output arc later than the top's own arrival at the same load where a BUFx2 drives the port.
+At 5 fF, the SDC's load, the late arc of ``reg_ack`` (driven by ``output24849``) reads 175.24 ps at FF, while the latest arrival of the same session is 168.89 ps.
+Over the 74 outputs the gap is 5.4 to 6.6 ps at FF, 7.2 to 9.3 ps at TT and 10.3 to 14.2 ps at SS, and the model is the same with the SDC's load set to zero.
+An early arc lowered by the spread between earliest and latest arrival, as the tile's are, keeps that gap for hold.
+The top's early arcs are therefore lowered until they read the earliest arrival at 5 fF (``correct_timing_view -at_port_load``).
+With the same option the tile's early arcs at 10 fF would come down by up to 4.4 ps at FF (``scan_out``, and 3.7 ps at ``rs_data[35]``) and 4.8 ps at SS, 58 of 368 of them by more than 1 ps at FF.
+The tile's views are left as they are until the flat comparison above is repeated with the option.
+
+Clock-to-output arcs at 5 fF, rising output, nominal (the parent derates them).
+The earliest arrivals are those of the top alone, with an ideal clock edge as in the views and with the SDC's BUFx2 at the clock port as in sign-off.
+
+================  ======  ==========  ========  =========  ====================  ==================
+output            corner  before, ps  late, ps  early, ps  earliest, ideal edge  earliest, sign-off
+================  ======  ==========  ========  =========  ====================  ==================
+``dec_data[5]``   FF      424.60      428.67    404.11     404.11                414.61
+``reg_rdata[3]``  FF      192.70      198.06    180.71     180.71                196.42
+``scan_out[0]``   FF      535.51      539.59    524.68     524.68                535.19
+``dec_data[5]``   SS      710.14      720.46    668.42     668.42                693.21
+``reg_rdata[3]``  SS      345.04      358.37    319.18     319.18                354.62
+``scan_out[0]``   SS      907.94      918.29    886.40     886.40                911.20
+================  ======  ==========  ========  =========  ====================  ==================
+
+Input hold margins, in ps, with the part that the derates add.
+The last column is the margin implied by the derated hold required time at the port, less the 8 ps hold uncertainty, from a separate session under the views' conditions.
+
+======================  ======  ======  ======  ============  =======
+input check             corner  before  after   from derates  implied
+======================  ======  ======  ======  ============  =======
+``smp_data[14]``, fall  FF      143.46  176.80  27.00         176.80
+``smp_valid``, rise     FF      210.91  239.39  22.44         239.39
+``reg_wdata[0]``, rise  FF      27.68   42.71   6.48          42.71
+``smp_data[14]``, fall  SS      260.88  317.55  41.80         317.55
+``smp_valid``, rise     SS      352.59  402.56  35.32         402.56
+``reg_wdata[0]``, rise  SS      32.84   65.37   11.70         65.37
+======================  ======  ======  ======  ============  =======
+
+At all 148 output arcs and all three corners, the early arc reads the earliest arrival of the top alone within 0.01 ps.
+It lies at least 10.5 ps (FF), 15.5 ps (TT) and 24.8 ps (SS) below the earliest arrival under sign-off's SDC, and at least 10.0, 14.7 and 23.5 ps below it with both derated.
+The old single arc read 8.9 to 23.0 ps above the earliest arrival of the top alone at FF and 16.6 to 42.5 ps at SS.
+The late arcs rise by 4.1 to 5.4 ps at FF and 10.3 to 13.4 ps at SS, and the late clock insertion by up to 7.6 and 16.1 ps, because of the late bound at the clock ports.
+Every hold and setup margin of the 236 ``smp_*`` and ``reg_*`` inputs, rising and falling, equals the margin implied by its derated required time within 0.01 ps.
+The old hold margins were 13.5 to 33.3 ps short of it at FF and 28.8 to 57.1 ps at SS, and the old setup margins 3.9 to 26.6 and 6.9 to 41.1 ps.
+Of the change in hold margin, the derates give 5.7 to 27.0 ps at FF and 9.9 to 41.8 ps at SS, and the stubbed driving cell and the late clock edge the rest.
+The LEF is unchanged.
+
+The tile's views were written for all three corners from ``build/mld_tile/results/asap7/mld_tile/base/6_final.odb`` with the script before and after the move, at one thread, and ``cmp`` found them identical, LEF included.
+The top's views were written for all three corners from run PE's final database and SPEF, with the tile views that run PE was built with, before and after the change, into ``build/h_topviews``.
+Both went through the flow's ``run`` target as ``make top-views`` and ``make top-handoff-views`` do, at one thread.
+The top's views written before the change are identical to those of the hand-off.
+Separate sessions read run PE's top, once with its SDC as sign-off reads it and once under the views' conditions, and listed the earliest and latest arrival at every output and the required times at every input, with and without derates.
+
+Not run: the hand-off itself (``make top-handoff-views`` and ``make handoff``), sign-off, and any parent that reads the new views.
+The margins of ``scan_in[*]`` and ``rst_n``, which have only a ``set_max_delay`` bound, were moved by the same rule and not compared with an implied margin.
+The sessions warn that ``clk`` and ``reg_clk`` have no common period (STA-1010), for the crossing paths that the SDC bounds with ``set_max_delay``.
+The edge bounds hold only as long as the SDC keeps its BUFx2 neighbours.

@@ -36,7 +36,8 @@ top-place: $(TOP_WORK)/synth.v $(TOP_WORK)/placed.odb
 # give the fast view the slow clock-to-output times. The tile flow names
 # no typical corner, so its Liberty list is given here. Each view is
 # tested for, because the run target loses the script's exit status.
-STAMP_INPUTS_top-views = $(TILE_SDC) flow/top/tile_views.tcl flow/scripts/write_abstract.tcl flow/scripts/m5_bands.tcl
+STAMP_INPUTS_top-views = $(TILE_SDC) flow/top/tile_views.tcl flow/scripts/timing_views.tcl flow/scripts/write_abstract.tcl \
+  flow/scripts/m5_bands.tcl
 
 $(TILE_VIEW_FILES) &: $(TILE_VIEW_SOURCE) $(call stamp,top-views)
 	rm -f $(TILE_VIEW_FILES)
@@ -193,7 +194,7 @@ top-clean:
 TOP_VIEWS = $(TOP_WORK)/handoff_views
 
 .PHONY: top-handoff-views
-top-handoff-views: $(TOP_RESULTS)/6_final.gds flow/top/top_views.tcl
+top-handoff-views: $(TOP_RESULTS)/6_final.gds flow/top/top_views.tcl flow/scripts/timing_views.tcl
 	rm -rf $(TOP_VIEWS)
 	for corner in slow typical fast; do \
 	  $(TOP_ORFS) CORNERS=$$corner TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(TILE_VIEWS)/mld_tile_typical.lib' \
