@@ -62,7 +62,7 @@ write_timing_model -scene $view_corner -library_name mld_tile_$view_corner $lib
 
 # Early arcs, and input margins with the tile's own derates. Run PE's top
 # read hold 10 ps better than flat timing did from views without them.
-correct_timing_view $lib $data_inputs "tile views"
+correct_timing_view $lib $data_inputs "tile views" -at_port_load
 
 # write_timing_model takes the clock insertion delay from the propagated
 # clock network even when the clock is ideal. Before the tree is built that
