@@ -195,6 +195,9 @@ In scan shift every port has 4 ns in and out, and ``scan_en`` is held high (low 
 In run PE every port path meets its budget except two in shift mode at FF: ``scan_in[0]`` and ``scan_in[1]`` into the scan inputs of tiles 0 and 1 miss hold by 7.0 and 1.3 ps with the input delay of 0.
 Until the block gets delay cells there, the tester's paths to those pins need that much hold of their own.
 
+The top's hand-off timing views assume that every edge arrives no slower than the ``BUFx2_ASAP7_75t_R`` neighbour gives it (late bounds at FF, TT and SS: ``clk`` 25, 30 and 45 ps, ``reg_clk`` 35, 45 and 65 ps, data inputs 10, 15 and 20 ps), and their early arcs start from an ideal edge.
+A parent that delivers slower edges must time the block flat.
+
 Resets
 ------
 
