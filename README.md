@@ -61,19 +61,21 @@ The SRAM has a typical-only view (derated 10%), so its paths are estimates.
 
 Closed: the tile's whole sign-off run, and on the top the bench on the RTL and the final netlist, equivalence, the RTL check, coverage, mutants, crossings, constraints, corners, power and IR among run PE's 23 passing checks, with the project's own scan shift, four-state reset and power ratio checks on run PE's final netlists.
 
-Open, each with its figures in `signoff/pending`:
+Open, each with its figures in `signoff/pending` (run PE's whole run):
 
-- setup -21.6 ps at SS on 4 endpoints, from the holdings' `due_stay` flops on the tree builder's separate tree for ungated flops, through an OR chain that is all SLVT after the ECO;
-- hold -4.9 ps at FF in func and -7.0 ps in shift, on tile outputs and ports with no cell before the register or pin they reach, so neither these nor the setup paths are in a swap's reach;
+- setup -21.6 ps at SS on 4 endpoints, from the holdings' `due_stay` flops on the tree builder's separate tree for ungated flops;
+- hold -4.9 ps at FF in func and -7.0 ps in shift, on tile outputs and ports, and flat timing's hold at the tile boundary (-14.0 ps in func, -19.5 ps in shift at fast);
 - 45 slew misses at SS and clock pin slew at TT on 4 pins;
 - the router's 56 violations and 11 shorts, and 4 M4 spacing markers, all in one north-strip window.
+
+The next top build answers each of these at its cause, and is under way from `make` in a clean clone (`runs/README.rst`): every ungated flop behind a free-running clock gate so the tree builder makes one tree (`runs/top_clock_tree.rst`), tile views that match flat timing (`runs/top_view_trace.rst`), the register block's read selection rewritten for the north-strip window (`runs/top_placement.rst`), the reset stage copied by region, long wires repeated after the tree, and the finishing stage's cell ECO for the last hold misses.
 
 Known weaknesses, each described in the [Top-level run history](runs/top_history.rst):
 
 - the finishing stage's cell ECO (`runs/top_eco_cells.rst`) routed 26 hold buffers into run PE with the router's violations down from 56 to 0, but that database has not had a whole sign-off run, and clock leaf splits stay off because the one tried cost 5.8 ps of hold;
 - the power ratios miss the plan's budgets of 8% and 54%, because the idle floor (mostly the tiles' clocks and the top's clock tree) is 10% of full load and half rate pays it in full;
-- the tile views read boundary hold 10 ps better than flat timing on run PE; the views are now written to match or be pessimistic (`runs/top_view_trace.rst`), but no routed top has been built on them yet
-- `make signoff` has not been run from a clean checkout, and a rebuild gives a layout of the same kind, not the same layout;
+- the tile views read boundary hold 10 ps better than flat timing on run PE; the views are now written to match or be pessimistic (`runs/top_view_trace.rst`), but no routed top has been built on them yet;
+- `make signoff` has not been run to its end from a clean checkout: the tile has (`runs/tile_signoff_close.txt`), the top is under way;
 - both levels are over the requirements' cell estimates, and sign-off's size check reads the ceiling as its plan;
 - the hand-off views under `build/handoff/` still come from run PE and the earlier tile, whose pins sat on the last M5 track before a reserved band;
 - the bench cannot provoke `STATUS.BANK_LATE`, and some control mutants survive for reasons given in `signoff/pending`.
