@@ -60,5 +60,17 @@ The fence is therefore out of the flow again.
 The cause is the read selection's size, so it was rewritten: each row of six shadows and six master words selects its own field with one-hot AND-OR logic, and the addressed field is sign-extended once after the OR.
 Yosys proves the new module equivalent to the old one (911 of 911 points), with 2,314 generic gates instead of 3,478 and 86 multiplexers instead of 2,358.
 On the new RTL the bench passes 16 of 16, the top's mutant draw 27 of 30 and 16 of 20, and coverage passes (``signoff run signoff/mld_top.toml --only lock,design,bench,mutants,coverage``).
-The closing run is the first placement of the new RTL; the window is judged there again.
+Run C, the closing build from make with the new RTL and without the fence, is the first placement of it.
+Its register block fell from 24.8% to 15.7% of the window's area, but the window itself did not change: placed at 66.5% of its area and 15.5 signal pins per um2 above the bands (run P: 66.5% and 16.2), and in global routing the same hot spot as run P's (``top_congestion_c.png``, ``top_congestion_c.txt``):
+
+==================  =====================  =====================
+north strip window  run P, mean (> 90%)    run C, mean (> 90%)
+==================  =====================  =====================
+x 315 to 350 um     92.0% (1,370 bins)     91.2% (1,235 bins)
+x 350 to 385 um     94.2% (1,750 bins)     94.2% (1,748 bins)
+whole strip         64.4% (4,497 bins)     63.8% (4,104 bins)
+==================  =====================  =====================
+
+So the window's demand is set by what passes through it (the holdings' result buses from the east columns to the output stage and the count buses), more than by the register block's own cells.
+The finishing stage's cell ECO reroutes the nets whose wires end short of their pins' access points, and on run PE that left the router with no violation in this window (``top_eco_cells.rst``), which is where run C's routing is judged next.
 Earlier attempts at this window, each with its record: a lower placement density (trial L), soft blockage stripes over a quarter of the strip (trial M2 and run N), and the fence of trial S.
