@@ -401,6 +401,16 @@ Rows before the clock tree have no overflow or DRC figures.
      - 0 (775,932 um)
      - not run
      - north-strip hot spot moved one window west (x 315 to 350 um at 95.0%)
+   * - C, closing build from make in a clean clone
+     - top
+     - RTL of ``05d5ca9`` (read selection by row), flow of ``a7a1238``, tile rebuilt in the same clone (``tile_signoff_close.txt``)
+     - placement, tree and global route by ``make top-place`` and ``make top-grt``; routing, finishing and the whole run next
+     - -1.8 placed (P: -13.2); -36.9 after the tree's repair, on the feeder's input gate enable
+     - -4.3 placed
+     - -16.1 placed at FF with the corrected tile views (P: -1.0); 4,383 buffers after the tree
+     - 0 (805,053 um); at the global route's end setup -9.9 (TNS -30.7), hold -35.3 at FF on holding 6's capture from tile 6
+     - not run
+     - 43,963 cells placed; 25 free-running gates, 288 clones, 147 delay stages; placed window x 345 to 380 um above the bands at 66.5% and 15.5 pins per um2 (P: 66.5% and 16.2)
    * - ECO trial on run I's final database
      - top
      - ``e4da238``, four threads
