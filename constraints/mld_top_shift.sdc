@@ -30,7 +30,7 @@ set_load 5 [all_outputs]
 source /opt/signoff/sdc.tcl
 
 set compute [at_mean_arrival clk]
-set compute_inputs [get_ports {smp_valid smp_data[*] scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8]}]
+set compute_inputs [get_ports {rst_n smp_valid smp_data[*] scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8]}]
 set compute_outputs [get_ports {dec_valid dec_data[*] scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8]}]
 set_input_delay {*}$compute -max 4000 $compute_inputs
 set_input_delay {*}$compute -min 0 $compute_inputs
@@ -45,10 +45,10 @@ set_input_delay {*}$register -min 0 $register_inputs
 set_output_delay {*}$register -max 4000 $register_outputs
 set_output_delay {*}$register -min 0 $register_outputs
 
-# Asynchronous compute reset, bounded as in functional mode
-set_input_delay {*}$compute 0 [get_ports rst_n]
-set_max_delay 888.8 -ignore_clock_latency -from [get_ports rst_n]
-set_false_path -hold -from [get_ports rst_n]
+# The compute reset has the tester budget too. Its only loads are the
+# reset synchronizer's first flops, which take their scan inputs in shift,
+# so no path starts at rst_n in this mode, and the bound and hold exception
+# that functional mode gives it would match nothing here.
 
 # Crossings between clk and reg_clk
 #
