@@ -14,7 +14,8 @@ stamp = $(STAMPS)/$(1).sha256
 
 $(STAMPS)/%.sha256: FORCE
 	@mkdir -p $(STAMPS)
-	@sha256sum $(patsubst $(CURDIR)/%,%,$(sort $(STAMP_INPUTS_$*))) > $@.new
+	@{ sha256sum $(patsubst $(CURDIR)/%,%,$(sort $(STAMP_INPUTS_$*))); \
+	  $(if $(STAMP_SETTINGS_$*),echo "settings: $(STAMP_SETTINGS_$*)";) } > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "stamp: $* changed"; fi
 
 .PHONY: FORCE

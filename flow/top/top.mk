@@ -7,7 +7,9 @@ TOP_LOGS = $(TOP_WORK)/logs/asap7/mld_top/base
 TOP_REPORTS = $(TOP_WORK)/reports/asap7/mld_top/base
 
 TOP_RTL_FILES = $(filter-out rtl/mld_tile% rtl/mld_sram.sv,$(wildcard rtl/*.sv))
-TOP_SDC = constraints/mld_top.sdc constraints/mld_top_shift.sdc flow/top/flow_constraints.tcl
+# The flow reads the functional constraints only (flow_constraints.tcl); the
+# shift constraints are sign-off's and flat timing's.
+TOP_SDC = constraints/mld_top.sdc flow/top/flow_constraints.tcl
 TOP_FLOOR_SCRIPTS = flow/top/pins.tcl flow/top/macro_place.tcl flow/top/post_floorplan.tcl \
   flow/top/pdn.tcl flow/top/post_pdn.tcl flow/top/scan_chains.tcl flow/top/layer_rc.tcl
 TOP_PLACE_SCRIPTS = flow/top/pre_global_place.tcl flow/top/post_global_place.tcl flow/top/post_resize.tcl \
@@ -103,6 +105,9 @@ STAMP_INPUTS_top-route = $(TOP_CLOSURE) flow/top/pre_global_route.tcl flow/top/p
 STAMP_INPUTS_top-final = $(TOP_CLOSURE) flow/top/pre_final_report.tcl flow/top/floating_fill.tcl \
   flow/top/eco_vt.tcl flow/top/eco_procs.tcl $(TILE_RESULTS)/6_final.gds \
   $(if $(filter 1,$(ECO_CELLS)),flow/top/eco_cells.tcl)
+# Settings of the finishing stage that change its result
+STAMP_SETTINGS_top-final = vt_rounds=$(ECO_VT_ROUNDS) eco_cells=$(ECO_CELLS) attempts=$(ECO_CELLS_ATTEMPTS) \
+  clock_slew=$(ECO_CELLS_CLOCK_SLEW_PS) repeaters=$(ECO_CELLS_REPEATERS)
 $(call stamp,top-cts): $(TILE_VIEW_FILES)
 $(call stamp,top-final): $(TILE_RESULTS)/6_final.gds
 
@@ -138,7 +143,11 @@ ECO_CELLS_ATTEMPTS ?= 3
 # 110 ps cost 5.8 ps of hold at a moved sink's scan input, which the hold
 # endpoints, chosen before the split, do not cover.
 ECO_CELLS_CLOCK_SLEW_PS ?=
+# Repeaters on the long wires of setup paths are off until a routed trial
+# has shown them (runs/top_run_c.rst): ECO_CELLS_REPEATERS = 1 turns them on.
+ECO_CELLS_REPEATERS ?= 0
 TOP_ECO_CELLS = $(TOP_ORFS) DONT_USE_CELLS="$(DONT_USE_BASE)" ECO_CELLS_CLOCK_SLEW_PS=$(ECO_CELLS_CLOCK_SLEW_PS) \
+  ECO_CELLS_REPEATERS=$(ECO_CELLS_REPEATERS) \
   ECO_CELLS_REROUTE=$(TOP_RESULTS)/6_1_eco_cells_reroute.txt RUN_SCRIPT=$(CURDIR)/flow/top/eco_cells.tcl
 
 define top_eco_cells
