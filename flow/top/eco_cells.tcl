@@ -209,6 +209,58 @@ proc eco_blocking_nets {insts} {
   return $nets
 }
 
+# Long wires on setup paths at the slow corner: {driver load wire_ps distance_um}
+# for each wire of a path below the limit whose delay from driver pin to load
+# pin is at least min_ps and whose pins lie at least min_um apart (Manhattan).
+# Everything is read from the paths before any other query, which would free
+# them. Run C: one 279 um net from a holding's due flag to the sequencer's
+# output gate enable read 94 ps at global route and 135 ps extracted, after
+# setup repair had taken its repeater out, and set the top's setup miss.
+proc eco_long_wires {limit_ps max_paths min_ps min_um} {
+  set ends [find_timing_paths -path_delay max -corner slow -group_path_count $max_paths \
+    -endpoint_path_count 1 -sort_by_slack -slack_max [expr {$limit_ps * 1e-12}]]
+  set records {}
+  foreach path_end $ends {
+    set prev_pin ""
+    set prev_arr 0.0
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      set arr [get_property $point arrival]
+      if {$prev_pin ne "" && [get_property $pin direction] eq "input"
+          && [get_property $prev_pin direction] eq "output"} {
+        lappend records [list [get_full_name $prev_pin] [get_full_name $pin] [expr {$arr - $prev_arr}]]
+      }
+      set prev_pin $pin
+      set prev_arr $arr
+    }
+  }
+  set path_count [llength $ends]
+  set ends {}
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set wires {}
+  set seen [dict create]
+  foreach record $records {
+    lassign $record driver load wire_ps
+    if {$wire_ps < $min_ps || [dict exists $seen $load]} {
+      continue
+    }
+    dict set seen $load 1
+    # A port at either end has no instance pin to place a buffer by
+    if {[get_pins -quiet $driver] eq "" || [get_pins -quiet $load] eq ""} {
+      continue
+    }
+    lassign [[sta::sta_to_db_pin [get_pins $driver]] getAvgXY] ok dx dy
+    lassign [[sta::sta_to_db_pin [get_pins $load]] getAvgXY] ok lx ly
+    set distance [expr {(abs($dx - $lx) + abs($dy - $ly)) / double($dbu)}]
+    if {$distance >= $min_um} {
+      lappend wires [list $driver $load $wire_ps $distance]
+    }
+  }
+  puts [format "eco cells: %d setup paths below %.1f ps at the slow corner, %d wires of %.0f ps and %.0f um or more" \
+    $path_count $limit_ps [llength $wires] $min_ps $min_um]
+  return $wires
+}
+
 set eco_step [eco_cells_env ECO_CELLS_STEP repair]
 set eco_output 6_1_eco_cells.odb
 set eco_count_file $::env(RESULTS_DIR)/6_1_eco_cells.count
@@ -248,6 +300,15 @@ set hold_max [eco_cells_env ECO_CELLS_HOLD_BUFFERS 100]
 set hold_buffer [eco_cells_env ECO_HOLD_BUFFER BUFx2_ASAP7_75t_R]
 set clock_slew [eco_cells_env ECO_CELLS_CLOCK_SLEW_PS ""]
 set reroute_limit [eco_cells_env ECO_CELLS_MAX_REROUTE 500]
+# Repeaters on long wires of setup paths (ECO_CELLS_REPEATERS = 1 turns them on)
+set repeat_on [eco_cells_env ECO_CELLS_REPEATERS 0]
+set repeat_limit [eco_cells_env ECO_CELLS_SETUP_PS 2.0]
+set repeat_paths [eco_cells_env ECO_CELLS_SETUP_PATHS 50]
+set repeat_min_ps [eco_cells_env ECO_CELLS_WIRE_PS 40.0]
+set repeat_min_um [eco_cells_env ECO_CELLS_WIRE_UM 100.0]
+set repeat_span_um [eco_cells_env ECO_CELLS_REPEATER_SPAN_UM 120.0]
+set repeat_hold_room [eco_cells_env ECO_CELLS_REPEATER_HOLD_PS 10.0]
+set repeater [eco_cells_env ECO_REPEATER_BUFFER BUFx12f_ASAP7_75t_L]
 
 load_design [eco_cells_env ECO_CELLS_INPUT 6_1_fill.odb] 5_route.sdc
 set_propagated_clock [all_clocks]
@@ -265,6 +326,10 @@ foreach path_end $ends {
 }
 set ends {}
 puts "eco cells: [expr {[llength $hold_pins] / 2}] hold endpoints below $hold_limit ps at the fast corner"
+set long_wires {}
+if {$repeat_on} {
+  set long_wires [eco_long_wires $repeat_limit $repeat_paths $repeat_min_ps $repeat_min_um]
+}
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -304,6 +369,42 @@ foreach {name slack} $hold_pins {
     -buffer_name eco_cells_holdbuf_$hold_count -net_name eco_cells_holdnet_$hold_count
   lappend endpoints $name
   puts [format "eco cells: hold %s (%.2f ps, setup %.1f ps) gets %s" $name $slack $setup $hold_buffer]
+}
+
+# Repeaters: each long wire gets one buffer every repeat_span_um along the
+# line from its driver to its load, the load's side first, so that each new
+# buffer drives the next. Only the path's load moves to the new buffers; the
+# driver keeps its other loads. A load with little hold room is left alone,
+# since a repeater can make the fast corner's path longer.
+set repeat_count 0
+foreach wire $long_wires {
+  lassign $wire driver load wire_ps distance
+  set load_pin [get_pins -quiet $load]
+  set driver_pin [get_pins -quiet $driver]
+  if {$load_pin eq "" || $driver_pin eq ""} {
+    puts "eco cells: repeater for $load skipped, pin not found"
+    continue
+  }
+  set hold [get_property $load_pin slack_min]
+  if {$hold ne "" && $hold < $repeat_hold_room} {
+    puts [format "eco cells: repeater for %s skipped, hold slack %.1f ps" $load $hold]
+    continue
+  }
+  lassign [[sta::sta_to_db_pin $driver_pin] getAvgXY] ok dx dy
+  lassign [[sta::sta_to_db_pin $load_pin] getAvgXY] ok lx ly
+  set count [expr {max(1, int(ceil($distance / $repeat_span_um)) - 1)}]
+  set target $load_pin
+  for {set i $count} {$i >= 1} {incr i -1} {
+    set x [expr {($dx + ($lx - $dx) * $i / double($count + 1)) / double($dbu)}]
+    set y [expr {($dy + ($ly - $dy) * $i / double($count + 1)) / double($dbu)}]
+    incr repeat_count
+    insert_buffer -buffer_cell $repeater -net [get_nets -of_objects $target] -load_pins [list $target] \
+      -location [list $x $y] -buffer_name eco_cells_rptbuf_$repeat_count -net_name eco_cells_rptnet_$repeat_count
+    set target [get_pins eco_cells_rptbuf_$repeat_count/A]
+  }
+  lappend endpoints $load
+  puts [format "eco cells: %s gets %d %s on its %.0f um wire from %s (%.1f ps)" $load $count $repeater \
+    $distance $driver $wire_ps]
 }
 
 # Clock leaf splits. The gates' delay stages and the trunk's nets keep their
@@ -470,6 +571,7 @@ close $stream
 set stream [open $eco_count_file w]
 puts $stream "hold_buffers $hold_count"
 puts $stream "clock_buffers $clock_count"
+puts $stream "repeaters $repeat_count"
 puts $stream "nets_changed $changed_count"
 puts $stream "nets_split_on_pin $split_count"
 puts $stream "nets_over_new_cell $blocked_count"
@@ -478,4 +580,4 @@ puts $stream "router_violations $violations"
 puts $stream "antenna_rounds $antenna_rounds"
 puts $stream "antenna_nets $antenna_nets"
 close $stream
-puts "eco cells: $hold_count hold buffers, $clock_count clock buffers, $violations router violations"
+puts "eco cells: $hold_count hold buffers, $repeat_count repeaters, $clock_count clock buffers, $violations router violations"
