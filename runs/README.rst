@@ -404,12 +404,12 @@ Rows before the clock tree have no overflow or DRC figures.
    * - C, closing build from make in a clean clone
      - top
      - RTL of ``05d5ca9`` (read selection by row), flow of ``a7a1238``, tile rebuilt in the same clone (``tile_signoff_close.txt``)
-     - placement, tree and global route by ``make top-place`` and ``make top-grt``; routing, finishing and the whole run next
-     - -1.8 placed (P: -13.2); -36.9 after the tree's repair, on the feeder's input gate enable
-     - -4.3 placed
-     - -16.1 placed at FF with the corrected tile views (P: -1.0); 4,383 buffers after the tree
+     - placement, tree and global route by ``make top-place`` and ``make top-grt``; routing, finishing and the whole run by ``make signoff`` (``top_run_c.rst``)
+     - -1.8 placed (P: -13.2); -36.9 after the tree's repair, on the feeder's input gate enable; -66.7 routed, -67.0 in the whole run (9 endpoints), where the global route's repair had taken a long wire's repeater out
+     - -4.3 placed; -295.6 in the whole run
+     - -16.1 placed at FF with the corrected tile views (P: -1.0); 4,383 buffers after the tree; whole run func -1.7 and shift -4.0 at FF, on port paths
      - 0 (805,053 um); at the global route's end setup -9.9 (TNS -30.7), hold -35.3 at FF on holding 6's capture from tile 6
-     - not run
+     - 142 after nine rounds, all in the north-strip window; 0 after the cell ECO rerouted 38 nets
      - 43,963 cells placed; 25 free-running gates, 288 clones, 147 delay stages; placed window x 345 to 380 um above the bands at 66.5% and 15.5 pins per um2 (P: 66.5% and 16.2)
    * - ECO trial on run I's final database
      - top

@@ -209,3 +209,10 @@ Tile pins next to a band
 Tile pins on the last M5 track of a band period sit one pitch from the next band's blockage.
 The router cleared the spacing markers, and the pin script now leaves that track free (``flow/scripts/m5_bands.tcl``, ``821a587``).
 The tile that run PE and the hand-off use predates the change and has 43 of its 290 pins on that track, and moving them changes the tile's abstract, so it waits for the next tile rebuild and a top build on it.
+
+Run C, the closing build
+------------------------
+
+Run C is the first top built end to end by ``make`` in a clean clone (``top_run_c.rst``), on the corrected tile views, the free-running clock gates and the register block's read selection by row.
+Against run PE it cleared routing, LVS and DRC (the cell ECO's reroute of 38 nets took the router from 142 violations to 0), brought hold to -1.7 ps in func and -4.0 ps in shift on two port paths (from -4.9 and -7.0 ps), and took flat timing's hold across the tile boundary from -14.0 ps to +21.0 ps at the fast corner.
+It lost setup (-67.0 ps against -21.6 ps) and slew (53 pins at SS against 45): the global route's setup repair removed repeaters from long wires, among them the due flag's 280 um wire, which its estimate read at 94 ps against 135 ps extracted, and the matrix broadcast's net to tiles 0 and 4.
