@@ -8,7 +8,7 @@ These notes give what the views don't show.
 Ports, registers and reset behaviour are in the Homespun-MLD interface description.
 
 The block is not signed off.
-The views are those of run PE, the top's latest whole sign-off run, and of the tile's whole run on the tile of commit ``331cb86``, and the last section lists what is still open.
+The views of release 1.0 are made from run C, the closing build (``make`` in a clean clone at commit ``7d6e8a5``), and from the tile that the same clone rebuilt, and the last section lists what is still open.
 
 Outline and pins
 ----------------
@@ -17,7 +17,7 @@ The block is laid with its long side along the package edge, the south edge faci
 Every signal pin is an M5 shape of 0.024 by 0.192 um on the die edge, and every bus runs in bit order from west to east.
 Signals use M1 to M7 inside the block and power uses M8 and M9, and the abstract blocks M1 to M9 over the whole outline, so no chip wire can cross the block.
 
-The pins of run PE's final layout, with the x of the pin centres:
+The pins of run C's final layout, with the x of the pin centres (the same pin script placed them as in run PE, and no pin has moved):
 
 .. list-table::
    :header-rows: 1
@@ -135,7 +135,7 @@ Clocks
 The two clocks are asynchronous, and every crossing between them goes through a two-flop synchronizer.
 There is no generated clock.
 The port budgets count from the mean clock arrival at the block's port registers, so the chip's tree should treat each clock pin as a sink with that insertion delay: the front end and the flit layer then launch and capture on the edge that the block's port registers see.
-These arrivals and the spread of the port registers around them are sign-off's figures on run PE's extracted layout:
+These arrivals and the spread of the port registers around them are sign-off's figures on run C's extracted layout:
 
 .. list-table::
    :header-rows: 1
@@ -149,17 +149,18 @@ These arrivals and the spread of the port registers around them are sign-off's f
    * - ``clk``
      - S, x 280.812
      - 888.8 ps
-     - 579.3 / 436.4 / 355.8 ps (248 registers)
-     - 32.9 / 23.9 / 18.8 ps (44.4 ps)
+     - 565.2 / 421.0 / 340.7 ps (248 registers)
+     - 25.7 / 22.9 / 21.5 ps (44.4 ps)
    * - ``reg_clk``
      - N, x 336.972
      - 5 ns
-     - 168.8 / 121.6 / 95.1 ps (52 registers)
-     - 17.2 / 14.4 / 13.1 ps (250 ps)
+     - 200.9 / 143.4 / 111.5 ps (52 registers)
+     - 26.9 / 19.5 / 15.4 ps (250 ps)
 
-Behind the ports, ``clk`` reaches the top's 10,004 flops between 605.4 and 679.2 ps at SS (mean 633.5 ps) and between 364.0 and 419.0 ps at FF, and the clock pins of the eight tiles, whose own trees take 426.6 to 474.3 ps at SS and 239.4 to 276.0 ps at FF from the tile's pin to its flops.
-``reg_clk`` reaches 58 flops between 167.3 and 191.4 ps at SS.
-Those figures are ``make level-metrics`` on run PE's final top and on the final tile, with parasitics estimated from placement.
+Behind the ports, ``clk`` reaches the top's 10,012 flops between 615.8 and 690.6 ps at SS (mean 647.2 ps) and between 371.7 and 412.9 ps at FF, and the clock pins of the eight tiles between 226.4 and 236.3 ps at SS and between 145.4 and 157.2 ps at FF.
+The tiles' own trees take 428.8 to 479.4 ps at SS and 240.2 to 279.6 ps at FF from the tile's pin to its flops.
+``reg_clk`` reaches 58 flops between 175.5 and 193.1 ps at SS.
+Those figures are ``make level-metrics`` on run C's final top and final tile, with parasitics estimated from placement.
 In scan shift both clocks run at 100 MHz.
 
 Port budgets
@@ -192,8 +193,10 @@ The functional mode gives these delays outside the block, counted from the clock
      - no budget; at most one compute period (888.8 ps) from or to the pin, no hold check
 
 In scan shift every port has 4 ns in and out, and ``scan_en`` is held high (low in functional mode).
-In run PE every port path meets its budget except two in shift mode at FF: ``scan_in[0]`` and ``scan_in[1]`` into the scan inputs of tiles 0 and 1 miss hold by 7.0 and 1.3 ps with the input delay of 0.
-Until the block gets delay cells there, the tester's paths to those pins need that much hold of their own.
+In run C every port path meets its budget except two at FF, both with the input delay of 0.
+``smp_data[189]`` misses hold into ``feeder/lanes[189]`` by 1.7 ps in both modes, and in shift mode ``scan_in[0]`` misses it into the scan input of tile 0 by 4.0 ps.
+Until the block gets delay cells there, the front end's and the tester's paths to those pins need that much hold of their own.
+Flat timing reads the ``smp_data`` ports worse than sign-off does (Tile views and flat timing).
 
 The top's hand-off timing views assume that every edge arrives no slower than the ``BUFx2_ASAP7_75t_R`` neighbour gives it (late bounds at FF, TT and SS: ``clk`` 25, 30 and 45 ps, ``reg_clk`` 35, 45 and 65 ps, data inputs 10, 15 and 20 ps), and their early arcs start from an ideal edge.
 A parent that delivers slower edges must time the block flat.
@@ -240,14 +243,14 @@ The tile's M5 straps are its supply pins, a VDD and VSS pair every 4.608 um betw
    * - level
      - share
      - static drop at the workload, typical corner
-   * - ``mld_top`` (run PE)
+   * - ``mld_top`` (run C)
      - 2%
-     - VSS 1.41% (9.85 mV) at tile 0's supply pins, VDD 1.57% (11.0 mV) at tile 7's
-   * - ``mld_tile`` (whole run on ``331cb86``)
+     - VSS 1.41% (9.84 mV) at tile 0's supply pins, VDD 1.57% (11.0 mV) at tile 7's
+   * - ``mld_tile`` (run C's tile, whole run in the same clone)
      - 1%
-     - VSS 0.67% (4.66 mV) and VDD 0.62% (4.36 mV), both worst at the SRAM; 0.57% before the tile grid took one via per SRAM supply landing
+     - VSS 0.67% (4.66 mV) and VDD 0.62% (4.36 mV), both worst at the SRAM, against 0.57% in the whole run of the tile rebuilt from ``0342696``, before the tile grid took one via per SRAM supply landing
 
-Run PE's sign-off power at the workload is 110.6 mW, of which 97.5 mW are the eight tiles at their own run's 12.2 mW each.
+Run C's sign-off power at the workload is 110.1 mW, of which 97.4 mW are the eight tiles at their own run's 12.2 mW each.
 Each SRAM is counted at 4 mW until a characterized model exists.
 
 M5 tracks over the tiles
@@ -257,9 +260,8 @@ The top's buses to the farther tile of each column run on M5 over the nearer til
 The tile reserves one third of its M5 tracks for them in evenly spaced bands: of every 24 tracks (1.152 um at the 0.048 um pitch, the first track at x 0.012 um in tile coordinates), tracks 0 to 7 are blocked inside the tile and left open in its abstract, which gives 117 bands across the tile.
 The tile's supply straps sit between the bands in every fourth period, and its pins sit on every other track of the rest, at least two tracks from a strap.
 
-The pin script now also leaves the last track of each period free, because a pin there lies one pitch from the next band's blockage (``flow/scripts/m5_bands.tcl``, commit ``821a587``).
-The tile in the hand-off predates that change and still has 43 of its 290 pins on that track.
-The router cleared the spacing markers there, and the change moves those pins only when the tile is built again, which changes its abstract, so the top must then be built again on it.
+The pin script also leaves the last track of each period free, because a pin there lies one pitch from the next band's blockage (``flow/scripts/m5_bands.tcl``, commit ``821a587``).
+Run C's tile was built after that change, and its final database has none of its 290 pins on that track, so run C's tile abstract and its top already carry the moved pins.
 
 SRAM model
 ----------
@@ -272,42 +274,49 @@ Tile views and flat timing
 --------------------------
 
 The top's sign-off times the tiles through their Liberty views.
-``make flat-timing`` instead links run PE's final netlist with the final tile's, each tile copy with its own extracted parasitics, and it finds more hold miss at the tile boundary than the views show:
+``make flat-timing`` instead links run C's final netlist with the final tile's, each tile copy with its own extracted parasitics.
+On run C it finds no hold miss at the tile boundary, but it reads the ``smp_data`` ports worse than the views do:
 
 .. list-table::
    :header-rows: 1
    :widths: 34 33 33
 
    * - check (func mode unless named)
-     - top with the tile views (run PE's sign-off)
-     - flat (``make flat-timing`` on run PE)
+     - top with the tile views (run C's sign-off)
+     - flat (``make flat-timing`` on run C)
    * - setup at slow
-     - -21.6 ps
-     - -21.6 ps
+     - -67.0 ps (9 endpoints)
+     - -67.0 ps (9 endpoints)
    * - hold at slow
-     - +9.1 ps
-     - -13.4 ps (9 endpoints)
+     - +0.6 ps
+     - -25.3 ps (6 endpoints)
    * - hold at fast
-     - -4.9 ps (11 endpoints)
-     - -14.0 ps (190 endpoints)
+     - -1.7 ps (1 endpoint)
+     - -10.9 ps (3 endpoints)
    * - hold at fast, shift mode
-     - -7.0 ps (13 endpoints)
-     - -19.5 ps (192 endpoints)
+     - -4.0 ps (2 endpoints)
+     - +0.6 ps
 
-In the flat run 99 of the 100 worst hold paths at fast cross a tile boundary, the worst from tile 3's count outputs into the combiner's count registers and from tile 7's result outputs into the sequencer's holding.
-The flat shift figures hold the scan enable at the flops' SE pins; held at the port, OpenSTA passes no edge through the clock gates and an earlier flat run read +10.1 ps with every gated flop untimed.
+In run C's flat run none of the 100 worst hold paths at either corner crosses a tile boundary, and the paths through the tile ports meet hold by 31.0 ps at slow and 21.0 ps at fast.
+Every flat hold miss is an ``smp_data`` port into the feeder's lane registers, the worst ``smp_data[189]`` (``[197]`` and ``[2]`` follow at fast).
+The input delay's reference is the cause.
+Flat timing takes it from the clock arrival at another flop (a tile's flop at 499 ps at slow, a staging register at 307 ps at fast), while sign-off takes the mean over the port registers (565.2 and 340.7 ps), and the lane registers behind the feeder's input gate clones are clocked at 587 and 347 ps.
+The flat shift figures hold the scan enable at the flops' SE pins; held at the port, OpenSTA passes no edge through the clock gates and a flat run of run PE read +10.1 ps with every gated flop untimed.
 
-The gap came from the way the views were written (Tile views against flat timing, the run record ``runs/top_view_trace.rst``).
+Run PE's flat run had found more hold miss at the tile boundary than its views showed (-14.0 ps at fast against -4.9 ps, with 99 of the 100 worst hold paths across a boundary).
+That gap came from the way the views were written (Tile views against flat timing, the run record ``runs/top_view_trace.rst``).
 ``write_timing_model`` gives each tile output one clock-to-output arc from the latest arrival, which the top also read for hold, it computes the input checks without the tile's derates, and the tile's SDC drove every input through a BUFx2.
 The views written by the flow since ``054f47c`` carry an early arc beside the late one, the tile's own derates in the input checks, and edge bounds at the pins, and on run PE they read every boundary path within 0.1 ps of flat timing or pessimistic, for hold and setup at both corners.
+Run C's views were written the same way, one corner a session from its final tile, with the early arcs also set at the port load (``d112916``), and no path-by-path comparison with flat timing was made on run C.
 The scan paths from ``scan_in[k]`` into a tile's ``scan_in`` pin are the exception: their timing exception cannot reach the insertion delay inside the view's check, so flat timing stays the check for them.
+In run C sign-off reads ``scan_in[0]`` at -4.0 ps through the view, and flat timing gives the same path +20.3 ps into tile 0's first scan flop.
 
 Scan
 ----
 
 There are ten chains: ``scan_in[k]`` to ``scan_out[k]`` through tile ``k`` (0 to 7), chain 8 through the top's ``clk`` flops and chain 9 through its ``reg_clk`` flops.
 Every clock gate's test enable is ``scan_en``, so every gate is open in shift.
-On run PE's final netlists every chain returns its pattern after its own length (47,374 flops in all, ``make gatesim``).
+On run C's final netlists every chain returns its pattern after its own length (47,382 flops in all, ``make gatesim``).
 
 Cell counts
 -----------
@@ -316,9 +325,9 @@ The requirements planned 27,000 cells for the tile (at two survivors) and 14,000
 The tile keeps that plan with a ceiling of 54,000.
 The top's plan is now 35,000 cells as synthesized, with a ceiling of 70,000, because the feeder's staging of sixteen vectors per tile is inherent to the block scheme.
 Note that sign-off's size check takes the figure in each limits file (54,000 and 70,000) as its planned count and passes up to 1.5 times that (81,000 and 105,000 cells), so the ceilings are kept by the tables below rather than by that check.
-Run PE's own check still read the earlier figure of 28,000 and passed 35,901 cells against 42,000.
+Run C's checks read those figures and passed 35,451 cells against 105,000 at the top and 28,325 against 81,000 at the tile.
 
-The tables count each level's synthesized netlist: run PE's, from run I's synthesis of commit ``e4da238``, and the final tile's, from the synthesis of ``0342696``.
+The tables count the synthesized netlists of run C, both synthesized in the closing build's clone: the top's from the RTL of ``05d5ca9``, and the tile's from tile RTL unchanged since ``0342696``.
 Logic cells leave out buffers and ties, as sign-off's size check does, and both totals equal that check's figures.
 The top's netlist keeps its hierarchy, so its split is exact.
 The tile's netlist is flat, so each cell is charged to the unit that its own name or its output net names, and an unnamed cell to the unit that most of its loads belong to, which makes the tile's split an attribution and its total exact.
@@ -359,13 +368,13 @@ The top's own logic:
      - 2,246
    * - sequencer, with its eight holdings
      - 1,800
-     - 6,397
-     - 5,952
+     - 6,393
+     - 5,951
      - 1,368
    * - register port (registers, both sides of the port, reset)
      - 700
-     - 2,413
-     - 2,244
+     - 1,916
+     - 1,795
      - 449
    * - top level
      -
@@ -374,17 +383,18 @@ The top's own logic:
      - 0
    * - total (planned now 35,000, ceiling 70,000)
      - 14,000
-     - 38,010
-     - 35,901
+     - 37,509
+     - 35,451
      - 10,062
 
-The top's own logic is about 2.6 times its first estimate, and the staging banks are the largest part of it.
+The top's own logic is about 2.5 times its first estimate, and the staging banks are the largest part of it.
 Each bank has 675 flops: sixteen 36-bit vectors for its tile, the outgoing word and 63 of control.
 Its 16-to-1 read multiplexer over the 36 bits, with the control logic, adds about 1,370 cells, most of them NAND2, OA211, OR3 and inverters.
 A bank thus takes 2,047 logic cells, and the eight take 16,376, more than the feeder's whole estimate of 9,500.
-The rest of the overrun is spread, though: of the 21,901 logic cells above the estimate, the feeder gives 8,485, the combiner 7,719, the sequencer 4,152 and the register port 1,544.
+The rest of the overrun is spread, though: of the 21,451 logic cells above the estimate, the feeder gives 8,485, the combiner 7,719, the sequencer 4,151 and the register port 1,095.
 The combiner holds every tile's row of counts in the column bands (816 flops), the pipelined sum with its adders (886 flops, 408 of them in the column stage added after the RTL freeze) and the master (252 flops).
-Each of the sequencer's eight holdings keeps a captured and a held result with their sequence numbers and both due compares (142 flops a holding), and the register port holds the 36 coefficient shadows (252 flops) and the read multiplexer of the register map.
+Each of the sequencer's eight holdings keeps a captured and a held result with their sequence numbers and both due compares (142 flops a holding), and the register port holds the 36 coefficient shadows (252 flops) and the read selection of the register map.
+That selection is built by row since ``05d5ca9``, which makes the register port 449 logic cells smaller than in run PE.
 
 The tile, with the plan's groups:
 
@@ -445,27 +455,28 @@ The survivor state and the distance array came out at a third and a half of thei
 What is still open
 ------------------
 
-Run PE's whole sign-off run ends SIGNOFF OPEN with 23 checks passed.
-Every miss stands in ``signoff/pending`` with its cause:
+Run C's whole sign-off run ends SIGNOFF FAIL with 21 checks passed.
+Five checks failed for two causes outside the layout, both corrected at ``32d3e35`` after the run.
+Routing, LVS and DRC found their pending rows standing for misses that run C no longer has: routing has no short or open, LVS traces every pin to its net, and the DRC deck found 0 violations in 217 of 1,083 windows.
+The shift constraints bounded ``rst_n`` as in functional mode, which matches no path in shift because its synchronizer's flops then take their scan inputs, and the corrected constraints give it the tester budget of the other shift inputs.
+Every miss of the design stands in ``signoff/pending`` with its cause:
 
 .. list-table::
    :header-rows: 1
    :widths: 22 78
 
    * - check
-     - run PE
+     - run C
    * - setup
-     - -21.6 ps at SS on 4 endpoints (TNS -39.0 ps), into the sequencer's output gate enable and ``combiner/sum/partial[152]``
+     - -67.0 ps at SS on 9 endpoints (TNS -295.6 ps), all behind holding 4's ``due_stay`` flop, into the sequencer's output gate enable and the load sequence registers, because the global route's setup repair took the repeater off its 280 um wire
    * - hold
-     - -4.9 ps at FF in func (11 endpoints), -7.0 ps in shift (13 endpoints, the worst from ``scan_in[0]``); TT and SS met
+     - -1.7 ps at FF in func (1 endpoint, ``smp_data[189]`` into ``feeder/lanes[189]``), -4.0 ps in shift (2 endpoints, the worst from ``scan_in[0]`` into tile 0's scan input), TT and SS met
    * - slew
-     - 45 pins over 200 ps at SS, 2 at TT, 4 at FF, worst 552 ps in the north-strip window
+     - 53 pins over 200 ps at SS, 19 at TT, 19 at FF, worst 468 ps at ``tiles[0].tile/mx_valid`` on the matrix broadcast's net to tiles 0 and 4, whose repeater the same repair removed
    * - clock pin slew
-     - 108.6 ps against 60 ps at TT on 4 of 10,062 clock pins
-   * - routing and LVS
-     - 56 router violations and 11 shorts between signal nets, all in one window of the north strip (x 352 to 373 um, y 179 to 185 um)
-   * - DRC
-     - 4 M4.S.2 markers in the same window, in 217 of 1,083 windows checked
+     - 62.5 ps against 60 ps at TT on 2 of 10,070 clock pins, the reset stage's copies
+   * - flat timing
+     - func hold -25.3 ps at slow (6 endpoints) and -10.9 ps at fast (3 endpoints), all from ``smp_data`` ports into the feeder's lane registers, shift met, no boundary path among the 100 worst hold paths
 
-All of these lie inside the block, and none changes the pins, the outline or the supply grid above.
-The hold misses at ``scan_in[0]`` and ``scan_in[1]`` and the gap to flat timing are the ones that reach the chip's own timing.
+The setup, slew and clock pin slew misses lie inside the block, and none changes the pins, the outline or the supply grid above.
+The hold misses at ``smp_data[189]`` and ``scan_in[0]`` and flat timing's hold on the ``smp_data`` ports are the ones that reach the chip's own timing.

@@ -88,4 +88,4 @@ On run C's final netlists, in the same clone:
 * ``make gatesim``: 10 of 10 scan chains (47,382 flops) return their pattern, the four-state reset leaves no control output unknown at either level, and the self-test's 5 damaged cases fail as expected.
 * ``make power`` (``build/power/power.rpt``, SAIF per mode): full-load standard-cell power 167.9 mW (tiles 141.3, top 26.5), half rate 54.0% and idle 9.8% of it, within the limits of 55% and 15%; half rate meets the plan's budget of 54% and idle misses its 8%.
 * ``make flat-timing`` (``top_flat_timing_c.txt``): hold across the tile boundary +21.0 ps at fast (run PE: -14.0 ps); the func hold misses left are smp_data ports into the feeder's lanes.
-* ``make level-metrics``: gating share tile 99.87% and top 96.82%, SLVT share 0.38% and 2.09%, top flops clocked at 616 to 691 ps at SS.
+* ``make level-metrics`` (parasitics estimated from placement): gating share tile 99.87% and top 96.82%, SLVT share 0.38% and 2.09%, top flops clocked at 616 to 691 ps at SS.

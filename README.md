@@ -47,13 +47,13 @@ Run C is the closing build (release 1.0): `make signoff` in a clean clone at `7d
 | top IR drop | 2% | VSS 1.41%, VDD 1.57% | run C's whole run |
 | top LVS, DRC, routing | clean | pass: no short or open, 0 DRC violations in 217 of 1,083 windows | run C's whole run |
 | top power at the workload (sign-off, typical) | | 110.1 mW, 97.4 mW of it the tiles | run C's whole run |
-| top clock arrival at the flops | | 616 to 691 ps at SS (mean 647), 372 to 413 ps at FF; tile clock pins at 226 to 236 ps at SS | `make level-metrics` on run C's final netlists, with the whole run's SPEF |
+| top clock arrival at the flops | | 616 to 691 ps at SS (mean 647), 372 to 413 ps at FF; tile clock pins at 226 to 236 ps at SS | `make level-metrics` on run C's final databases, with parasitics estimated from placement |
 | scan shift, every chain | returns its pattern | 10 of 10 chains (47,382 flops) | `make gatesim` on run C's final top netlist with the final tiles |
 | four-state reset | no control output unknown | none unknown: final tile netlist and run C's final top netlist | same |
 | idle power | at most 15% of full load | 9.8% (budget 8%) | `make power` on run C's final netlists with their SPEFs: the top and every tile replayed at gate level, with one SAIF per mode |
 | half-rate power | at most 55% of full load | 54.0% (budget 54%) | same |
 | standard-cell power, full load window | | 167.9 mW: tiles 141.3 mW (17.7 mW each), top's own logic 26.5 mW; SRAM 49.5 mW for the eight tiles | same |
-| flop gating share | as the plan | tile 99.87%, top 96.82% | `make level-metrics` on run C's final netlists |
+| flop gating share | as the plan | tile 99.87%, top 96.82% | `make level-metrics` on run C's final databases |
 | SLVT share | at most 28% of cells | tile 0.38%, top 2.09% | same |
 | top utilization | | 29.6% of the core outside the tiles' halos | same |
 
