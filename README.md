@@ -13,6 +13,8 @@ Release 1.0 is the closing build, run C: both levels built by `make` in a clean 
 The tile is signed off: SIGNOFF PASS in its whole run and in its release run (`runs/tile_signoff_close.txt`, `runs/tile_signoff_release.txt`).
 The top is not: its whole run (`runs/top_signoff_c.txt`) leaves setup at SS, hold at FF on two port paths, slew, and clock pin slew at TT open, each with its figures and attempts in `signoff/pending`.
 Routing, LVS and DRC of the top are clean in run C.
+Its hand-off (`make handoff` in the same clone: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and constraints of both levels, with the power report and one SAIF per mode) carries the shift constraints of `7d6e8a5`; the corrected `rst_n` budget in shift came after, at `32d3e35`.
+The commits after `7d6e8a5` change the flow for the next top build (see below), so a `make signoff` at a later commit no longer gives release 1.0's figures.
 
 ## Targets and results
 
