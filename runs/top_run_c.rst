@@ -89,3 +89,9 @@ On run C's final netlists, in the same clone:
 * ``make power`` (``build/power/power.rpt``, SAIF per mode): full-load standard-cell power 167.9 mW (tiles 141.3, top 26.5), half rate 54.0% and idle 9.8% of it, within the limits of 55% and 15%; half rate meets the plan's budget of 54% and idle misses its 8%.
 * ``make flat-timing`` (``top_flat_timing_c.txt``): hold across the tile boundary +21.0 ps at fast (run PE: -14.0 ps); the func hold misses left are smp_data ports into the feeder's lanes.
 * ``make level-metrics`` (parasitics estimated from placement): gating share tile 99.87% and top 96.82%, SLVT share 0.38% and 2.09%, top flops clocked at 616 to 691 ps at SS.
+
+Release run
+-----------
+
+``signoff run signoff/mld_top.toml --release -j 8`` on run C's databases, with the corrected shift constraints and pending list of ``238368e``, took 53 minutes (``top_signoff_release_c.txt``).
+It passed 26 checks, among them exceptions, sdc, routing, LVS and DRC, and failed on the open items (slack, clocks and electrical, each on its pending row, which a release run does not accept) and on the record: the corrected shift constraints have 16 exceptions where ``runs/signoff.csv`` had 18 from the whole run.

@@ -11,7 +11,7 @@ The design is documented in `doc/`: the specification, the interface description
 **Status: release 1.0, not signed off.**
 Release 1.0 is the closing build, run C: both levels built by `make` in a clean clone whose build folder started empty, at commit `7d6e8a5` (RTL of `05d5ca9`, flow of `a7a1238`), with both whole sign-off runs and the project's checks on its databases ([Run C, the closing build](runs/top_run_c.rst)).
 The tile is signed off: SIGNOFF PASS in its whole run and in its release run (`runs/tile_signoff_close.txt`, `runs/tile_signoff_release.txt`).
-The top is not: its whole run (`runs/top_signoff_c.txt`) leaves setup at SS, hold at FF on two port paths, slew, and clock pin slew at TT open, each with its figures and attempts in `signoff/pending`.
+The top is not: its whole run (`runs/top_signoff_c.txt`) leaves setup at SS, hold at FF on two port paths, slew, and clock pin slew at TT open, each with its figures and attempts in `signoff/pending`, and its release run fails on exactly those (`runs/top_signoff_release_c.txt`, 26 checks passed).
 Routing, LVS and DRC of the top are clean in run C.
 Its hand-off (`make handoff` in the same clone: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and constraints of both levels, with the power report and one SAIF per mode) carries the shift constraints of `7d6e8a5`; the corrected `rst_n` budget in shift came after, at `32d3e35`.
 The commits after `7d6e8a5` change the flow for the next top build (see below), so a `make signoff` at a later commit no longer gives release 1.0's figures.
@@ -72,7 +72,7 @@ Open, each with its figures and attempts in `signoff/pending` (run C's whole run
 - 53 slew misses at SS, led by the matrix broadcast's net to tiles 0 and 4, whose repeater went the same way;
 - clock pin slew at TT on 2 pins of the reset stage's copies (62.5 ps against 60 ps).
 
-Run C's whole run ended SIGNOFF FAIL rather than OPEN for two reasons, both corrected at `32d3e35` after it: the pending rows for routing, LVS and DRC stood for misses that run C no longer has, and the shift constraints gave `rst_n` functional exceptions that match no path in shift mode, where its synchronizer takes scan inputs (`exceptions` and `sdc` failed on them). The top's release run is being made on run C's databases with the corrected constraints and pending list.
+Run C's whole run ended SIGNOFF FAIL rather than OPEN for two reasons, both corrected at `32d3e35` after it: the pending rows for routing, LVS and DRC stood for misses that run C no longer has, and the shift constraints gave `rst_n` functional exceptions that match no path in shift mode, where its synchronizer takes scan inputs (`exceptions` and `sdc` failed on them). The top's release run on run C's databases with the corrected constraints and pending list (`runs/top_signoff_release_c.txt`) passes exceptions, sdc, routing, LVS and DRC, and fails on the open items above and on the record, whose exception count the corrected constraints took from 18 to 16.
 
 The next top build answers the setup and slew misses at their cause: the global route's setup repair now removes no buffer (`flow/top/pre_global_route.tcl`), and the cell ECO can put repeaters on long wires of setup paths (`ECO_CELLS_REPEATERS`, off by default until a routed trial shows it).
 The change to the flow's stamps (the shift constraints are no longer a flow input) makes that build start again from synthesis.
