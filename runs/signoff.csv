@@ -31,7 +31,7 @@ mld_top,cell_area_um2,8648.83
 mld_top,core_area_um2,104606
 mld_top,die_area_um2,106142
 mld_top,excepted_endpoints,1612
-mld_top,exceptions,18
+mld_top,exceptions,16
 mld_top,hold_slack_ns,-0.004038
 mld_top,max_delays_ns,2.5888
 mld_top,period_ns,0.8888

@@ -72,7 +72,7 @@ Open, each with its figures and attempts in `signoff/pending` (run C's whole run
 - 53 slew misses at SS, led by the matrix broadcast's net to tiles 0 and 4, whose repeater went the same way;
 - clock pin slew at TT on 2 pins of the reset stage's copies (62.5 ps against 60 ps).
 
-Run C's whole run ended SIGNOFF FAIL rather than OPEN for two reasons, both corrected at `32d3e35` after it: the pending rows for routing, LVS and DRC stood for misses that run C no longer has, and the shift constraints gave `rst_n` functional exceptions that match no path in shift mode, where its synchronizer takes scan inputs (`exceptions` and `sdc` failed on them). The top's release run on run C's databases with the corrected constraints and pending list (`runs/top_signoff_release_c.txt`) passes exceptions, sdc, routing, LVS and DRC, and fails on the open items above and on the record, whose exception count the corrected constraints took from 18 to 16.
+Run C's whole run ended SIGNOFF FAIL rather than OPEN for two reasons, both corrected at `32d3e35` after it: the pending rows for routing, LVS and DRC stood for misses that run C no longer has, and the shift constraints gave `rst_n` functional exceptions that match no path in shift mode, where its synchronizer takes scan inputs (`exceptions` and `sdc` failed on them). The top's release run on run C's databases with the corrected constraints and pending list (`runs/top_signoff_release_c.txt`) passes exceptions, sdc, routing, LVS and DRC, and fails on the open items above and on the record, whose exception count the corrected constraints took from 18 to 16 (renewed since by `signoff run --only exceptions --record`).
 
 The next top build answers the setup and slew misses at their cause: the global route's setup repair now removes no buffer (`flow/top/pre_global_route.tcl`), and the cell ECO can put repeaters on long wires of setup paths (`ECO_CELLS_REPEATERS`, off by default until a routed trial shows it).
 The change to the flow's stamps (the shift constraints are no longer a flow input) makes that build start again from synthesis.
