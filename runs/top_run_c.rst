@@ -95,4 +95,4 @@ Release run
 
 ``signoff run signoff/mld_top.toml --release -j 8`` on run C's databases, with the corrected shift constraints and pending list of ``238368e``, took 53 minutes (``top_signoff_release_c.txt``).
 It passed 26 checks, among them exceptions, sdc, routing, LVS and DRC, and failed on the open items (slack, clocks and electrical, each on its pending row, which a release run does not accept) and on the record: the corrected shift constraints have 16 exceptions where ``runs/signoff.csv`` had 18 from the whole run.
-``signoff run signoff/mld_top.toml --only exceptions --record`` on the same databases then renewed the recorded count (16 exceptions, 1,612 excepted endpoints), so a release run on these databases now fails only on the open items.
+``signoff run signoff/mld_top.toml --only exceptions --record`` on the same databases then renewed the recorded count (16 exceptions, 1,612 excepted endpoints); the release run was not repeated after it.
