@@ -306,7 +306,7 @@ In scan shift every gate is open (its test enable is ``scan_en``).
 Clock tree.
 At the top the tiles' clock pins hang on a placed trunk: a root at the south-centre port, a branch for each half of the array and a tap under each column's south tile.
 The top's flops hang on one stage after the root, and the tree below it is built by the tool, which reads each tile's insertion delay from its timing view and delays the trunk so that the tiles' flops and the top's flops see the same edge.
-Every clock gate at the top is cloned into groups of at most 32 flops within one column, and delay stages in front of each gate bring its flops to the mean arrival of the ungated ones.
+Every clock gate at the top is cloned into groups of at most 32 flops within one column and one strip (south, middle channel, north), and delay stages in front of each gate bring its flops to the mean arrival of the ungated ones.
 A gate is then clocked about 80 ps ahead of its own flops, so every gate enable must come from a register through at most two simple gates.
 
 Scan.

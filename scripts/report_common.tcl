@@ -128,13 +128,25 @@ proc unloaded_unannotated_drivers {} {
 # therefore put on the scan flops' SE pins instead of the port, and the
 # gates' pins stay free.
 proc scan_case_at_flops {sdc} {
+  set value [scan_case_value $sdc]
+  unset_case_analysis [get_ports scan_en]
+  return [scan_case_pins $value]
+}
+
+# The value that an SDC gives the scan enable port by case analysis
+proc scan_case_value {sdc} {
   set file [open $sdc r]
   set text [read $file]
   close $file
-  if {![regexp {set_case_analysis\s+([01])\s+\[get_ports\s+scan_en\]} $text -> value]} {
-    error "no case analysis on scan_en in $sdc"
+  set found [regexp -all -inline {set_case_analysis\s+([01])\s+\[get_ports\s+scan_en\]} $text]
+  if {[llength $found] != 2} {
+    error "[expr {[llength $found] / 2}] case analyses on scan_en in $sdc, expected one"
   }
-  unset_case_analysis [get_ports scan_en]
+  return [lindex $found 1]
+}
+
+# Case analysis of value on the scan flops' SE pins; returns their count
+proc scan_case_pins {value} {
   set pins {}
   foreach cell [get_cells -hierarchical *] {
     if {[string match SDF* [get_property $cell ref_name]]} {
@@ -146,4 +158,21 @@ proc scan_case_at_flops {sdc} {
   }
   set_case_analysis $value $pins
   return [llength $pins]
+}
+
+# Sources an SDC with its scan enable case analysis on the scan flops' SE
+# pins from the line where the SDC sets it on the port. The port budgets'
+# reference (at_mean_arrival) then sees every register that sign-off
+# times, where the case at the port would leave the gated ones untimed
+# while it chooses. Returns the number of SE pins.
+proc source_scan_case_at_flops {sdc} {
+  set value [scan_case_value $sdc]
+  set file [open $sdc r]
+  set text [read $file]
+  close $file
+  set ::scan_case_count 0
+  set text [regsub {set_case_analysis\s+[01]\s+\[get_ports\s+scan_en\]} $text \
+    "set ::scan_case_count \[scan_case_pins $value\]"]
+  uplevel #0 $text
+  return $::scan_case_count
 }

@@ -293,10 +293,72 @@ if {$eco_step eq "extract"} {
   exit
 }
 
-file delete -force $eco_count_file $::env(RESULTS_DIR)/$eco_output
 set hold_limit [eco_cells_env ECO_CELLS_HOLD_PS 1.0]
-set setup_room [eco_cells_env ECO_CELLS_SETUP_ROOM_PS 40.0]
 set hold_max [eco_cells_env ECO_CELLS_HOLD_BUFFERS 100]
+
+# Hold endpoints under sign-off's own constraints of one mode. The flow's
+# constraints time the functional mode with the scan enable free and no
+# hold at the scan ports, and their port delays keep the reference pin that
+# was nearest the mean clock arrival after the tree. Sign-off chooses that
+# pin again on the final layout and times the shift mode's port budgets.
+# Run C: smp_data[189] into feeder/lanes[189] missed by 1.7 ps (func) and
+# scan_in[0] into tiles[0].tile/scan_in by 4.0 ps (shift) at FF, neither
+# among the repair's endpoints. This step writes {pin slack_ps} lines for
+# the repair step to add (ECO_CELLS_MODE_ENDPOINTS).
+if {$eco_step eq "endpoints"} {
+  set mode $::env(ECO_CELLS_MODE)
+  set mode_file $::env(RESULTS_DIR)/6_1_eco_cells_hold_$mode.txt
+  file delete -force $mode_file
+  source_env_var_if_exists PLATFORM_TCL
+  source $::env(SCRIPTS_DIR)/read_liberty.tcl
+  read_db $::env(RESULTS_DIR)/[eco_cells_env ECO_CELLS_INPUT 6_1_fill.odb]
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set spef [eco_cells_env ECO_CELLS_SPEF $::env(OBJECTS_DIR)/eco_vt.spef]
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+  # The port budgets need the parasitics for the mean clock arrival, and
+  # output loads set after them are timed right once the SPEF is read again.
+  # The scan enable's case analysis goes on the scan flops' SE pins, since
+  # OpenSTA passes no edge through a gate whose test enable is held at 1.
+  set ::clock_tree_built 1
+  source [file normalize $::env(TOP_FLOW)/../../scripts/report_common.tcl]
+  puts "eco cells: scan enable held at [source_scan_case_at_flops $::env(ECO_CELLS_MODE_SDC)] flops"
+  set_propagated_clock [all_clocks]
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+  eco_report $mode
+  # Both corners, each endpoint with its worst slack
+  set worst [dict create]
+  foreach corner {slow fast} {
+    set ends [find_timing_paths -path_delay min -corner $corner -group_path_count $hold_max \
+      -endpoint_path_count 1 -sort_by_slack -slack_max $hold_limit]
+    foreach path_end $ends {
+      set name [get_full_name [$path_end pin]]
+      set slack [expr {[$path_end slack] * 1e12}]
+      if {![dict exists $worst $name] || $slack < [dict get $worst $name]} {
+        dict set worst $name $slack
+      }
+    }
+    set ends {}
+  }
+  set lines {}
+  dict for {name slack} $worst {
+    lappend lines [format "%s %.2f" $name $slack]
+  }
+  set stream [open $mode_file w]
+  puts $stream [join $lines "\n"]
+  close $stream
+  puts "eco cells: [llength $lines] hold endpoints below $hold_limit ps at the slow or fast corner in $mode"
+  foreach line $lines {
+    puts "eco cells: $mode hold endpoint $line"
+  }
+  exit
+}
+
+file delete -force $eco_count_file $::env(RESULTS_DIR)/$eco_output
+set setup_room [eco_cells_env ECO_CELLS_SETUP_ROOM_PS 40.0]
 set hold_buffer [eco_cells_env ECO_HOLD_BUFFER BUFx2_ASAP7_75t_R]
 set clock_slew [eco_cells_env ECO_CELLS_CLOCK_SLEW_PS ""]
 set reroute_limit [eco_cells_env ECO_CELLS_MAX_REROUTE 500]
@@ -326,6 +388,29 @@ foreach path_end $ends {
 }
 set ends {}
 puts "eco cells: [expr {[llength $hold_pins] / 2}] hold endpoints below $hold_limit ps at the fast corner"
+
+# Endpoints that sign-off's constraints of each mode add (the endpoints
+# step), with the worst slack that any mode gives
+set hold_slack [dict create {*}$hold_pins]
+foreach mode_file [eco_cells_env ECO_CELLS_MODE_ENDPOINTS ""] {
+  set stream [open $mode_file r]
+  set added 0
+  foreach line [split [string trim [read $stream]] "\n"] {
+    if {[llength $line] != 2 || ![string is double -strict [lindex $line 1]]} {
+      error "eco cells: cannot parse '$line' in $mode_file"
+    }
+    lassign $line name slack
+    if {![dict exists $hold_slack $name]} {
+      incr added
+      dict set hold_slack $name $slack
+    } elseif {$slack < [dict get $hold_slack $name]} {
+      dict set hold_slack $name $slack
+    }
+  }
+  close $stream
+  puts "eco cells: $added hold endpoints added from $mode_file"
+}
+set hold_pins [dict get $hold_slack]
 set long_wires {}
 if {$repeat_on} {
   set long_wires [eco_long_wires $repeat_limit $repeat_paths $repeat_min_ps $repeat_min_um]
@@ -362,7 +447,28 @@ foreach {name slack} $hold_pins {
     puts [format "eco cells: hold %s (%.2f ps) skipped, setup slack %.1f ps" $name $slack $setup]
     continue
   }
+  if {$pin eq ""} {
+    error "eco cells: hold endpoint $name not found"
+  }
   lassign [[sta::sta_to_db_pin $pin] getAvgXY] ok x y
+  # A pin of a hardened block lies on its edge: the buffer goes a few um
+  # out towards the net's driver, and the legalizer takes it from there.
+  set db_pin [sta::sta_to_db_pin $pin]
+  if {[[[$db_pin getInst] getMaster] isBlock]} {
+    set driver [lindex [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
+    if {$driver eq ""} {
+      set driver [lindex [get_ports -quiet -of_objects [get_nets -of_objects $pin]] 0]
+      set driver_xy [[sta::sta_to_db_port $driver] getBBox]
+      set dx [expr {([$driver_xy xMin] + [$driver_xy xMax]) / 2}]
+      set dy [expr {([$driver_xy yMin] + [$driver_xy yMax]) / 2}]
+    } else {
+      lassign [[sta::sta_to_db_pin $driver] getAvgXY] ok dx dy
+    }
+    set length [expr {max(1.0, hypot($dx - $x, $dy - $y))}]
+    set step [expr {min($length, 4.0 * $dbu)}]
+    set x [expr {$x + ($dx - $x) * $step / $length}]
+    set y [expr {$y + ($dy - $y) * $step / $length}]
+  }
   incr hold_count
   insert_buffer -buffer_cell $hold_buffer -net [get_nets -of_objects $pin] -load_pins [list $pin] \
     -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \

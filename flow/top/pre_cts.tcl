@@ -158,13 +158,35 @@ dict for {module iterms} $free_flops {
 puts "clock trunk: $free_gates free-running gates for [llength [join [dict values $free_flops]]] ungated flops"
 
 # Clock gates are cloned into groups of at most CLOCK_GATE_GROUP flops
-# within one column. The feeder's staging gates each drive up to 300
+# within one column and one strip. The feeder's staging gates each drive up to 300
 # flops, and a gated tree that large put the gate 300 ps ahead of its
 # flops, which no enable path could meet. Each clone sits among its own
 # flops and shares the gate's enable.
 proc sink_x {iterm} {
   set box [[$iterm getInst] getBBox]
   return [expr {([$box xMin] + [$box xMax]) / 2}]
+}
+
+# Strip of a sink: 0 south of the tile rows, 1 the middle channel, 2 north
+# of them. Run C grouped by column only: the reset stage's copies in the
+# north and south strips shared one clone in the middle channel, and the
+# tree builder gave each copy an 85 um leaf from there, whose slew missed
+# the limit at the typical corner.
+set ::strip_rows {}
+set tile_height [expr {double([[[ord::get_db] findMaster mld_tile] getHeight]) / $dbu}]
+foreach row {0 1} {
+  lappend ::strip_rows [expr {($origin_y + $row * $row_pitch + $tile_height / 2) * $dbu}]
+}
+proc sink_strip {iterm} {
+  set box [[$iterm getInst] getBBox]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set strip 0
+  foreach row_y $::strip_rows {
+    if {$y > $row_y} {
+      incr strip
+    }
+  }
+  return $strip
 }
 
 set group_size $::env(CLOCK_GATE_GROUP)
@@ -180,11 +202,11 @@ foreach gate [$block getInsts] {
   set columns [dict create]
   foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
     if {[$iterm isInputSignal]} {
-      dict lappend columns [sink_column $iterm] $iterm
+      dict lappend columns [list [sink_column $iterm] [sink_strip $iterm]] $iterm
     }
   }
 
-  # Groups run west to east within each column, of equal size, and each
+  # Groups run west to east within each column and strip, of equal size, and each
   # spans at most CLOCK_GATE_SPAN, so that a clone's leaf nets stay short.
   set groups {}
   dict for {column iterms} $columns {

@@ -104,7 +104,7 @@ STAMP_INPUTS_top-cts = $(TOP_CLOSURE) $(TOP_SDC) flow/top/pre_cts.tcl flow/top/p
 STAMP_INPUTS_top-route = $(TOP_CLOSURE) flow/top/pre_global_route.tcl flow/top/post_global_route.tcl
 STAMP_INPUTS_top-final = $(TOP_CLOSURE) flow/top/pre_final_report.tcl flow/top/floating_fill.tcl \
   flow/top/eco_vt.tcl flow/top/eco_procs.tcl $(TILE_RESULTS)/6_final.gds \
-  $(if $(filter 1,$(ECO_CELLS)),flow/top/eco_cells.tcl)
+  $(if $(filter 1,$(ECO_CELLS)),flow/top/eco_cells.tcl scripts/report_common.tcl $(TOP_MODE_SDCS))
 # Settings of the finishing stage that change its result
 STAMP_SETTINGS_top-final = vt_rounds=$(ECO_VT_ROUNDS) eco_cells=$(ECO_CELLS) attempts=$(ECO_CELLS_ATTEMPTS) \
   clock_slew=$(ECO_CELLS_CLOCK_SLEW_PS) repeaters=$(ECO_CELLS_REPEATERS)
@@ -148,10 +148,24 @@ ECO_CELLS_CLOCK_SLEW_PS ?=
 ECO_CELLS_REPEATERS ?= 0
 TOP_ECO_CELLS = $(TOP_ORFS) DONT_USE_CELLS="$(DONT_USE_BASE)" ECO_CELLS_CLOCK_SLEW_PS=$(ECO_CELLS_CLOCK_SLEW_PS) \
   ECO_CELLS_REPEATERS=$(ECO_CELLS_REPEATERS) \
+  ECO_CELLS_MODE_ENDPOINTS="$(foreach mode,$(TOP_MODES),$(TOP_RESULTS)/6_1_eco_cells_hold_$(mode).txt)" \
   ECO_CELLS_REROUTE=$(TOP_RESULTS)/6_1_eco_cells_reroute.txt RUN_SCRIPT=$(CURDIR)/flow/top/eco_cells.tcl
+
+# Sign-off's constraints of each mode, read by the cell ECO's endpoints
+# step: the hold endpoints that they miss join the repair's own.
+TOP_MODES = func shift
+TOP_MODE_SDC_func = constraints/mld_top.sdc
+TOP_MODE_SDC_shift = constraints/mld_top_shift.sdc
+TOP_MODE_SDCS = $(foreach mode,$(TOP_MODES),$(TOP_MODE_SDC_$(mode)))
+
+top_eco_endpoints = $(TOP_ECO_CELLS) ECO_CELLS_STEP=endpoints ECO_CELLS_MODE=$(1) \
+  ECO_CELLS_MODE_SDC=$(CURDIR)/$(TOP_MODE_SDC_$(1)) RUN_LOG_NAME_STEM=6_1_eco_cells_$(1) run && \
+  test -f $(TOP_RESULTS)/6_1_eco_cells_hold_$(1).txt
 
 define top_eco_cells
 	rm -f $(TOP_RESULTS)/6_1_eco_cells* $(TOP_LOGS)/6_1_eco_cells_*.log
+	$(call top_eco_endpoints,func)
+	$(call top_eco_endpoints,shift)
 	touch $(TOP_RESULTS)/6_1_eco_cells_reroute.txt
 	for attempt in $$(seq 1 $(ECO_CELLS_ATTEMPTS)); do \
 	  $(TOP_ECO_CELLS) ECO_CELLS_STEP=repair RUN_LOG_NAME_STEM=6_1_eco_cells_$$attempt run; \
