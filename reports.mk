@@ -169,6 +169,12 @@ reports-selftest: $(FLAT_TILE_NETLIST) $(FLAT_TOP_NETLIST) $(call flat_spef,$(FL
 	! $(REPORT_SELFTEST_FLAT) TOP_SPEF=$(REPORT_SELFTEST_DIR)/absent.spef REPORT=$(REPORT_SELFTEST_DIR)/absent_spef.rpt \
 	  $(REPORT_STA) scripts/flat_timing.tcl > $(REPORT_SELFTEST_DIR)/absent_spef.log 2>&1
 	grep -q 'missing $(REPORT_SELFTEST_DIR)/absent.spef' $(REPORT_SELFTEST_DIR)/absent_spef.log
+	sed '/set_case_analysis.*scan_en/d' $(FLAT_SDC_func) > $(REPORT_SELFTEST_DIR)/no_scan_case.sdc
+	! $(REPORT_SELFTEST_FLAT) SDC=$(REPORT_SELFTEST_DIR)/no_scan_case.sdc REPORT=$(REPORT_SELFTEST_DIR)/no_scan_case.rpt \
+	  $(REPORT_STA) scripts/flat_timing.tcl > $(REPORT_SELFTEST_DIR)/no_scan_case.log 2>&1
+	grep -q '0 case analyses on scan_en in $(REPORT_SELFTEST_DIR)/no_scan_case.sdc, expected one' \
+	  $(REPORT_SELFTEST_DIR)/no_scan_case.log
+	test ! -e $(REPORT_SELFTEST_DIR)/no_scan_case.rpt
 	! LEVEL=mld_tile CORNER=slow ODB=$(REPORT_SELFTEST_DIR)/absent.odb SDC=$(METRICS_SDC_mld_tile) \
 	  REPORT=$(REPORT_SELFTEST_DIR)/absent_odb.rpt $(REPORT_OPENROAD) scripts/level_metrics.tcl > $(REPORT_SELFTEST_DIR)/absent_odb.log 2>&1
 	grep -q 'missing $(REPORT_SELFTEST_DIR)/absent.odb' $(REPORT_SELFTEST_DIR)/absent_odb.log

@@ -107,8 +107,7 @@ elapsed "SPEF and annotation check"
 # the parasitics for the mean clock arrival, and the output loads set
 # after them are timed right only once the SPEF is read again.
 set ::clock_tree_built 1
-source $sdc
-puts "scan enable held at [scan_case_at_flops $sdc] flops"
+puts "scan enable held at [source_scan_case_at_flops $sdc] flops"
 set_propagated_clock [all_clocks]
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]

@@ -290,8 +290,7 @@ if {$spef ne "none"} {
   set parasitics "placement estimate"
 }
 set ::clock_tree_built 1
-source $sdc
-scan_case_at_flops $sdc
+source_scan_case_at_flops $sdc
 set_propagated_clock [all_clocks]
 load_parasitics
 

@@ -127,23 +127,6 @@ proc unloaded_unannotated_drivers {} {
 # inverse of the test enable) in func mode. The mode's scan enable value is
 # therefore put on the scan flops' SE pins instead of the port, and the
 # gates' pins stay free.
-proc scan_case_at_flops {sdc} {
-  set value [scan_case_value $sdc]
-  unset_case_analysis [get_ports scan_en]
-  return [scan_case_pins $value]
-}
-
-# The value that an SDC gives the scan enable port by case analysis
-proc scan_case_value {sdc} {
-  set file [open $sdc r]
-  set text [read $file]
-  close $file
-  set found [regexp -all -inline {set_case_analysis\s+([01])\s+\[get_ports\s+scan_en\]} $text]
-  if {[llength $found] != 2} {
-    error "[expr {[llength $found] / 2}] case analyses on scan_en in $sdc, expected one"
-  }
-  return [lindex $found 1]
-}
 
 # Case analysis of value on the scan flops' SE pins; returns their count
 proc scan_case_pins {value} {
@@ -166,13 +149,15 @@ proc scan_case_pins {value} {
 # times, where the case at the port would leave the gated ones untimed
 # while it chooses. Returns the number of SE pins.
 proc source_scan_case_at_flops {sdc} {
-  set value [scan_case_value $sdc]
   set file [open $sdc r]
   set text [read $file]
   close $file
+  set pattern {set_case_analysis\s+([01])\s+\[get_ports\s+scan_en\]}
+  set found [regexp -all -inline $pattern $text]
+  if {[llength $found] != 2} {
+    error "[expr {[llength $found] / 2}] case analyses on scan_en in $sdc, expected one"
+  }
   set ::scan_case_count 0
-  set text [regsub {set_case_analysis\s+[01]\s+\[get_ports\s+scan_en\]} $text \
-    "set ::scan_case_count \[scan_case_pins $value\]"]
-  uplevel #0 $text
+  uplevel #0 [regsub $pattern $text {set ::scan_case_count [scan_case_pins \1]}]
   return $::scan_case_count
 }
