@@ -21,6 +21,12 @@ set skipped_copies [setting SKIP_TILE_SPEF none]
 set tile_copies [setting TILE_COPIES 8]
 set path_count 10
 set crossing_count 100
+# ENDPOINTS names a file for the hold endpoints of the top's own logic
+# below ENDPOINT_LIMIT ps (the cell ECO repairs them), one "pin slack_ps"
+# a line; those inside a tile are listed as comments, since the top
+# cannot repair them.
+set endpoint_file [setting ENDPOINTS none]
+set endpoint_limit [setting ENDPOINT_LIMIT 1.0]
 
 file delete $report_file
 foreach file [list $sdc $tile_netlist $top_netlist $tile_spef $top_spef] {
@@ -221,6 +227,26 @@ foreach side {max min} {
     -endpoint_path_count 1 -slack_max 0]]
 }
 elapsed "path search"
+
+if {$endpoint_file ne "none"} {
+  file delete $endpoint_file
+  set ends [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+    -sort_by_slack -slack_max $endpoint_limit]
+  set endpoint_lines {}
+  foreach end $ends {
+    set pin [$end pin]
+    set line [format "%s %.2f" [get_full_name $pin] [sta::time_sta_ui [$end slack]]]
+    if {[region $pin] ne "top"} {
+      set line "# inside [region $pin]: $line"
+    }
+    lappend endpoint_lines $line
+  }
+  set stream [open $endpoint_file.tmp w]
+  puts $stream [join $endpoint_lines "\n"]
+  close $stream
+  file rename -force $endpoint_file.tmp $endpoint_file
+  puts "flat timing: [llength $endpoint_lines] hold endpoints below $endpoint_limit ps in $endpoint_file"
+}
 
 # Report
 set source [expr {$estimate ? "placement estimate" : "extracted SPEF"}]

@@ -312,6 +312,11 @@ if {$eco_step eq "endpoints"} {
   source_env_var_if_exists PLATFORM_TCL
   source $::env(SCRIPTS_DIR)/read_liberty.tcl
   read_db $::env(RESULTS_DIR)/[eco_cells_env ECO_CELLS_INPUT 6_1_fill.odb]
+  # The netlist for flat timing's endpoints (ECO_CELLS_NETLIST)
+  set netlist [eco_cells_env ECO_CELLS_NETLIST ""]
+  if {$netlist ne ""} {
+    write_verilog $netlist -remove_cells [find_physical_only_masters]
+  }
   source $::env(PLATFORM_DIR)/setRC.tcl
   set spef [eco_cells_env ECO_CELLS_SPEF $::env(OBJECTS_DIR)/eco_vt.spef]
   foreach corner {slow fast} {
@@ -396,6 +401,9 @@ foreach mode_file [eco_cells_env ECO_CELLS_MODE_ENDPOINTS ""] {
   set stream [open $mode_file r]
   set added 0
   foreach line [split [string trim [read $stream]] "\n"] {
+    if {$line eq "" || [string index $line 0] eq "#"} {
+      continue
+    }
     if {[llength $line] != 2 || ![string is double -strict [lindex $line 1]]} {
       error "eco cells: cannot parse '$line' in $mode_file"
     }
@@ -437,22 +445,31 @@ remove_fillers
 # cell is held for this pass.
 eco_legalize_new {}
 
-# Hold delay buffers
+# Hold delay buffers: a chain of as many as the miss needs at
+# ECO_HOLD_BUFFER_PS each (a BUFx2 added 11.6 ps at FF on run C, more at
+# SS), at most ECO_CELLS_HOLD_CHAIN, and one fewer for each setup_room
+# that the endpoint's setup slack lacks
+set hold_buffer_ps [eco_cells_env ECO_HOLD_BUFFER_PS 10.0]
+set hold_chain_max [eco_cells_env ECO_CELLS_HOLD_CHAIN 3]
 set hold_count 0
 set endpoints {}
 foreach {name slack} $hold_pins {
   set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    error "eco cells: hold endpoint $name not found"
+  }
   set setup [get_property $pin slack_max]
   if {$setup ne "" && $setup < $setup_room} {
     puts [format "eco cells: hold %s (%.2f ps) skipped, setup slack %.1f ps" $name $slack $setup]
     continue
   }
-  if {$pin eq ""} {
-    error "eco cells: hold endpoint $name not found"
+  set chain [expr {min($hold_chain_max, max(1, int(ceil(($hold_limit - $slack) / $hold_buffer_ps))))}]
+  if {$setup ne ""} {
+    set chain [expr {max(1, min($chain, int($setup / $setup_room)))}]
   }
   lassign [[sta::sta_to_db_pin $pin] getAvgXY] ok x y
-  # A pin of a hardened block lies on its edge: the buffer goes a few um
-  # out towards the net's driver, and the legalizer takes it from there.
+  # A pin of a hardened block lies on its edge: the buffers go a few um
+  # out towards the net's driver, and the legalizer takes them from there.
   set db_pin [sta::sta_to_db_pin $pin]
   if {[[[$db_pin getInst] getMaster] isBlock]} {
     set driver [lindex [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
@@ -469,12 +486,16 @@ foreach {name slack} $hold_pins {
     set x [expr {$x + ($dx - $x) * $step / $length}]
     set y [expr {$y + ($dy - $y) * $step / $length}]
   }
-  incr hold_count
-  insert_buffer -buffer_cell $hold_buffer -net [get_nets -of_objects $pin] -load_pins [list $pin] \
-    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-    -buffer_name eco_cells_holdbuf_$hold_count -net_name eco_cells_holdnet_$hold_count
+  set target $pin
+  for {set link 0} {$link < $chain} {incr link} {
+    incr hold_count
+    insert_buffer -buffer_cell $hold_buffer -net [get_nets -of_objects $target] -load_pins [list $target] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name eco_cells_holdbuf_$hold_count -net_name eco_cells_holdnet_$hold_count
+    set target [get_pins eco_cells_holdbuf_$hold_count/A]
+  }
   lappend endpoints $name
-  puts [format "eco cells: hold %s (%.2f ps, setup %.1f ps) gets %s" $name $slack $setup $hold_buffer]
+  puts [format "eco cells: hold %s (%.2f ps, setup %.1f ps) gets %d %s" $name $slack $setup $chain $hold_buffer]
 }
 
 # Repeaters: each long wire gets one buffer every repeat_span_um along the

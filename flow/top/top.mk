@@ -104,10 +104,10 @@ STAMP_INPUTS_top-cts = $(TOP_CLOSURE) $(TOP_SDC) flow/top/pre_cts.tcl flow/top/p
 STAMP_INPUTS_top-route = $(TOP_CLOSURE) flow/top/pre_global_route.tcl flow/top/post_global_route.tcl
 STAMP_INPUTS_top-final = $(TOP_CLOSURE) flow/top/pre_final_report.tcl flow/top/floating_fill.tcl \
   flow/top/eco_vt.tcl flow/top/eco_procs.tcl $(TILE_RESULTS)/6_final.gds \
-  $(if $(filter 1,$(ECO_CELLS)),flow/top/eco_cells.tcl scripts/report_common.tcl $(TOP_MODE_SDCS))
+  $(if $(filter 1,$(ECO_CELLS)),flow/top/eco_cells.tcl scripts/report_common.tcl scripts/flat_timing.tcl $(TOP_MODE_SDCS))
 # Settings of the finishing stage that change its result
 STAMP_SETTINGS_top-final = vt_rounds=$(ECO_VT_ROUNDS) eco_cells=$(ECO_CELLS) attempts=$(ECO_CELLS_ATTEMPTS) \
-  clock_slew=$(ECO_CELLS_CLOCK_SLEW_PS) repeaters=$(ECO_CELLS_REPEATERS)
+  clock_slew=$(ECO_CELLS_CLOCK_SLEW_PS) repeaters=$(ECO_CELLS_REPEATERS) hold_ps=$(ECO_CELLS_HOLD_PS)
 $(call stamp,top-cts): $(TILE_VIEW_FILES)
 $(call stamp,top-final): $(TILE_RESULTS)/6_final.gds
 
@@ -146,9 +146,13 @@ ECO_CELLS_CLOCK_SLEW_PS ?=
 # Repeaters on the long wires of setup paths are off until a routed trial
 # has shown them (runs/top_run_c.rst): ECO_CELLS_REPEATERS = 1 turns them on.
 ECO_CELLS_REPEATERS ?= 0
+# Hold endpoints below this slack (ps) get a delay buffer.
+ECO_CELLS_HOLD_PS ?= 1.0
 TOP_ECO_CELLS = $(TOP_ORFS) DONT_USE_CELLS="$(DONT_USE_BASE)" ECO_CELLS_CLOCK_SLEW_PS=$(ECO_CELLS_CLOCK_SLEW_PS) \
   ECO_CELLS_REPEATERS=$(ECO_CELLS_REPEATERS) \
-  ECO_CELLS_MODE_ENDPOINTS="$(foreach mode,$(TOP_MODES),$(TOP_RESULTS)/6_1_eco_cells_hold_$(mode).txt)" \
+  ECO_CELLS_HOLD_PS=$(ECO_CELLS_HOLD_PS) \
+  ECO_CELLS_MODE_ENDPOINTS="$(foreach mode,$(TOP_MODES),$(TOP_RESULTS)/6_1_eco_cells_hold_$(mode).txt) \
+    $(foreach run,$(ECO_FLAT_RUNS),$(TOP_RESULTS)/6_1_eco_cells_hold_flat_$(run).txt)" \
   ECO_CELLS_REROUTE=$(TOP_RESULTS)/6_1_eco_cells_reroute.txt RUN_SCRIPT=$(CURDIR)/flow/top/eco_cells.tcl
 
 # Sign-off's constraints of each mode, read by the cell ECO's endpoints
@@ -159,13 +163,34 @@ TOP_MODE_SDC_shift = constraints/mld_top_shift.sdc
 TOP_MODE_SDCS = $(foreach mode,$(TOP_MODES),$(TOP_MODE_SDC_$(mode)))
 
 top_eco_endpoints = $(TOP_ECO_CELLS) ECO_CELLS_STEP=endpoints ECO_CELLS_MODE=$(1) \
-  ECO_CELLS_MODE_SDC=$(CURDIR)/$(TOP_MODE_SDC_$(1)) RUN_LOG_NAME_STEM=6_1_eco_cells_$(1) run && \
+  ECO_CELLS_MODE_SDC=$(CURDIR)/$(TOP_MODE_SDC_$(1)) RUN_LOG_NAME_STEM=6_1_eco_cells_$(1) \
+  $(if $(filter func,$(1)),ECO_CELLS_NETLIST=$(TOP_RESULTS)/6_1_eco_cells_flat.v) run && \
   test -f $(TOP_RESULTS)/6_1_eco_cells_hold_$(1).txt
+
+# Flat timing's hold endpoints of each mode and corner, from the netlist
+# that the functional endpoints step writes, the threshold voltage ECO's
+# extraction and the final tile: the port budgets' reference there counts
+# the tiles' registers too, so it can lie apart from sign-off's (run C:
+# smp_data[189] -25.3 ps flat at slow, met in sign-off). The four runs go
+# side by side.
+ECO_FLAT_RUNS = $(foreach mode,$(TOP_MODES),$(foreach corner,slow fast,$(mode)_$(corner)))
+define top_eco_flat
+	$(foreach run,$(ECO_FLAT_RUNS),MODE=$(word 1,$(subst _, ,$(run))) CORNER=$(word 2,$(subst _, ,$(run))) \
+	  SDC=$(TOP_MODE_SDC_$(word 1,$(subst _, ,$(run)))) ESTIMATE=0 \
+	  TILE_NETLIST=$(TILE_RESULTS)/6_final.v TOP_NETLIST=$(TOP_RESULTS)/6_1_eco_cells_flat.v \
+	  TILE_SPEF=$(TILE_RESULTS)/6_final.spef TOP_SPEF=$(TOP_WORK)/objects/asap7/mld_top/base/eco_vt.spef \
+	  ENDPOINTS=$(TOP_RESULTS)/6_1_eco_cells_hold_flat_$(run).txt ENDPOINT_LIMIT=$(ECO_CELLS_HOLD_PS) \
+	  REPORT=$(TOP_REPORTS)/6_1_eco_cells_flat_$(run).rpt $(REPORT_STA) scripts/flat_timing.tcl \
+	  > $(TOP_LOGS)/6_1_eco_cells_flat_$(run).log 2>&1 & ) wait
+	$(foreach run,$(ECO_FLAT_RUNS),test -f $(TOP_RESULTS)/6_1_eco_cells_hold_flat_$(run).txt -a -f $(TOP_REPORTS)/6_1_eco_cells_flat_$(run).rpt || \
+	  { tail -20 $(TOP_LOGS)/6_1_eco_cells_flat_$(run).log; exit 1; }; )
+endef
 
 define top_eco_cells
 	rm -f $(TOP_RESULTS)/6_1_eco_cells* $(TOP_LOGS)/6_1_eco_cells_*.log
 	$(call top_eco_endpoints,func)
 	$(call top_eco_endpoints,shift)
+	$(top_eco_flat)
 	touch $(TOP_RESULTS)/6_1_eco_cells_reroute.txt
 	for attempt in $$(seq 1 $(ECO_CELLS_ATTEMPTS)); do \
 	  $(TOP_ECO_CELLS) ECO_CELLS_STEP=repair RUN_LOG_NAME_STEM=6_1_eco_cells_$$attempt run; \
