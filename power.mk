@@ -33,8 +33,8 @@ POWER_REPLAY = $(POWER_WORK)/replay
 POWER_REPLAY_MODEL = $(POWER_REPLAY)/model/obj/replay
 POWER_TOP_REPLAY = $(POWER_WORK)/top_replay
 POWER_TOP_MODEL = $(POWER_TOP_REPLAY)/model/obj/replay
-POWER_MODEL_SCRIPTS = scripts/power/tile_replay.py scripts/gatesim/cell_models.py scripts/gatesim/liberty.py \
-  scripts/gatesim/netlist.py
+POWER_MODEL_SCRIPTS = scripts/power/tile_replay.py scripts/gatesim/harness.py scripts/gatesim/cell_models.py \
+  scripts/gatesim/liberty.py scripts/gatesim/netlist.py
 POWER_ACTIVITY_FILES = $(foreach mode,$(POWER_MODES),$(POWER_WORK)/$(mode).saif.gz)
 
 # Units of the top by instance name, the first match counting

@@ -64,24 +64,13 @@ module reset_tile_tb;
   integer rs_valid_settled = 0;
   integer lc_valid_settled = 0;
   integer fd_free_settled = 0;
-  integer start_unknown = 0;
-  integer bit_index;
   reg released = 1'b0;
 
   always @(posedge clk) begin
     clk_edges = clk_edges + 1;
   end
 
-  // Before the first edge every output bit must be unknown, which shows that
-  // nothing was initialized.
-  initial begin
-    #400.0;
-    for (bit_index = 0; bit_index < 184; bit_index = bit_index + 1) begin
-      if (all_outputs[bit_index] !== 1'b0 && all_outputs[bit_index] !== 1'b1) begin
-        start_unknown = start_unknown + 1;
-      end
-    end
-  end
+`include "reset_start.vh"
 
   // checks at the falling edges, where the outputs are settled
   always @(negedge clk) begin

@@ -122,19 +122,8 @@ module reset_top_tb;
   reg requesting = 1'b0;
   integer dec_valid_settled = 0;
   integer reg_ack_settled = 0;
-  integer start_unknown = 0;
-  integer bit_index;
 
-  // Before the first edge every output bit must be unknown, which shows that
-  // nothing was initialized.
-  initial begin
-    #400.0;
-    for (bit_index = 0; bit_index < 74; bit_index = bit_index + 1) begin
-      if (all_outputs[bit_index] !== 1'b0 && all_outputs[bit_index] !== 1'b1) begin
-        start_unknown = start_unknown + 1;
-      end
-    end
-  end
+`include "reset_start.vh"
 
   always @(negedge clk) begin
     if (dec_valid !== 1'b0 && dec_valid !== 1'b1) begin

@@ -4,14 +4,14 @@
 import argparse
 import os
 import re
-import shutil
 import subprocess
 import sys
 import time
 
 sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-import cell_models  # noqa: E402
+import harness  # noqa: E402
+from harness import Failure, run  # noqa: E402
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 
@@ -36,64 +36,28 @@ ALLOWED = {
 }
 
 
-class Failure(Exception):
-    pass
-
-
-def run(command, log_path):
-    with open(log_path, "w") as log:
-        log.write(" ".join(command) + "\n")
-        log.flush()
-        result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT)
-    with open(log_path) as log:
-        output = log.read()
-    if result.returncode != 0:
-        tail = output.splitlines()[-8:]
-        raise Failure("%s exited with %d (%s):\n  %s" % (os.path.basename(command[0]), result.returncode,
-                                                         log_path, "\n  ".join(tail)))
-    return output
-
-
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--level", choices=("tile", "top"), required=True)
-    parser.add_argument("--tile-netlist", required=True)
-    parser.add_argument("--top-netlist")
-    parser.add_argument("--liberty-dir", required=True)
-    parser.add_argument("--sram-model", required=True)
-    parser.add_argument("--work", required=True)
-    parser.add_argument("--report", required=True)
+    harness.add_level_arguments(parser)
     arguments = parser.parse_args()
 
     top_name = "mld_%s" % arguments.level
     lines = []
     result = "FAIL"
     try:
-        netlists = [arguments.tile_netlist] + ([arguments.top_netlist] if arguments.level == "top" else [])
-        if arguments.level == "top" and not arguments.top_netlist:
-            raise Failure("no top netlist given")
-        for path in netlists + [arguments.sram_model]:
-            if not os.path.isfile(path):
-                raise Failure("%s not found" % path)
-        compiler = shutil.which("iverilog")
-        simulator = shutil.which("vvp")
-        if compiler is None or simulator is None:
-            raise Failure("iverilog or vvp not found")
+        netlists = harness.level_netlists(arguments)
+        compiler, simulator = harness.find_tools("iverilog", "vvp")
         os.makedirs(arguments.work, exist_ok=True)
 
         models = os.path.join(arguments.work, "cells.v")
-        try:
-            cell_models.generate(netlists, cell_models.liberty_files(arguments.liberty_dir),
-                                 ["fakeregfile_128x64"], models)
-        except cell_models.ModelError as error:
-            raise Failure("cell models: %s" % error)
+        harness.write_models(netlists, arguments.liberty_dir, ["fakeregfile_128x64"], models)
 
         testbench = os.path.join(HERE, "reset_%s_tb.v" % arguments.level)
         image = os.path.join(arguments.work, "reset.vvp")
         if os.path.exists(image):
             os.remove(image)
         started = time.time()
-        run([compiler, "-g2012", "-o", image, "-s", "reset_%s_tb" % arguments.level, testbench,
+        run([compiler, "-g2012", "-I" + HERE, "-o", image, "-s", "reset_%s_tb" % arguments.level, testbench,
              models] + netlists + [arguments.sram_model],
             os.path.join(arguments.work, "compile.log"))
         compile_time = time.time() - started
@@ -158,14 +122,7 @@ def main():
     except (OSError, ValueError, IndexError) as error:
         lines.append("error: %s: %s" % (type(error).__name__, error))
 
-    header = ["Four-state reset, %s" % top_name, "netlists   %s" % ", ".join(
-        filter(None, [arguments.tile_netlist, arguments.top_netlist if arguments.level == "top" else None]))]
-    report = "\n".join(header + lines + ["RESULT %s" % result]) + "\n"
-    os.makedirs(os.path.dirname(os.path.abspath(arguments.report)), exist_ok=True)
-    with open(arguments.report, "w") as handle:
-        handle.write(report)
-    sys.stdout.write(report)
-    sys.exit(0 if result == "PASS" else 1)
+    harness.write_report("Four-state reset, %s" % top_name, arguments, lines, result)
 
 
 if __name__ == "__main__":

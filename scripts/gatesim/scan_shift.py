@@ -4,34 +4,18 @@
 import argparse
 import os
 import random
-import shutil
 import subprocess
 import sys
 import time
 
 sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-import cell_models  # noqa: E402
+import harness  # noqa: E402
 import scan_trace  # noqa: E402
+from harness import Failure, run  # noqa: E402
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 MAX_CYCLES = 65536
-
-
-class Failure(Exception):
-    pass
-
-
-def run(command, log_path):
-    with open(log_path, "w") as log:
-        log.write(" ".join(command) + "\n")
-        log.flush()
-        result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT)
-    if result.returncode != 0:
-        with open(log_path) as log:
-            tail = log.read().splitlines()[-8:]
-        raise Failure("%s exited with %d (%s):\n  %s" % (os.path.basename(command[0]), result.returncode,
-                                                         log_path, "\n  ".join(tail)))
 
 
 def tool_version(command):
@@ -54,13 +38,7 @@ def invert(bits):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--level", choices=("tile", "top"), required=True)
-    parser.add_argument("--tile-netlist", required=True)
-    parser.add_argument("--top-netlist")
-    parser.add_argument("--liberty-dir", required=True)
-    parser.add_argument("--sram-model", required=True)
-    parser.add_argument("--work", required=True)
-    parser.add_argument("--report", required=True)
+    harness.add_level_arguments(parser)
     parser.add_argument("--margin", type=int, default=64)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--jobs", type=int, default=2)
@@ -71,23 +49,12 @@ def main():
     rows = []
     result = "FAIL"
     try:
-        netlists = [arguments.tile_netlist] + ([arguments.top_netlist] if arguments.level == "top" else [])
-        if arguments.level == "top" and not arguments.top_netlist:
-            raise Failure("no top netlist given")
-        for path in netlists + [arguments.sram_model]:
-            if not os.path.isfile(path):
-                raise Failure("%s not found" % path)
-        verilator = shutil.which("verilator")
-        if verilator is None:
-            raise Failure("verilator not found")
+        netlists = harness.level_netlists(arguments)
+        [verilator] = harness.find_tools("verilator")
         os.makedirs(arguments.work, exist_ok=True)
 
         models = os.path.join(arguments.work, "cells.v")
-        try:
-            cells, modules = cell_models.generate(netlists, cell_models.liberty_files(arguments.liberty_dir),
-                                                  ["fakeregfile_128x64"], models)
-        except cell_models.ModelError as error:
-            raise Failure("cell models: %s" % error)
+        cells, modules = harness.write_models(netlists, arguments.liberty_dir, ["fakeregfile_128x64"], models)
         if top_name not in modules:
             raise Failure("module %s not in %s" % (top_name, ", ".join(netlists)))
         design = scan_trace.Design(modules, cells)
@@ -125,15 +92,9 @@ def main():
         # tile's shift alone; the pattern check needs no X.
         testbench = os.path.join(HERE, "scan_%s_tb.v" % arguments.level)
         object_dir = os.path.join(arguments.work, "obj")
-        shutil.rmtree(object_dir, ignore_errors=True)
-        build = [verilator, "--binary", "--timing", "-j", str(arguments.jobs),
-                 "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-MULTIDRIVEN", "-Wno-LATCH",
-                 "-MAKEFLAGS", "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0",
-                 "--top-module", "scan_%s_tb" % arguments.level, "--Mdir", object_dir, "-o", "shift",
-                 testbench, models] + netlists + [arguments.sram_model]
-        build_started = time.time()
-        run(build, os.path.join(arguments.work, "build.log"))
-        build_time = time.time() - build_started
+        build_time = harness.verilator_build(verilator, ["-I" + HERE], "scan_%s_tb" % arguments.level, object_dir,
+                                             "shift", [testbench, models] + netlists + [arguments.sram_model],
+                                             arguments.jobs, os.path.join(arguments.work, "build.log"))
 
         capture_path = os.path.join(arguments.work, "capture.txt")
         if os.path.exists(capture_path):
@@ -216,15 +177,7 @@ def main():
     except (OSError, SyntaxError, KeyError, ValueError, IndexError) as error:
         lines.append("error: %s: %s" % (type(error).__name__, error))
 
-    header = ["Scan shift, %s" % top_name,
-              "netlists   %s" % ", ".join(filter(None, [arguments.tile_netlist,
-                                                        arguments.top_netlist if arguments.level == "top" else None]))]
-    report = "\n".join(header + lines + ["RESULT %s" % result]) + "\n"
-    os.makedirs(os.path.dirname(os.path.abspath(arguments.report)), exist_ok=True)
-    with open(arguments.report, "w") as handle:
-        handle.write(report)
-    sys.stdout.write(report)
-    sys.exit(0 if result == "PASS" else 1)
+    harness.write_report("Scan shift, %s" % top_name, arguments, lines, result)
 
 
 if __name__ == "__main__":

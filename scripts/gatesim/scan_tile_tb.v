@@ -11,11 +11,7 @@ module scan_tile_tb;
   wire scan_out;
 
   reg pattern [0:MAX_CYCLES-1];
-  reg [8*1024-1:0] pattern_file;
-  reg [8*1024-1:0] capture_file;
-  integer capture;
-  integer cycles;
-  integer cycle;
+`include "scan_files.vh"
 
   mld_tile dut (
     .clk(clk),
@@ -46,13 +42,7 @@ module scan_tile_tb;
   );
 
   initial begin
-    if (!$value$plusargs("pattern=%s", pattern_file) || !$value$plusargs("capture=%s", capture_file)
-        || !$value$plusargs("cycles=%d", cycles) || cycles > MAX_CYCLES) begin
-      $display("scan shift: +pattern, +capture and +cycles up to %0d are required", MAX_CYCLES);
-      $finish(1);
-    end
-    $readmemb(pattern_file, pattern);
-    capture = $fopen(capture_file, "w");
+    open_files;
 
     clk = 1'b0;
     rst_n = 1'b1;

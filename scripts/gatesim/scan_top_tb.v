@@ -13,11 +13,7 @@ module scan_top_tb;
   wire [9:0] scan_out;
 
   reg [9:0] pattern [0:MAX_CYCLES-1];
-  reg [8*1024-1:0] pattern_file;
-  reg [8*1024-1:0] capture_file;
-  integer capture;
-  integer cycles;
-  integer cycle;
+`include "scan_files.vh"
 
   mld_top dut (
     .clk(clk),
@@ -40,13 +36,7 @@ module scan_top_tb;
   );
 
   initial begin
-    if (!$value$plusargs("pattern=%s", pattern_file) || !$value$plusargs("capture=%s", capture_file)
-        || !$value$plusargs("cycles=%d", cycles) || cycles > MAX_CYCLES) begin
-      $display("scan shift: +pattern, +capture and +cycles up to %0d are required", MAX_CYCLES);
-      $finish(1);
-    end
-    $readmemb(pattern_file, pattern);
-    capture = $fopen(capture_file, "w");
+    open_files;
 
     clk = 1'b0;
     reg_clk = 1'b0;

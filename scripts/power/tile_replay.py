@@ -6,67 +6,34 @@ import gzip
 import os
 import re
 import shutil
-import subprocess
 import sys
 import time
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.join(HERE, "..", "gatesim"))
-import cell_models  # noqa: E402
+import harness  # noqa: E402
+from harness import Failure, run  # noqa: E402
 
 INPUT_BITS = 105
 OUTPUT_BITS = 184
 MAX_CYCLES = 32768
 
 
-class Failure(Exception):
-    pass
-
-
-def run(command, log_path):
-    with open(log_path, "w") as log:
-        log.write(" ".join(command) + "\n")
-        log.flush()
-        result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT)
-    with open(log_path) as log:
-        output = log.read()
-    if result.returncode != 0:
-        tail = output.splitlines()[-8:]
-        raise Failure("%s exited with %d (%s):\n  %s" % (os.path.basename(command[0]), result.returncode,
-                                                         log_path, "\n  ".join(tail)))
-    return output
-
-
 def compile_model(netlist, liberty_dir, external, sources, testbench, work, jobs):
     """Verilator model of a gate-level netlist under its replay testbench; the cell types it uses."""
-    for path in [netlist] + sources:
-        if not os.path.isfile(path):
-            raise Failure("%s not found" % path)
-    verilator = shutil.which("verilator")
-    if verilator is None:
-        raise Failure("verilator not found")
+    harness.require_files([netlist] + sources)
+    [verilator] = harness.find_tools("verilator")
     os.makedirs(work, exist_ok=True)
 
     models = os.path.join(work, "cells.v")
-    try:
-        cells, modules = cell_models.generate([netlist], cell_models.liberty_files(liberty_dir), external, models)
-    except cell_models.ModelError as error:
-        raise Failure("cell models: %s" % error)
+    cells, modules = harness.write_models([netlist], liberty_dir, external, models)
 
-    # The model is built without optimization, because the compiler spends
-    # far longer on the flat netlist than the replay of a few thousand cycles
-    # takes unoptimized.
-    object_dir = os.path.join(work, "obj")
-    shutil.rmtree(object_dir, ignore_errors=True)
-    command = [verilator, "--binary", "--timing", "--trace", "--trace-underscore", "-j", str(jobs),
-               "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-MULTIDRIVEN", "-Wno-LATCH",
-               "-MAKEFLAGS", "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0",
-               "--top-module", os.path.splitext(os.path.basename(testbench))[0], "--Mdir", object_dir, "-o", "replay",
-               testbench, models, netlist] + sources
-    started = time.time()
-    run(command, os.path.join(work, "build.log"))
-    return cells, modules, time.time() - started
+    seconds = harness.verilator_build(verilator, ["--trace", "--trace-underscore"],
+                                      os.path.splitext(os.path.basename(testbench))[0], os.path.join(work, "obj"),
+                                      "replay", [testbench, models, netlist] + sources, jobs,
+                                      os.path.join(work, "build.log"))
+    return cells, modules, seconds
 
 
 def build(arguments):
