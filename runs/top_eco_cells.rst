@@ -110,3 +110,71 @@ No attempt stopped, so the DRT-1231 retry did not run in the flow.
 Its two parts were tried alone: the recipe's pattern takes the pin from the probe's log line, and the stage finds that pin's net in run PE's database and stops on a pin that does not exist.
 ``ECO_CELLS_DRY`` was not used.
 A database whose nets were already routed once by this stage has not been through it again.
+
+Run on run C: repeaters and sign-off's endpoints
+------------------------------------------------
+
+Run C left two kinds of miss that the stage did not reach.
+Its setup paths ran over a 280 um wire whose repeater the global route had taken out, and its two hold misses at ports (``smp_data[189]`` in func, ``scan_in[0]`` in shift) were not among the endpoints of the flow's constraints, which time only the functional mode with the scan enable free.
+The stage now has two more parts for these.
+An endpoints step reads the routed top once for each mode with sign-off's own SDC, the scan enable's case analysis on the scan flops' SE pins, and lists the hold endpoints below the limit at the slow and fast corners.
+With ``ECO_CELLS_REPEATERS=1`` the repair also puts BUFx12f repeaters, one every 120 um, on each wire of a setup path below 2 ps that takes at least 40 ps over at least 100 um.
+
+The trial ran on a copy of run C's database after the threshold voltage ECO, at four threads, with a limit of 3 ps (``runs/trials/run_c_eco_trial.sh``).
+The endpoints step found the same misses as sign-off, within 2 ps:
+
+::
+
+    eco func         slow setup    -66.7 ps  hold      1.6 ps
+    eco cells: func hold endpoint feeder/lanes[189]$_DFF_P_/D 0.15
+    eco shift        fast setup    709.2 ps  hold     -9.2 ps
+    eco cells: shift hold endpoint tiles[0].tile/scan_in -2.15
+
+Sourced with the case on the port, the shift mode had chosen no reference pin for ``clk`` (every gate's test enable held at 1 leaves every ``clk`` register untimed in OpenSTA) and read ``tiles[0].tile/scan_in`` at -320 ps.
+The repair put 8 BUFx2 before hold endpoints and 4 repeaters on 3 wires:
+
+::
+
+    eco cells: sequencer/_1458_/A gets 2 BUFx12f_ASAP7_75t_L on its 280 um wire from sequencer/wire28176/Y (134.6 ps)
+    eco cells: sequencer/_1462_/A gets 1 BUFx12f_ASAP7_75t_L on its 120 um wire from sequencer/wire36968/Y (93.1 ps)
+    eco cells: feeder/_2043_/B gets 1 BUFx12f_ASAP7_75t_L on its 163 um wire from feeder/wire30851/Y (47.2 ps)
+    eco cells: 52 nets to route again: 22 changed, 30 split on a pin, 0 over a new cell, 0 named by the router
+
+Timing is from the stage's extraction, in the flow's constraints:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - after the VT ECO
+     - after the cell ECO
+   * - setup WNS, TNS at SS
+     - -66.7 ps, -297.2 ps
+     - -47.3 ps, -228.2 ps
+   * - hold WNS at FF
+     - -9.2 ps
+     - +3.2 ps
+   * - the OR tree's inputs ``sequencer/_1458_/A``, ``_1462_/A`` (setup)
+     - below 2 ps
+     - +101.8 ps, +85.1 ps
+   * - ``feeder/_2043_/B`` (setup)
+     - below 2 ps
+     - -47.3 ps
+   * - router violations
+     - 142
+     - 34
+   * - slew misses (the stage's report)
+     - 53
+     - 51
+
+The repeaters cleared the due flags' OR tree, but the third wire was not the limit of its own path, which is now the worst at -47.3 ps.
+``feeder/lanes[189]`` came out at +66 ps of hold, far more than a BUFx2 gives, because the legalizer put the buffer away from the dense lane registers.
+The router ended its eight rounds at 34 violations, all shorts and spacing in the north-strip window (x 359 to 363 um, y 178 to 181 um) between nets of the register block, the combiner and holding 6, where run C's own routing had left its 142.
+In run C's stage the same window had gone to 0.
+The counter of clock buffers counted the repeaters too (3), since both are BUFx12f, and now counts the clock splits by name.
+
+Not checked: the result was not taken through the final report, the GDS or sign-off.
+The slew misses on the matrix broadcast to tiles 0 and 4 are a different cause, which the next build's global route answers.
+
+On this trial the finishing stage takes the repeaters by default and a hold limit of 3 ps, and also repairs flat timing's hold endpoints: four flat runs (both modes, both corners) on a netlist that the functional endpoints step writes, with the threshold voltage ECO's extraction and the final tile.
+A repair endpoint gets a chain of up to three BUFx2, one for each 10 ps of its miss.

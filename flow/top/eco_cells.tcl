@@ -560,7 +560,7 @@ foreach inst [$block getInsts] {
 }
 set clock_count 0
 foreach inst $new_insts {
-  if {[[$inst getMaster] getName] eq $::env(ECO_CLOCK_BUFFER)} {
+  if {[string match eco_clkbuf_* [$inst getName]]} {
     incr clock_count
   }
 }

@@ -143,11 +143,13 @@ ECO_CELLS_ATTEMPTS ?= 3
 # 110 ps cost 5.8 ps of hold at a moved sink's scan input, which the hold
 # endpoints, chosen before the split, do not cover.
 ECO_CELLS_CLOCK_SLEW_PS ?=
-# Repeaters on the long wires of setup paths are off until a routed trial
-# has shown them (runs/top_run_c.rst): ECO_CELLS_REPEATERS = 1 turns them on.
-ECO_CELLS_REPEATERS ?= 0
-# Hold endpoints below this slack (ps) get a delay buffer.
-ECO_CELLS_HOLD_PS ?= 1.0
+# Repeaters on the long wires of setup paths. On run C's routed top they
+# took the due flags' OR tree from -66.7 to +85 ps (runs/top_eco_cells.rst).
+ECO_CELLS_REPEATERS ?= 1
+# Hold endpoints below this slack (ps) get delay buffers. The ECO's own
+# extraction read run C's smp_data[189] at +0.15 ps where sign-off found
+# -1.7 ps, so the limit keeps 3 ps.
+ECO_CELLS_HOLD_PS ?= 3.0
 TOP_ECO_CELLS = $(TOP_ORFS) DONT_USE_CELLS="$(DONT_USE_BASE)" ECO_CELLS_CLOCK_SLEW_PS=$(ECO_CELLS_CLOCK_SLEW_PS) \
   ECO_CELLS_REPEATERS=$(ECO_CELLS_REPEATERS) \
   ECO_CELLS_HOLD_PS=$(ECO_CELLS_HOLD_PS) \
