@@ -131,7 +131,8 @@ The endpoints step found the same misses as sign-off, within 2 ps:
     eco cells: shift hold endpoint tiles[0].tile/scan_in -2.15
 
 Sourced with the case on the port, the shift mode had chosen no reference pin for ``clk`` (every gate's test enable held at 1 leaves every ``clk`` register untimed in OpenSTA) and read ``tiles[0].tile/scan_in`` at -320 ps.
-The repair put 8 BUFx2 before hold endpoints and 4 repeaters on 3 wires:
+The repair put 8 BUFx2 before hold endpoints and 3 repeaters on 3 wires.
+It had planned two for the 280 um wire, but ``insert_buffer`` adds a number to the name that it is given, so the chain did not find the first repeater by name and the second was never inserted (11 new cells where the log below counts 12):
 
 ::
 
@@ -172,6 +173,8 @@ The repeaters cleared the due flags' OR tree, but the third wire was not the lim
 The router ended its eight rounds at 34 violations, all shorts and spacing in the north-strip window (x 359 to 363 um, y 178 to 181 um) between nets of the register block, the combiner and holding 6, where run C's own routing had left its 142.
 In run C's stage the same window had gone to 0.
 The counter of clock buffers counted the repeaters too (3), since both are BUFx12f, and now counts the clock splits by name.
+A chain now finds each new buffer through the driver of its load's net.
+A dry run of the finishing stage's steps on the same database (the endpoints of both modes, the four flat runs and the repair with ``ECO_CELLS_DRY=1``) placed all 31 planned cells on row sites: 27 hold buffers for 21 endpoints, among them 3 for ``feeder/lanes[189]`` (flat -25.7 ps at slow) and 3 for ``feeder/lanes[207]/SI`` (flat shift -19.6 ps at slow), and 4 repeaters.
 
 Not checked: the result was not taken through the final report, the GDS or sign-off.
 The slew misses on the matrix broadcast to tiles 0 and 4 are a different cause, which the next build's global route answers.

@@ -261,6 +261,21 @@ proc eco_long_wires {limit_ps max_paths min_ps min_um} {
   return $wires
 }
 
+# Input pin of the cell that now drives a pin's net. insert_buffer adds a
+# number to the name it is given, and the module's path for a load inside
+# a module, so a chain finds each new buffer through its net.
+proc eco_driver_input {pin} {
+  set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+  if {$driver eq "NULL"} {
+    error "eco cells: no driver on the net of [get_full_name $pin]"
+  }
+  set input [sta::find_pin [[$driver getInst] getName]/A]
+  if {$input eq "NULL" || $input eq ""} {
+    error "eco cells: no pin [[$driver getInst] getName]/A"
+  }
+  return $input
+}
+
 set eco_step [eco_cells_env ECO_CELLS_STEP repair]
 set eco_output 6_1_eco_cells.odb
 set eco_count_file $::env(RESULTS_DIR)/6_1_eco_cells.count
@@ -492,7 +507,7 @@ foreach {name slack} $hold_pins {
     insert_buffer -buffer_cell $hold_buffer -net [get_nets -of_objects $target] -load_pins [list $target] \
       -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
       -buffer_name eco_cells_holdbuf_$hold_count -net_name eco_cells_holdnet_$hold_count
-    set target [get_pins eco_cells_holdbuf_$hold_count/A]
+    set target [eco_driver_input $target]
   }
   lappend endpoints $name
   puts [format "eco cells: hold %s (%.2f ps, setup %.1f ps) gets %d %s" $name $slack $setup $chain $hold_buffer]
@@ -527,7 +542,7 @@ foreach wire $long_wires {
     incr repeat_count
     insert_buffer -buffer_cell $repeater -net [get_nets -of_objects $target] -load_pins [list $target] \
       -location [list $x $y] -buffer_name eco_cells_rptbuf_$repeat_count -net_name eco_cells_rptnet_$repeat_count
-    set target [get_pins eco_cells_rptbuf_$repeat_count/A]
+    set target [eco_driver_input $target]
   }
   lappend endpoints $load
   puts [format "eco cells: %s gets %d %s on its %.0f um wire from %s (%.1f ps)" $load $count $repeater \
@@ -560,7 +575,7 @@ foreach inst [$block getInsts] {
 }
 set clock_count 0
 foreach inst $new_insts {
-  if {[string match eco_clkbuf_* [$inst getName]]} {
+  if {[string match *eco_clkbuf_* [$inst getName]]} {
     incr clock_count
   }
 }
