@@ -301,7 +301,9 @@ In run C's flat run none of the 100 worst hold paths at either corner crosses a 
 Every flat hold miss is an ``smp_data`` port into the feeder's lane registers, the worst ``smp_data[189]`` (``[197]`` and ``[2]`` follow at fast).
 The input delay's reference is the cause.
 Flat timing takes it from the clock arrival at another flop (a tile's flop at 499 ps at slow, a staging register at 307 ps at fast), while sign-off takes the mean over the port registers (565.2 and 340.7 ps), and the lane registers behind the feeder's input gate clones are clocked at 587 and 347 ps.
-The flat shift figures hold the scan enable at the flops' SE pins; held at the port, OpenSTA passes no edge through the clock gates and a flat run of run PE read +10.1 ps with every gated flop untimed.
+The flat shift figures hold the scan enable at the flops' SE pins, because OpenSTA passes no edge through a clock gate whose test enable is held at 1 (a flat run of run PE read +10.1 ps with every gated flop untimed).
+In run C's flat runs that case analysis was moved to the flops only after the SDC had been read, so the shift mode's port reference was chosen while every ``clk`` register was still untimed.
+Flat timing now reads the SDC with the case on the flops from the start (``ee7cf7c``), and on run C's database after the threshold voltage ECO it finds the same ``scan_in[0]`` miss as sign-off (-3.4 ps at fast into tile 0's first scan flop) and the lane registers' misses in shift too (-25.7 ps at slow).
 
 Run PE's flat run had found more hold miss at the tile boundary than its views showed (-14.0 ps at fast against -4.9 ps, with 99 of the 100 worst hold paths across a boundary).
 That gap came from the way the views were written (Tile views against flat timing, the run record ``runs/top_view_trace.rst``).
@@ -309,7 +311,7 @@ That gap came from the way the views were written (Tile views against flat timin
 The views written by the flow since ``054f47c`` carry an early arc beside the late one, the tile's own derates in the input checks, and edge bounds at the pins, and on run PE they read every boundary path within 0.1 ps of flat timing or pessimistic, for hold and setup at both corners.
 Run C's views were written the same way, one corner a session from its final tile, with the early arcs also set at the port load (``d112916``), and no path-by-path comparison with flat timing was made on run C.
 The scan paths from ``scan_in[k]`` into a tile's ``scan_in`` pin are the exception: their timing exception cannot reach the insertion delay inside the view's check, so flat timing stays the check for them.
-In run C sign-off reads ``scan_in[0]`` at -4.0 ps through the view, and flat timing gives the same path +20.3 ps into tile 0's first scan flop.
+In run C sign-off reads ``scan_in[0]`` at -4.0 ps through the view, and run C's flat run gave the same path +20.3 ps into tile 0's first scan flop, with the shift reference chosen as described above; read the corrected way, the database before the cell ECO gives -3.4 ps.
 
 Scan
 ----

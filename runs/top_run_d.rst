@@ -1,0 +1,76 @@
+Run D, the top after run C's fixes
+==================================
+
+Run D is the top built again by ``make`` in run C's clone, on the same RTL and the same tile, with the fixes that run C's record called for.
+The tile's stamps did not change, so ``make`` kept the clone's tile and its views and started the top from synthesis.
+
+Build
+-----
+
+* Checkout: run C's clone, pulled to ``629fdd6`` and then ``dceaf46`` while placement ran (that commit changed only the tree's and the finishing stage's inputs, and every stamp up to placement was checked unchanged before the pull). ``make top-grt`` built synthesis to global route in 1 h 40 min, and ``make top-route`` ran detailed routing from ``b08c93b``, whose changes lie in the finishing stage.
+* Changes against run C that the build carries:
+
+  - the shift SDC's budget on ``rst_n`` (``32d3e35``), which left the flow's stamps because no stage reads that SDC;
+  - no buffer removal in the global route's setup repair (``b1ed5e8``);
+  - clock gate clones grouped by column and by strip (``dceaf46``), so that the reset stage's north and south copies no longer share a clone in the middle channel.
+
+Placement, tree and global route
+--------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run C
+     - run D
+   * - clock gate clones, delay stages
+     - 288 clones, 147 stages before 95 gates, target 640.4 ps
+     - 290 clones, 148 stages before 115 gates, target 621.3 ps
+   * - setup after the tree's repair (SS)
+     - -36.9 ps
+     - -9.9 ps (2 endpoints, on the feeder's input gate enable)
+   * - hold buffers after the tree
+     - 4,383
+     - 2,975
+   * - global route overflow, wire
+     - 0, 805,053 um
+     - 0, 798,896 um
+   * - buffers removed by the global route's setup repair
+     - 39
+     - 0
+   * - setup at the global route's end (SS)
+     - -9.9 ps, TNS -30.7 ps
+     - +0.5 ps, TNS 0.0
+   * - hold at the global route's end (FF)
+     - -35.3 ps
+     - -19.2 ps (``combiner/count[6].data[18]``)
+   * - slew misses at the global route's end
+     - 53 (worst ``tiles[0].tile/mx_valid``, 479.7 ps)
+     - 8 (worst ``combiner/_6888_/A2``, 341.6 ps)
+
+The reset stage's copies now sit 1 to 2 um from their gate clones (one, ``pipelined_rst_n_north1``, behind a tree buffer 23 um away), where run C's tree gave each an 92 to 117 um leaf from the middle channel.
+The matrix broadcast's nets to tiles 0 and 4 kept their repeater, and none of them misses its slew at the global route.
+
+The congestion of the global route run again on the tree database is that of run C (``top_congestion_d.txt``): the north-strip window at x 315 to 385 um reads 91.1% and 94.1% against 63.8% for the whole strip.
+Run D changed nothing there.
+
+Detailed routing
+----------------
+
+Nine rounds (0 to 8) in 1 h 36 min (peak 21.5 GB). The router's count at the end of each round (DRT-0199):
+
+=====  ==========  ==========
+round  run C       run D
+=====  ==========  ==========
+0      23,791      23,652
+1      6,488       6,043
+2      5,378       5,364
+3      1,122       896
+4      616         291
+5      442         129
+6      339         61
+7      262         47
+8      142         47
+=====  ==========  ==========
+
+All 47 lie in the north-strip window again, at x 341 to 369 um and y 177 to 184 um (21 end-of-line keep-out, 14 shorts, 4 end-of-line spacing, 4 cut spacing, 3 metal spacing, 1 cut short; 25 on M2).
