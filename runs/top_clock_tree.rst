@@ -87,3 +87,24 @@ Restitching the chains by gate had moved a buffer that fed both the old chain's 
 ``scan_tail_load`` now stops at a buffer that drives anything besides the chain, and the trial's netlist after the fix passes the equivalence check (``signoff run --only equiv`` on a database written right after ``pre_cts.tcl``).
 
 Not checked: detailed routing and extraction of trial R; the fast corner's arrivals.
+
+Clones by strip (run D)
+-----------------------
+
+Run C's only clock pin slew misses (62.5 ps at TT on 2 pins) were the reset stage's copies.
+The reset block's free-running gate had been cloned by column only, so each column's clone served a copy in the north strip and one in the south strip from the middle channel, and the builder gave each copy a leaf of its own, 92 to 117 um long.
+``pre_cts.tcl`` now groups a gate's flops by column and by strip (south of the tile rows, the middle channel, north of them).
+On run C's placement this made 291 clones, one for each reset copy, and run D's tree has 290.
+
+==================================  =========================  =========================
+figure                              run C                      run D
+==================================  =========================  =========================
+clones, delay stages                288, 147 before 95 gates   290, 148 before 115 gates
+gate balance target (SS)            640.4 ps                   621.3 ps
+reset copy to its clock driver      92 to 117 um               1 to 2 um (one 23 um)
+setup after the tree's repair (SS)  -36.9 ps                   -9.9 ps
+hold buffers at the tree            4,383                      2,975
+==================================  =========================  =========================
+
+The distances are read from each tree database (``4_cts.odb``), from the copy's clock pin to the cell that drives its clock net.
+The clock pin slew of the finished run D is in ``top_run_d.rst``.
