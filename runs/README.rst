@@ -411,6 +411,16 @@ Rows before the clock tree have no overflow or DRC figures.
      - 0 (805,053 um); at the global route's end setup -9.9 (TNS -30.7), hold -35.3 at FF on holding 6's capture from tile 6
      - 142 after nine rounds, all in the north-strip window; 0 after the cell ECO rerouted 38 nets
      - 43,963 cells placed; 25 free-running gates, 288 clones, 147 delay stages; placed window x 345 to 380 um above the bands at 66.5% and 15.5 pins per um2 (P: 66.5% and 16.2)
+   * - D, run C's fixes
+     - top
+     - RTL of ``05d5ca9``, flow of ``fc06245`` (tree from ``dceaf46``, global route without buffer removal), run C's tile
+     - synthesis to global route by ``make top-grt``, routing by ``make top-route``, finishing by ``make top-final``, sign-off of slack, clocks and electrical only (``top_run_d.rst``)
+     - -9.9 after the tree's repair; +0.5 at the global route's end; -76.5 routed, -42.8 after the cell ECO and in sign-off (5 endpoints)
+     - 0.0 at the global route's end; -147.0 in sign-off
+     - 2,975 buffers after the tree; -19.2 at the global route's end; +2.4 at FF in sign-off after the cell ECO's 61 buffers
+     - 0 (798,896 um)
+     - 47 after nine rounds, all in the north-strip window; 0 after the cell ECO rerouted 145 nets
+     - 290 clones by column and strip, 148 delay stages; slew 7 pins at SS in sign-off, clock pin slew 45.9 ps at TT
    * - ECO trial on run I's final database
      - top
      - ``e4da238``, four threads

@@ -74,3 +74,47 @@ round  run C       run D
 =====  ==========  ==========
 
 All 47 lie in the north-strip window again, at x 341 to 369 um and y 177 to 184 um (21 end-of-line keep-out, 14 shorts, 4 end-of-line spacing, 4 cut spacing, 3 metal spacing, 1 cut short; 25 on M2).
+
+Finishing stage
+---------------
+
+``make top-final`` at ``fc06245`` took 1 h 26 min: the fill, the threshold voltage ECO, both modes' endpoint steps and the four flat runs, the cell ECO in one attempt, and the final database and GDS.
+
+======================  ===========  ==========  ==========
+figure                  routed       after the   after the
+                                     VT ECO      cell ECO
+======================  ===========  ==========  ==========
+setup at SS (ps)        -76.5        -57.2       -42.8
+setup TNS at SS (ps)    -747.0       -164.2      -147.0
+hold at FF (ps)         -10.4        -10.4       +2.4
+router violations       47           47          0
+======================  ===========  ==========  ==========
+
+The figures are the stage's own extraction under the flow's constraints.
+The VT ECO swapped 230 cells in four rounds (213, 8, 8, 1) and left the output gate's enable paths with no cell to swap.
+Sign-off's constraints found 38 hold endpoints below 3 ps in func, all but three on tile 1's feed inputs (worst ``tiles[1].tile/fd_data[13]``, -10.4 ps), and 45 in shift, led by the scan inputs of tiles 1, 0 and 2 (-34.0, -30.8 and -21.8 ps).
+The flat runs added no endpoint of their own.
+The cell ECO put 61 BUFx2 before 45 endpoints (chains of two or three where the miss was larger) and 3 repeaters on the OR tree's two long wires and the combiner's partial-sum wire, routed 145 nets again (112 changed, 33 split on a pin), and the router went 495, 106, 69, 14, 10, 10 and 0 over its seven rounds (45 min, peak 24.2 GB).
+
+Sign-off of slack, clocks and electrical
+----------------------------------------
+
+``signoff run signoff/mld_top.toml --only slack,clocks,electrical -j 8`` on the final database took 7 min (``top_signoff_d_partial.txt``).
+The whole run, with routing, LVS, DRC and the rest, has not been made on run D yet.
+
+============================  =====================================  ==================================
+check                         run C's whole run                      run D
+============================  =====================================  ==================================
+setup at SS (func)            -67.0 ps, 9 endpoints, TNS -295.6 ps   -42.8 ps, 5 endpoints, TNS -147.0 ps
+hold (worst corner)           -1.7 ps func, -4.0 ps shift, FF        +2.4 ps at FF
+slew over 200 ps              53 at SS, 19 at TT, 19 at FF           7 at SS, 3 at TT, 2 at FF
+clock pin slew at TT          62.5 ps on 2 pins                      45.9 ps, met
+port skew                     25.7 ps                                39.4 ps (limit 44.4 ps)
+============================  =====================================  ==================================
+
+The two setup groups left are the combiner's final sum (``combiner/sum/column[342]`` into ``partial[150]``, -42.8 ps) and the OR tree of the holdings' flags into the sequencer's output gate enable (holding 2's ``entry_valid`` into ``out_gate/gate``, -40.6 ps).
+At global route these paths met, so they lost about 77 ps between the global route's estimate and the extraction.
+The worst slew is the north copy of the reset stage's data pin (``reset/pipelined_rst_n_north3``, 239 ps at SS).
+Sign-off asks for the hold row and the clock slew row of ``signoff/pending`` to be removed, and they are.
+
+Not checked on run D: the whole sign-off run, flat timing after the cell ECO, the gate-level simulations, power, level metrics and the hand-off views.

@@ -65,7 +65,7 @@ The SRAM has a typical-only view (derated 10%), so its paths are estimates.
 
 Closed: the tile's whole and release runs (SIGNOFF PASS), and on the top the bench on the RTL and the final netlist, equivalence, the RTL check, coverage, mutants, crossings, constraints, corners, placement, grid, macros, parasitics, power, IR, routing, LVS and DRC among run C's passing checks, with the project's own scan shift, four-state reset, power ratio and level checks on run C's final netlists.
 
-Open, each with its figures and attempts in `signoff/pending` (run C's whole run):
+Open in run C's whole run (`signoff/pending` now carries run D's figures for the setup and slew rows, and run D met the other two):
 
 - setup -67.0 ps at SS on 9 endpoints, all behind one 280 um wire from holding 4's due flag, whose repeater the global route's setup repair removed;
 - hold -1.7 ps at FF in func and -4.0 ps in shift, each on a port path (`smp_data[189]`, `scan_in[0]`), and flat timing's hold on the smp_data ports (-10.9 ps at fast);
@@ -74,12 +74,13 @@ Open, each with its figures and attempts in `signoff/pending` (run C's whole run
 
 Run C's whole run ended SIGNOFF FAIL rather than OPEN for two reasons, both corrected at `32d3e35` after it: the pending rows for routing, LVS and DRC stood for misses that run C no longer has, and the shift constraints gave `rst_n` functional exceptions that match no path in shift mode, where its synchronizer takes scan inputs (`exceptions` and `sdc` failed on them). The top's release run on run C's databases with the corrected constraints and pending list (`runs/top_signoff_release_c.txt`) passes exceptions, sdc, routing, LVS and DRC, and fails on the open items above and on the record, whose exception count the corrected constraints took from 18 to 16 (renewed since by `signoff run --only exceptions --record`).
 
-The next top build answers the setup and slew misses at their cause: the global route's setup repair now removes no buffer (`flow/top/pre_global_route.tcl`), and the cell ECO can put repeaters on long wires of setup paths (`ECO_CELLS_REPEATERS`, off by default until a routed trial shows it).
-The change to the flow's stamps (the shift constraints are no longer a flow input) makes that build start again from synthesis.
+Run D, after release 1.0, rebuilt the top in run C's clone with the fixes that run C's record called for: the global route's setup repair removes no buffer, clock gate clones are grouped by column and by strip, and the finishing stage's cell ECO takes hold endpoints from sign-off's own constraints of both modes and from flat timing and puts repeaters on long wires of setup paths ([Run D](runs/top_run_d.rst)).
+Only sign-off's slack, clocks and electrical checks have run on it (`runs/top_signoff_d_partial.txt`): hold is met (+2.4 ps at FF) and so is clock pin slew (45.9 ps at TT), so their pending rows are gone; setup is -42.8 ps at SS on 5 endpoints (the combiner's final sum and the output gate's enable) and 7 pins miss their slew at SS.
+Its whole sign-off run and the project's checks on it are still to be made, so the targets above stay those of run C.
 
 Known weaknesses, each described in the [Top-level run history](runs/top_history.rst) or the run C record:
 
-- the north-strip window still packs the register block, the combiner's master rows and the through-buses of holdings 6 and 7: detailed routing left its 142 violations there, and only the cell ECO's reroute cleared them;
+- the north-strip window still packs the register block, the combiner's master rows and the through-buses of holdings 6 and 7: detailed routing left its violations there (142 in run C, 47 in run D), and only the cell ECO's reroute cleared them;
 - the power ratios: idle is 9.8% against the plan's budget of 8% (the floor is the tiles' clocks and the top's clock tree), and half rate sits at the budget of 54.0%;
 - the port paths' hold depends on where the constraints' mean clock arrival falls: flat timing, which sees the tiles' flops, reads the smp_data ports 9 to 23 ps worse than sign-off does with the tiles' views;
 - both levels are over the requirements' cell estimates, and sign-off's size check reads the ceiling as its plan;
