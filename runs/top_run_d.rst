@@ -117,4 +117,12 @@ At global route these paths met, so they lost about 77 ps between the global rou
 The worst slew is the north copy of the reset stage's data pin (``reset/pipelined_rst_n_north3``, 239 ps at SS).
 Sign-off asks for the hold row and the clock slew row of ``signoff/pending`` to be removed, and they are.
 
-Not checked on run D: the whole sign-off run, flat timing after the cell ECO, the gate-level simulations, power, level metrics and the hand-off views.
+Project checks
+--------------
+
+In the same clone at ``1ed3a63``, on run D's final netlists:
+
+* ``make flat-timing`` with the SPEFs of the sign-off run above (``top_flat_timing_d.txt``): hold met in both modes at both corners (worst +0.55 ps at fast, inside the tiles), through the tile ports +9.8 ps at fast, and no hold path among the 100 worst across a tile boundary; func setup -42.8 ps at slow, the sign-off paths. Run C's flat hold misses on the smp_data ports (-25.3 ps at slow) are gone.
+* ``make gatesim``: every scan chain returns its pattern (10 of 10, 47,382 flops, through the new hold buffers on the scan inputs), and the tile's four-state reset passes.
+
+Not checked on run D: the whole sign-off run (routing, LVS, DRC, IR, power, mutants and the rest), the top's four-state reset and the gate-level self-test (running when this record was written), power, level metrics and the hand-off views.
