@@ -216,3 +216,11 @@ Run C, the closing build
 Run C is the first top built end to end by ``make`` in a clean clone (``top_run_c.rst``), on the corrected tile views, the free-running clock gates and the register block's read selection by row.
 Against run PE it cleared routing, LVS and DRC (the cell ECO's reroute of 38 nets took the router from 142 violations to 0), brought hold to -1.7 ps in func and -4.0 ps in shift on two port paths (from -4.9 and -7.0 ps), and took flat timing's hold across the tile boundary from -14.0 ps to +21.0 ps at the fast corner.
 It lost setup (-67.0 ps against -21.6 ps) and slew (53 pins at SS against 45): the global route's setup repair removed repeaters from long wires, among them the due flag's 280 um wire, which its estimate read at 94 ps against 135 ps extracted, and the matrix broadcast's net to tiles 0 and 4.
+
+Run D, run C's fixes
+--------------------
+
+Run D rebuilt the top in run C's clone with the global route's buffer removal off, clock gate clones grouped by strip, and a cell ECO that takes sign-off's own hold endpoints of both modes and flat timing's, chains hold buffers by the size of the miss and puts repeaters on long setup wires (``top_run_d.rst``).
+Sign-off's slack, clocks and electrical checks meet hold (+2.4 ps at FF) and clock pin slew (45.9 ps at TT), and flat timing meets hold in both modes.
+Setup is -42.8 ps at SS on 5 endpoints (the combiner's final sum and the output gate's enable), which met at the global route and lost about 77 ps to routing, and 7 pins miss their slew at SS.
+The whole sign-off run has not been made on run D.
