@@ -123,6 +123,6 @@ Project checks
 In the same clone at ``1ed3a63``, on run D's final netlists:
 
 * ``make flat-timing`` with the SPEFs of the sign-off run above (``top_flat_timing_d.txt``): hold met in both modes at both corners (worst +0.55 ps at fast, inside the tiles), through the tile ports +9.8 ps at fast, and no hold path among the 100 worst across a tile boundary; func setup -42.8 ps at slow, the sign-off paths. Run C's flat hold misses on the smp_data ports (-25.3 ps at slow) are gone.
-* ``make gatesim``: every scan chain returns its pattern (10 of 10, 47,382 flops, through the new hold buffers on the scan inputs), and the tile's four-state reset passes.
+* ``make gatesim``: every scan chain returns its pattern (10 of 10, 47,382 flops, through the new hold buffers on the scan inputs), the four-state reset leaves no control output unknown at either level, and the self-test's 5 damaged cases fail as expected.
 
-Not checked on run D: the whole sign-off run (routing, LVS, DRC, IR, power, mutants and the rest), the top's four-state reset and the gate-level self-test (running when this record was written), power, level metrics and the hand-off views.
+Not checked on run D: the whole sign-off run (routing, LVS, DRC, IR, power, mutants and the rest), power, level metrics, the reports and power self-tests, and the hand-off views.

@@ -76,7 +76,7 @@ Run C's whole run ended SIGNOFF FAIL rather than OPEN for two reasons, both corr
 
 Run D, after release 1.0, rebuilt the top in run C's clone with the fixes that run C's record called for: the global route's setup repair removes no buffer, clock gate clones are grouped by column and by strip, and the finishing stage's cell ECO takes hold endpoints from sign-off's own constraints of both modes and from flat timing and puts repeaters on long wires of setup paths ([Run D](runs/top_run_d.rst)).
 Only sign-off's slack, clocks and electrical checks have run on it (`runs/top_signoff_d_partial.txt`): hold is met (+2.4 ps at FF) and so is clock pin slew (45.9 ps at TT), so their pending rows are gone; setup is -42.8 ps at SS on 5 endpoints (the combiner's final sum and the output gate's enable) and 7 pins miss their slew at SS.
-On its final netlists flat timing meets hold in both modes at both corners (`runs/top_flat_timing_d.txt`) and all 10 scan chains shift (`make gatesim`). Its whole sign-off run and the other project checks are still to be made, so the targets above stay those of run C.
+On its final netlists flat timing meets hold in both modes at both corners (`runs/top_flat_timing_d.txt`) and `make gatesim` passes (10 of 10 scan chains, four-state reset at both levels, self-test). Its whole sign-off run and the other project checks are still to be made, so the targets above stay those of run C.
 
 Known weaknesses, each described in the [Top-level run history](runs/top_history.rst) or the run C record:
 
