@@ -277,12 +277,15 @@ proc eco_driver_input {pin} {
 }
 
 set eco_step [eco_cells_env ECO_CELLS_STEP repair]
-set eco_output 6_1_eco_cells.odb
-set eco_count_file $::env(RESULTS_DIR)/6_1_eco_cells.count
-set eco_drc_file $::env(REPORTS_DIR)/6_1_eco_cells_drc.rpt
+# The files' stem: the clock ECO (flow/top/eco_clock.tcl) runs the repair
+# step under a stem of its own
+set eco_name [eco_cells_env ECO_CELLS_NAME 6_1_eco_cells]
+set eco_output $eco_name.odb
+set eco_count_file $::env(RESULTS_DIR)/$eco_name.count
+set eco_drc_file $::env(REPORTS_DIR)/${eco_name}_drc.rpt
 
 # Endpoints in the report after the repair, one a line
-set eco_endpoint_file $::env(REPORTS_DIR)/6_1_eco_cells_endpoints.txt
+set eco_endpoint_file $::env(REPORTS_DIR)/${eco_name}_endpoints.txt
 
 # The extract step writes no database: the extractor reorders the routed
 # wires of the database that it reads.
@@ -558,6 +561,48 @@ if {$clock_slew ne ""} {
     [eco_cells_env ECO_CELLS_CLOCK_KEEP_NETS "$::env(ECO_CLOCK_KEEP_NETS) delaynet_* *clk_trunk*"]
 }
 
+# Clock delay stages to take out (ECO_CELLS_CLOCK_REMOVE, the list that
+# flow/top/eco_clock.tcl wrote): each stage's loads move to the net that
+# drives it, and the stage and its output net go.
+set removed_count 0
+set remove_file [eco_cells_env ECO_CELLS_CLOCK_REMOVE ""]
+if {$remove_file ne ""} {
+  set stream [open $remove_file r]
+  foreach line [split [read $stream] "\n"] {
+    set line [string trim $line]
+    if {$line eq "" || [string index $line 0] eq "#"} {
+      continue
+    }
+    set name [lindex $line 0]
+    set stage [$block findInst $name]
+    if {$stage eq "NULL"} {
+      error "eco cells: clock stage $name from $remove_file not found"
+    }
+    set in_net [[$stage findITerm A] getNet]
+    set out_net [[$stage findITerm Y] getNet]
+    if {$in_net eq "NULL" || $out_net eq "NULL" || [$in_net getSigType] ne "CLOCK"} {
+      error "eco cells: $name is not a buffer on a clock net"
+    }
+    set moved_loads 0
+    foreach iterm [$out_net getITerms] {
+      if {[$iterm getInst] eq $stage} {
+        continue
+      }
+      $iterm disconnect
+      $iterm connect $in_net
+      incr moved_loads
+    }
+    if {[llength [$out_net getBTerms]]} {
+      error "eco cells: clock stage $name drives a port"
+    }
+    odb::dbInst_destroy $stage
+    odb::dbNet_destroy $out_net
+    incr removed_count
+    puts "eco cells: clock stage $name taken out, its $moved_loads loads now on [$in_net getName]"
+  }
+  close $stream
+}
+
 set stream [open $eco_endpoint_file w]
 puts $stream [join $endpoints "\n"]
 close $stream
@@ -713,6 +758,7 @@ close $stream
 set stream [open $eco_count_file w]
 puts $stream "hold_buffers $hold_count"
 puts $stream "clock_buffers $clock_count"
+puts $stream "clock_stages_removed $removed_count"
 puts $stream "repeaters $repeat_count"
 puts $stream "nets_changed $changed_count"
 puts $stream "nets_split_on_pin $split_count"
@@ -722,4 +768,5 @@ puts $stream "router_violations $violations"
 puts $stream "antenna_rounds $antenna_rounds"
 puts $stream "antenna_nets $antenna_nets"
 close $stream
-puts "eco cells: $hold_count hold buffers, $repeat_count repeaters, $clock_count clock buffers, $violations router violations"
+puts "eco cells: $hold_count hold buffers, $repeat_count repeaters, $clock_count clock buffers,\
+ $removed_count clock stages taken out, $violations router violations"

@@ -104,10 +104,15 @@ STAMP_INPUTS_top-cts = $(TOP_CLOSURE) $(TOP_SDC) flow/top/pre_cts.tcl flow/top/p
 STAMP_INPUTS_top-route = $(TOP_CLOSURE) flow/top/pre_global_route.tcl flow/top/post_global_route.tcl
 STAMP_INPUTS_top-final = $(TOP_CLOSURE) flow/top/pre_final_report.tcl flow/top/floating_fill.tcl \
   flow/top/eco_vt.tcl flow/top/eco_procs.tcl $(TILE_RESULTS)/6_final.gds \
-  $(if $(filter 1,$(ECO_CELLS)),flow/top/eco_cells.tcl scripts/report_common.tcl scripts/flat_timing.tcl $(TOP_MODE_SDCS))
+  $(if $(filter 1,$(ECO_CELLS) $(ECO_CLOCK)),flow/top/eco_cells.tcl) \
+  $(if $(filter 1,$(ECO_CLOCK)),flow/top/eco_clock.tcl) \
+  $(if $(filter 1,$(ECO_CELLS)),scripts/report_common.tcl scripts/flat_timing.tcl $(TOP_MODE_SDCS))
 # Settings of the finishing stage that change its result
 STAMP_SETTINGS_top-final = vt_rounds=$(ECO_VT_ROUNDS) eco_cells=$(ECO_CELLS) attempts=$(ECO_CELLS_ATTEMPTS) \
-  clock_slew=$(ECO_CELLS_CLOCK_SLEW_PS) repeaters=$(ECO_CELLS_REPEATERS) hold_ps=$(ECO_CELLS_HOLD_PS)
+  clock_slew=$(ECO_CELLS_CLOCK_SLEW_PS) repeaters=$(ECO_CELLS_REPEATERS) hold_ps=$(ECO_CELLS_HOLD_PS) \
+  hold_endpoints=$(ECO_CELLS_HOLD_BUFFERS) hold_chain=$(ECO_CELLS_HOLD_CHAIN) reroute=$(ECO_CELLS_MAX_REROUTE) \
+  eco_clock=$(ECO_CLOCK) clock_setup=$(ECO_CLOCK_SETUP_PS) clock_room=$(ECO_CLOCK_ROOM_PS) \
+  clock_flops=$(ECO_CLOCK_MAX_FLOPS)
 $(call stamp,top-cts): $(TILE_VIEW_FILES)
 $(call stamp,top-final): $(TILE_RESULTS)/6_final.gds
 
@@ -131,6 +136,30 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
 # netlist, DEF and SPEF. The tile's GDS is merged into the top's.
 ECO_VT_ROUNDS ?= 4
 
+# Clock ECO ahead of the threshold voltage ECO (ECO_CLOCK = 0 turns it off):
+# the tree builder's delay stages on the clock paths of late launches are
+# taken out where the flops below stay no earlier than the mean arrival
+# (flow/top/eco_clock.tcl chooses them from an extraction of the routed
+# database; the cell ECO's repair step takes them out and routes the
+# changed nets). Run D: the north strip's branch beyond x 440 um clocked
+# its flops 77 to 88 ps after the mean, behind two clock net repair
+# buffers, and launched the top's setup misses.
+ECO_CLOCK ?= 1
+# A setup path below this slack (ps) is a reason to take a stage out
+ECO_CLOCK_SETUP_PS ?= 5.0
+# Setup slack (ps) that the checks captured below a stage keep beyond its delay
+ECO_CLOCK_ROOM_PS ?= 20.0
+# No stage with more flops than this below it is taken out
+ECO_CLOCK_MAX_FLOPS ?= 200
+TOP_ECO_CLOCK_LIST = $(TOP_RESULTS)/6_1_eco_clock.txt
+TOP_ECO_CLOCK_SPEF = $(TOP_WORK)/objects/asap7/mld_top/base/eco_clock.spef
+TOP_ECO_CLOCK_REPAIR = $(TOP_ORFS) DONT_USE_CELLS="$(DONT_USE_BASE)" ECO_CELLS_NAME=6_1_eco_clock \
+  ECO_CELLS_INPUT=6_1_fill_unrepaired.odb ECO_CELLS_SPEF=$(TOP_ECO_CLOCK_SPEF) \
+  ECO_CELLS_HOLD_PS=-1000 ECO_CELLS_REPEATERS=0 ECO_CELLS_CLOCK_REMOVE=$(TOP_ECO_CLOCK_LIST) \
+  ECO_CELLS_REROUTE=$(TOP_RESULTS)/6_1_eco_clock_reroute.txt RUN_SCRIPT=$(CURDIR)/flow/top/eco_cells.tcl
+# The threshold voltage ECO's input
+TOP_ECO_VT_INPUT = $(if $(filter 1,$(ECO_CLOCK)),6_1_eco_clock.odb,6_1_fill_unrepaired.odb)
+
 # Cell ECO after the threshold voltage ECO (ECO_CELLS = 0 turns it off):
 # hold delay buffers and clock leaf splits chosen from round 0's extraction
 # (flow/top/eco_cells.tcl), routed in a session of their own. A pin that
@@ -150,9 +179,17 @@ ECO_CELLS_REPEATERS ?= 1
 # extraction read run C's smp_data[189] at +0.15 ps where sign-off found
 # -1.7 ps, so the limit keeps 3 ps.
 ECO_CELLS_HOLD_PS ?= 3.0
+# Hold endpoints that the repair takes, and delay buffers at most in each
+# one's chain. The clock ECO moves the launches below its stages ahead, so
+# their short paths need more than run D's 45 endpoints.
+ECO_CELLS_HOLD_BUFFERS ?= 250
+ECO_CELLS_HOLD_CHAIN ?= 4
+# Nets that one repair may route again (each hold buffer changes two)
+ECO_CELLS_MAX_REROUTE ?= 1000
 TOP_ECO_CELLS = $(TOP_ORFS) DONT_USE_CELLS="$(DONT_USE_BASE)" ECO_CELLS_CLOCK_SLEW_PS=$(ECO_CELLS_CLOCK_SLEW_PS) \
   ECO_CELLS_REPEATERS=$(ECO_CELLS_REPEATERS) \
-  ECO_CELLS_HOLD_PS=$(ECO_CELLS_HOLD_PS) \
+  ECO_CELLS_HOLD_PS=$(ECO_CELLS_HOLD_PS) ECO_CELLS_HOLD_BUFFERS=$(ECO_CELLS_HOLD_BUFFERS) \
+  ECO_CELLS_HOLD_CHAIN=$(ECO_CELLS_HOLD_CHAIN) ECO_CELLS_MAX_REROUTE=$(ECO_CELLS_MAX_REROUTE) \
   ECO_CELLS_MODE_ENDPOINTS="$(foreach mode,$(TOP_MODES),$(TOP_RESULTS)/6_1_eco_cells_hold_$(mode).txt) \
     $(foreach run,$(ECO_FLAT_RUNS),$(TOP_RESULTS)/6_1_eco_cells_hold_flat_$(run).txt)" \
   ECO_CELLS_REROUTE=$(TOP_RESULTS)/6_1_eco_cells_reroute.txt RUN_SCRIPT=$(CURDIR)/flow/top/eco_cells.tcl
@@ -188,21 +225,45 @@ define top_eco_flat
 	  { tail -20 $(TOP_LOGS)/6_1_eco_cells_flat_$(run).log; exit 1; }; )
 endef
 
+# The repair step's attempts, $(1) the command and $(2) the files' stem: a
+# pin that stops the router with DRT-1231 joins the next attempt's nets to
+# route again, and an attempt that names no new pin ends the loop.
+define top_eco_attempts
+	touch $(TOP_RESULTS)/$(2)_reroute.txt; \
+	for attempt in $$(seq 1 $(ECO_CELLS_ATTEMPTS)); do \
+	  $(1) ECO_CELLS_STEP=repair RUN_LOG_NAME_STEM=$(2)_$$attempt run; \
+	  test -f $(TOP_RESULTS)/$(2).count && break; \
+	  named=$$(wc -l < $(TOP_RESULTS)/$(2)_reroute.txt); \
+	  sed -n 's/.*DRT-1231. Pin \(.*\) does not have access point.*/\1/p' $(TOP_LOGS)/$(2)_$$attempt.log \
+	    >> $(TOP_RESULTS)/$(2)_reroute.txt; \
+	  test $$(wc -l < $(TOP_RESULTS)/$(2)_reroute.txt) -gt $$named || exit 1; \
+	done; \
+	test -s $(TOP_RESULTS)/$(2).count
+endef
+
+# The clock ECO: the choice from an extraction, then the repair step's
+# attempts where a stage was chosen
+define top_eco_clock
+	rm -f $(TOP_RESULTS)/6_1_eco_clock* $(TOP_LOGS)/6_1_eco_clock_*.log
+	$(TOP_ORFS) DONT_USE_CELLS="$(DONT_USE_BASE)" ECO_CLOCK_INPUT=6_1_fill_unrepaired.odb \
+	  ECO_CLOCK_LIST=$(TOP_ECO_CLOCK_LIST) ECO_CLOCK_SPEF=$(TOP_ECO_CLOCK_SPEF) \
+	  ECO_CLOCK_SETUP_PS=$(ECO_CLOCK_SETUP_PS) ECO_CLOCK_ROOM_PS=$(ECO_CLOCK_ROOM_PS) \
+	  ECO_CLOCK_MAX_FLOPS=$(ECO_CLOCK_MAX_FLOPS) RUN_SCRIPT=$(CURDIR)/flow/top/eco_clock.tcl \
+	  RUN_LOG_NAME_STEM=6_1_eco_clock_choice run
+	grep -q '^eco clock: .* delay stages to take out' $(TOP_LOGS)/6_1_eco_clock_choice.log
+	test -f $(TOP_ECO_CLOCK_LIST)
+	if grep -qv '^#' $(TOP_ECO_CLOCK_LIST); then \
+	  $(call top_eco_attempts,$(TOP_ECO_CLOCK_REPAIR),6_1_eco_clock); \
+	else cp $(TOP_RESULTS)/6_1_fill_unrepaired.odb $(TOP_RESULTS)/6_1_eco_clock.odb; fi
+	test -f $(TOP_RESULTS)/6_1_eco_clock.odb
+endef
+
 define top_eco_cells
 	rm -f $(TOP_RESULTS)/6_1_eco_cells* $(TOP_LOGS)/6_1_eco_cells_*.log
 	$(call top_eco_endpoints,func)
 	$(call top_eco_endpoints,shift)
 	$(top_eco_flat)
-	touch $(TOP_RESULTS)/6_1_eco_cells_reroute.txt
-	for attempt in $$(seq 1 $(ECO_CELLS_ATTEMPTS)); do \
-	  $(TOP_ECO_CELLS) ECO_CELLS_STEP=repair RUN_LOG_NAME_STEM=6_1_eco_cells_$$attempt run; \
-	  test -f $(TOP_RESULTS)/6_1_eco_cells.count && break; \
-	  named=$$(wc -l < $(TOP_RESULTS)/6_1_eco_cells_reroute.txt); \
-	  sed -n 's/.*DRT-1231. Pin \(.*\) does not have access point.*/\1/p' $(TOP_LOGS)/6_1_eco_cells_$$attempt.log \
-	    >> $(TOP_RESULTS)/6_1_eco_cells_reroute.txt; \
-	  test $$(wc -l < $(TOP_RESULTS)/6_1_eco_cells_reroute.txt) -gt $$named || exit 1; \
-	done
-	test -s $(TOP_RESULTS)/6_1_eco_cells.count
+	$(call top_eco_attempts,$(TOP_ECO_CELLS),6_1_eco_cells)
 	$(TOP_ECO_CELLS) ECO_CELLS_STEP=extract RUN_LOG_NAME_STEM=6_1_eco_cells_extract run
 	grep -q '^eco eco_cells' $(TOP_LOGS)/6_1_eco_cells_extract.log
 	cp $(TOP_RESULTS)/6_1_eco_cells.odb $(TOP_RESULTS)/6_1_fill.odb
@@ -212,9 +273,10 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(call stamp,top-final)
 	rm -f $(TOP_RESULTS)/6_*.odb $(TOP_RESULTS)/6_final.* $(TOP_RESULTS)/6_1_eco_vt_*
 	$(TOP_ORFS) DONT_USE_CELLS="$(DONT_USE_BASE)" do-6_1_fill do-6_1_fill.sdc
 	mv $(TOP_RESULTS)/6_1_fill.odb $(TOP_RESULTS)/6_1_fill_unrepaired.odb
+	$(if $(filter 1,$(ECO_CLOCK)),$(top_eco_clock))
 	last=0; \
 	for round in $$(seq 0 $(ECO_VT_ROUNDS)); do \
-	  $(TOP_ORFS) DONT_USE_CELLS="$(DONT_USE_BASE)" ECO_VT_INPUT=6_1_fill_unrepaired.odb ECO_VT_ROUND=$$round \
+	  $(TOP_ORFS) DONT_USE_CELLS="$(DONT_USE_BASE)" ECO_VT_INPUT=$(TOP_ECO_VT_INPUT) ECO_VT_ROUND=$$round \
 	    RUN_SCRIPT=$(CURDIR)/flow/top/eco_vt.tcl RUN_LOG_NAME_STEM=6_1_eco_vt_$$round run; \
 	  test -f $(TOP_RESULTS)/6_1_eco_vt_$$round.count || exit 1; \
 	  test $$round = 0 && continue; \
