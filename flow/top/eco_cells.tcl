@@ -552,6 +552,18 @@ foreach wire $long_wires {
     $distance $driver $wire_ps]
 }
 
+# Slew repeaters: a signal net whose loads see an edge over the limit at
+# the slow corner (ECO_CELLS_SLEW_PS, empty for none) gets one repeater
+# halfway from its driver to those loads, which it then drives. The hold
+# endpoints above stay valid, since a repeater only delays the paths
+# through it.
+set slew_limit [eco_cells_env ECO_CELLS_SLEW_PS ""]
+set slew_count 0
+if {$slew_limit ne ""} {
+  set slew_count [eco_split_nets SIGNAL $slew_limit $repeater {} eco_cells_slew 0.5 \
+    [eco_cells_env ECO_CELLS_SLEW_SETUP_PS 10.0]]
+}
+
 # Clock leaf splits. The gates' delay stages and the trunk's nets keep their
 # balance and are left alone. The moved sinks see their clock later, and the
 # hold endpoints above were chosen before that: on run PE one split left
@@ -760,6 +772,7 @@ puts $stream "hold_buffers $hold_count"
 puts $stream "clock_buffers $clock_count"
 puts $stream "clock_stages_removed $removed_count"
 puts $stream "repeaters $repeat_count"
+puts $stream "slew_repeaters $slew_count"
 puts $stream "nets_changed $changed_count"
 puts $stream "nets_split_on_pin $split_count"
 puts $stream "nets_over_new_cell $blocked_count"
@@ -768,5 +781,5 @@ puts $stream "router_violations $violations"
 puts $stream "antenna_rounds $antenna_rounds"
 puts $stream "antenna_nets $antenna_nets"
 close $stream
-puts "eco cells: $hold_count hold buffers, $repeat_count repeaters, $clock_count clock buffers,\
+puts "eco cells: $hold_count hold buffers, $repeat_count repeaters, $slew_count slew repeaters, $clock_count clock buffers,\
  $removed_count clock stages taken out, $violations router violations"

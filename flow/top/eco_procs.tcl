@@ -43,21 +43,31 @@ proc eco_net_signature {net} {
   return [lsort $sig]
 }
 
-# Clock nets whose sinks see a slow edge get a buffer of their own next to
-# their far sinks. The tree builder left a few leaf nets 70 to 90 um long (a
-# gate clone's flops spread along the strip, or a branch crossing a tile row
-# to the south strip), where the wire sets the edge and a bigger driver does
-# not help. The far sinks are those over the limit; the new buffer sits at
-# their centre and the near sinks stay on the old driver. A net with a single
-# sink is left alone, since a buffer beside that sink would not shorten the
-# wire.
-proc eco_split_clock_nets {limit_ps buffer_cell keep_patterns} {
+# Nets whose loads see a slow edge get a buffer for those loads. The tree
+# builder left a few clock leaf nets 70 to 90 um long (a gate clone's flops
+# spread along the strip, or a branch crossing a tile row to the south
+# strip), where the wire sets the edge and a bigger driver does not help;
+# a few signal nets end the same way after the threshold voltage ECO has
+# given their drivers the fastest variant (run D: a reset stage's input
+# at 239 ps, the scan enable of three column gate clones at 205 ps).
+#
+# The far loads are those over the limit. A clock net's buffer sits at
+# their centre (fraction 1.0) and the near sinks stay on the old driver; a
+# clock net with a single sink is left alone, since a buffer beside that
+# sink would not shorten the wire. A signal net's buffer sits at the given
+# fraction of the way from its driver to their centre, which shortens the
+# wire to them however many they are, and only where every far load keeps
+# setup_room (ps) of setup slack for the buffer's delay (it adds to the
+# fast corner's paths, which hold can take). Nets are chosen before any
+# buffer goes in. Returns the number of nets split.
+proc eco_split_nets {sig_type limit_ps buffer_cell keep_patterns prefix fraction setup_room} {
   set block [ord::get_db_block]
-  set split 0
+  set dbu [$block getDbUnitsPerMicron]
   set single {}
+  set splits {}
   foreach net [get_nets -hierarchical *] {
     set db_net [sta::sta_to_db_net $net]
-    if {$db_net eq "NULL" || [$db_net getSigType] ne "CLOCK"} {
+    if {$db_net eq "NULL" || [$db_net getSigType] ne $sig_type} {
       continue
     }
     set kept 0
@@ -71,42 +81,71 @@ proc eco_split_clock_nets {limit_ps buffer_cell keep_patterns} {
     }
     set loads [sta::net_load_pins $net]
     set far {}
+    set worst 0.0
     foreach pin $loads {
       set slew [get_property $pin slew_max]
       if {$slew ne "" && $slew > $limit_ps} {
         lappend far $pin
+        set worst [expr {max($worst, $slew)}]
       }
     }
     if {$far eq {}} {
       continue
     }
-    if {[llength $loads] == 1} {
+    if {$sig_type eq "CLOCK" && [llength $loads] == 1} {
       lappend single [get_full_name $net]
       continue
     }
     set sx 0
     set sy 0
+    set low_setup ""
     foreach pin $far {
       lassign [[sta::sta_to_db_pin $pin] getAvgXY] ok x y
       set sx [expr {$sx + $x}]
       set sy [expr {$sy + $y}]
+      set setup [get_property $pin slack_max]
+      if {$setup_room ne "" && $setup ne "" && $setup < $setup_room} {
+        set low_setup [format "%s at %.1f ps" [get_full_name $pin] $setup]
+      }
     }
-    set dbu [$block getDbUnitsPerMicron]
-    set x [expr {$sx / [llength $far] / double($dbu)}]
-    set y [expr {$sy / [llength $far] / double($dbu)}]
-    incr split
-    set net_name [get_full_name $net]
-    set load_count [llength $loads]
-    set far_pins $far
-    insert_buffer -buffer_cell $buffer_cell -net $net -load_pins $far \
-      -location [list $x $y] -buffer_name eco_clkbuf_$split -net_name eco_clknet_$split
-    # The tool appends a number to the names given, so the new net is
-    # found from a sink that moved onto it.
-    [[sta::sta_to_db_pin [lindex $far 0]] getNet] setSigType CLOCK
-    puts [format "eco: clock net %s: %d of %d sinks over %.0f ps, buffer at (%.1f, %.1f) um" \
-      $net_name [llength $far] $load_count $limit_ps $x $y]
+    set x [expr {$sx / double([llength $far])}]
+    set y [expr {$sy / double([llength $far])}]
+    if {$fraction < 1.0} {
+      set drivers [sta::net_driver_pins $net]
+      set driver [lindex $drivers 0]
+      if {[llength $drivers] != 1 || [$driver is_top_level_port]} {
+        puts "eco: [get_full_name $net] ([format %.0f $worst] ps) left alone: not driven by one cell"
+        continue
+      }
+      lassign [[sta::sta_to_db_pin $driver] getAvgXY] ok dx dy
+      set x [expr {$dx + ($x - $dx) * $fraction}]
+      set y [expr {$dy + ($y - $dy) * $fraction}]
+    }
+    if {$low_setup ne ""} {
+      puts "eco: [get_full_name $net] ([format %.0f $worst] ps) left alone: setup slack of $low_setup"
+      continue
+    }
+    lappend splits [list [get_full_name $net] $far [llength $loads] $worst [expr {$x / $dbu}] [expr {$y / $dbu}]]
   }
-  puts "eco: $split clock nets split; single-sink nets over the limit: [llength $single] $single"
+  set split 0
+  foreach record $splits {
+    lassign $record net_name far load_count worst x y
+    incr split
+    insert_buffer -buffer_cell $buffer_cell -net [get_nets $net_name] -load_pins $far \
+      -location [list $x $y] -buffer_name ${prefix}buf_$split -net_name ${prefix}net_$split
+    # The tool appends a number to the names given, so the new net is
+    # found from a load that moved onto it.
+    [[sta::sta_to_db_pin [lindex $far 0]] getNet] setSigType $sig_type
+    puts [format "eco: %s net %s: %d of %d loads over %.0f ps (worst %.0f ps), buffer at (%.1f, %.1f) um" \
+      [string tolower $sig_type] $net_name [llength $far] $load_count $limit_ps $worst $x $y]
+  }
+  puts "eco: $split [string tolower $sig_type] nets split; clock nets with a single sink over the limit:\
+ [llength $single] $single"
+  return $split
+}
+
+proc eco_split_clock_nets {limit_ps buffer_cell keep_patterns} {
+  return [eco_split_nets CLOCK $limit_ps $buffer_cell $keep_patterns eco_clk 1.0 ""]
 }
 
 # Hold misses that the repair leaves (it stops where a buffer ahead of a
