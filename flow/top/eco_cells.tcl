@@ -560,7 +560,7 @@ foreach wire $long_wires {
 set slew_limit [eco_cells_env ECO_CELLS_SLEW_PS ""]
 set slew_count 0
 if {$slew_limit ne ""} {
-  set slew_count [eco_split_nets SIGNAL $slew_limit $repeater {} eco_cells_slew 0.5 \
+  set slew_count [eco_split_nets SIGNAL $slew_limit [eco_cells_env ECO_CELLS_SLEW_BUFFER $repeater] {} eco_cells_slew 0.5 \
     [eco_cells_env ECO_CELLS_SLEW_SETUP_PS 10.0]]
 }
 

@@ -110,7 +110,7 @@ STAMP_INPUTS_top-final = $(TOP_CLOSURE) flow/top/pre_final_report.tcl flow/top/f
 # Settings of the finishing stage that change its result
 STAMP_SETTINGS_top-final = vt_rounds=$(ECO_VT_ROUNDS) eco_cells=$(ECO_CELLS) attempts=$(ECO_CELLS_ATTEMPTS) \
   clock_slew=$(ECO_CELLS_CLOCK_SLEW_PS) repeaters=$(ECO_CELLS_REPEATERS) hold_ps=$(ECO_CELLS_HOLD_PS) \
-  hold_endpoints=$(ECO_CELLS_HOLD_BUFFERS) hold_chain=$(ECO_CELLS_HOLD_CHAIN) reroute=$(ECO_CELLS_MAX_REROUTE) slew=$(ECO_CELLS_SLEW_PS) \
+  hold_endpoints=$(ECO_CELLS_HOLD_BUFFERS) hold_chain=$(ECO_CELLS_HOLD_CHAIN) reroute=$(ECO_CELLS_MAX_REROUTE) slew=$(ECO_CELLS_SLEW_PS) slew_buffer=$(ECO_CELLS_SLEW_BUFFER) \
   eco_clock=$(ECO_CLOCK) clock_setup=$(ECO_CLOCK_SETUP_PS) clock_room=$(ECO_CLOCK_ROOM_PS) \
   clock_flops=$(ECO_CLOCK_MAX_FLOPS)
 $(call stamp,top-cts): $(TILE_VIEW_FILES)
@@ -185,15 +185,18 @@ ECO_CELLS_HOLD_PS ?= 3.0
 ECO_CELLS_HOLD_BUFFERS ?= 250
 ECO_CELLS_HOLD_CHAIN ?= 4
 # Signal nets with a load over this edge (ps) at the slow corner get a
-# repeater; sign-off allows 200 ps.
-ECO_CELLS_SLEW_PS ?= 185
+# repeater of ECO_CELLS_SLEW_BUFFER. Sign-off allows 200 ps; the ECO's
+# extraction read run D's worst pins as sign-off did (239 ps), and a dry
+# run at 185 ps chose 26 nets, most of them in the north-strip window.
+ECO_CELLS_SLEW_PS ?= 195
+ECO_CELLS_SLEW_BUFFER ?= BUFx4f_ASAP7_75t_L
 # Nets that one repair may route again (each hold buffer changes two)
 ECO_CELLS_MAX_REROUTE ?= 1000
 TOP_ECO_CELLS = $(TOP_ORFS) DONT_USE_CELLS="$(DONT_USE_BASE)" ECO_CELLS_CLOCK_SLEW_PS=$(ECO_CELLS_CLOCK_SLEW_PS) \
   ECO_CELLS_REPEATERS=$(ECO_CELLS_REPEATERS) \
   ECO_CELLS_HOLD_PS=$(ECO_CELLS_HOLD_PS) ECO_CELLS_HOLD_BUFFERS=$(ECO_CELLS_HOLD_BUFFERS) \
   ECO_CELLS_HOLD_CHAIN=$(ECO_CELLS_HOLD_CHAIN) ECO_CELLS_MAX_REROUTE=$(ECO_CELLS_MAX_REROUTE) \
-  ECO_CELLS_SLEW_PS=$(ECO_CELLS_SLEW_PS) \
+  ECO_CELLS_SLEW_PS=$(ECO_CELLS_SLEW_PS) ECO_CELLS_SLEW_BUFFER=$(ECO_CELLS_SLEW_BUFFER) \
   ECO_CELLS_MODE_ENDPOINTS="$(foreach mode,$(TOP_MODES),$(TOP_RESULTS)/6_1_eco_cells_hold_$(mode).txt) \
     $(foreach run,$(ECO_FLAT_RUNS),$(TOP_RESULTS)/6_1_eco_cells_hold_flat_$(run).txt)" \
   ECO_CELLS_REROUTE=$(TOP_RESULTS)/6_1_eco_cells_reroute.txt RUN_SCRIPT=$(CURDIR)/flow/top/eco_cells.tcl
