@@ -108,3 +108,26 @@ hold buffers at the tree            4,383                      2,975
 
 The distances are read from each tree database (``4_cts.odb``), from the copy's clock pin to the cell that drives its clock net.
 The clock pin slew of the finished run D is in ``top_run_d.rst``.
+
+Late branches after the tree (trial T)
+--------------------------------------
+
+Run D's setup misses launch on one branch in the north strip that comes out of the tree 77 to 88 ps after the mean of all flops (``runs/top_eco_clock.rst``): the tree builder padded it with its delay stages, and the long-wire repair inside the tree step (``Found 4 long wires``, ``Inserted 8 buffers in 4 nets`` in run D's ``4_1_cts.log``, ahead of the gate balance) then put two buffers on it.
+``balance_gates.tcl`` only adds stages in front of early gates, so it leaves a late branch as it is.
+
+Trial T tried the correction at the tree: the gate balance first took out each builder delay stage (``delaybuf_*``) whose flops all stay no earlier than the balance target without it, nearest the root first, with the arrivals estimated again after each (``runs/trials/top_late_stages_at_tree.diff``).
+It ran ``make top-grt`` on run D's placement with the same views (seven cores):
+
+=========================================  ============  ============
+figure                                     run D         trial T
+=========================================  ============  ============
+late delay stages taken out at the tree    0             21
+gate balance target, stages                621.3, 148    621.3, 148
+setup after the tree's repair (SS)         -9.9 ps       -26.9 ps
+hold buffers at the tree                   2,975         2,797
+global route, end: setup / hold            +0.5 / -19.2  -17.2 / -31.4
+=========================================  ============  ============
+
+The worst path after the trial's tree is a feeder input gate clone's enable (``feeder/input_gate/gate_clone66/ENA``): a gate below a removed stage is clocked earlier too, so its enable loses what its flops gain, and the balance rule alone does not see that.
+The trial is therefore not in the flow.
+The finishing stage's clock ECO makes the same kind of change after routing, but only for stages on the launch side of a failing path, and only where the setup checks captured below each stage, gate enables included, keep 20 ps beyond its delay.
