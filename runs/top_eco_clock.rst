@@ -76,4 +76,20 @@ A dry run of the removal on the same database (``ECO_CELLS_DRY = 1``) moved 14 l
 Results
 -------
 
-Run E (finishing only, from run D's routed database, flow of commit ``69ab82b``): to be filled from its logs.
+Run E (``runs/top_run_e.rst``) is the finishing stage made again from run D's routed database at ``69ab82b``, the clock ECO first.
+Its choice was the one above, the repair routed the 37 nets with 0 router violations left after five rounds, and the stage's own extractions read:
+
+======================================================  ========  ========
+figure (SS, the flow's constraints)                     run D     run E
+======================================================  ========  ========
+as routed, before any ECO                               -76.5     -76.5
+after the clock ECO                                     n/a       -60.1
+after the threshold voltage ECO                         -57.2     -38.9
+after the cell ECO                                      -42.8     -26.9
+setup TNS at the end (ps)                               -147.0    -53.4
+hold at FF at the end (ps)                              +2.4      +2.4
+======================================================  ========  ========
+
+The combiner's final sum came out at +1.7 ps after the threshold voltage ECO, where run D's cell ECO had left it at -42.8 ps.
+The clock ECO added no hold endpoint below the cell ECO's 3 ps limit (45 in both runs).
+What remains is the output gate's enable from holding 4's ``due_stay[0]``: its launch came 24.6 ps earlier with ``delaybuf_90_clk`` out, and the other builder stages on that clock path (``delaybuf_92_clk`` to ``delaybuf_95_clk``) have 385 to 511 flops below them, over the ECO's bound of 200 (counted on run E's final database), so the ECO left them.
