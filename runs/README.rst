@@ -414,13 +414,33 @@ Rows before the clock tree have no overflow or DRC figures.
    * - D, run C's fixes
      - top
      - RTL of ``05d5ca9``, flow of ``fc06245`` (tree from ``dceaf46``, global route without buffer removal), run C's tile
-     - synthesis to global route by ``make top-grt``, routing by ``make top-route``, finishing by ``make top-final``, sign-off of slack, clocks and electrical only (``top_run_d.rst``)
+     - synthesis to global route by ``make top-grt``, routing by ``make top-route``, finishing by ``make top-final``, whole sign-off run (``top_run_d.rst``, ``top_signoff_d.txt``)
      - -9.9 after the tree's repair; +0.5 at the global route's end; -76.5 routed, -42.8 after the cell ECO and in sign-off (5 endpoints)
      - 0.0 at the global route's end; -147.0 in sign-off
      - 2,975 buffers after the tree; -19.2 at the global route's end; +2.4 at FF in sign-off after the cell ECO's 61 buffers
      - 0 (798,896 um)
      - 47 after nine rounds, all in the north-strip window; 0 after the cell ECO rerouted 145 nets
      - 290 clones by column and strip, 148 delay stages; slew 7 pins at SS in sign-off, clock pin slew 45.9 ps at TT
+   * - E, run D's top finished again with the clock ECO
+     - top
+     - as run D up to routing; finishing of ``69ab82b``
+     - finishing by ``make top-final`` from run D's routed database, whole sign-off run (``top_run_e.rst``, ``top_signoff_e.txt``)
+     - -76.5 routed, -60.1 after the clock ECO, -38.9 after the VT ECO, -26.9 after the cell ECO and in sign-off (2 endpoints)
+     - -53.4 in sign-off
+     - +2.4 at FF in sign-off after the cell ECO's 63 buffers
+     - as run D
+     - 0 after the clock ECO rerouted 37 nets (run D's 47 in the north-strip window among them), 0 after the cell ECO rerouted 139
+     - 4 builder delay stages taken out; 9 slew repeaters; slew 1 pin at each corner in sign-off
+   * - T, late delay stages out at the tree (trial)
+     - top
+     - as run D, tree of ``runs/trials/top_late_stages_at_tree.diff``
+     - tree and global route by ``make top-grt`` on run D's placement, seven cores (``top_clock_tree.rst``)
+     - -26.9 after the tree's repair; -17.2 at the global route's end
+     - -34.1 at the global route's end
+     - 2,797 buffers after the tree; -31.4 at the global route's end
+     - 0 (798,936 um)
+     - not run
+     - 21 builder delay stages taken out at the tree
    * - ECO trial on run I's final database
      - top
      - ``e4da238``, four threads
@@ -444,4 +464,4 @@ Rows before the clock tree have no overflow or DRC figures.
 
 The figures of the last recorded whole run are in ``signoff.csv``, which ``signoff run --record`` writes.
 
-Records: ``tile_first_synthesis.rst`` (the survivor count), ``tile_placement.rst``, ``top_placement.rst``, ``tile_closure.rst``, ``top_clock_tree.rst``, ``top_routing.rst`` and ``top_eco_cells.rst``.
+Records: ``tile_first_synthesis.rst`` (the survivor count), ``tile_placement.rst``, ``top_placement.rst``, ``tile_closure.rst``, ``top_clock_tree.rst``, ``top_routing.rst``, ``top_eco_cells.rst``, ``top_eco_clock.rst``, ``top_run_d.rst`` and ``top_run_e.rst``.

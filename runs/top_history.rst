@@ -223,4 +223,12 @@ Run D, run C's fixes
 Run D rebuilt the top in run C's clone with the global route's buffer removal off, clock gate clones grouped by strip, and a cell ECO that takes sign-off's own hold endpoints of both modes and flat timing's, chains hold buffers by the size of the miss and puts repeaters on long setup wires (``top_run_d.rst``).
 Sign-off's slack, clocks and electrical checks meet hold (+2.4 ps at FF) and clock pin slew (45.9 ps at TT), and flat timing meets hold in both modes.
 Setup is -42.8 ps at SS on 5 endpoints (the combiner's final sum and the output gate's enable), which met at the global route and lost about 77 ps to routing, and 7 pins miss their slew at SS.
-The whole sign-off run has not been made on run D.
+Its whole sign-off run (``top_signoff_d.txt``) ended SIGNOFF OPEN with 27 checks passed, routing, LVS and DRC among them, and only slack and electrical open on their pending rows.
+
+Run E, the clock ECO
+--------------------
+
+Run D's setup misses all launched on one branch of the north strip that reached its flops 77 to 88 ps after the mean of the top's flops: the tree builder had padded it with its delay stages before the tree step's long-wire repair put two buffers on it, and the gate balance only delays early gates (``top_eco_clock.rst``).
+Taking such stages out at the tree (trial T) lost setup and hold at the global route, because the gates below a removed stage are clocked earlier too.
+The finishing stage now starts with a clock ECO that takes out only stages on the launch side of a failing setup path, keeps every flop below at or after the mean, and checks the setup captured below, gate enables included.
+Run E made that finishing stage again from run D's routed database (``top_run_e.rst``): setup -26.9 ps at SS on 2 endpoints (the output gate's enable from holding 4's due flag), hold +2.4 ps at FF, and 1 slew miss, the partial-sum wire into ``partial[150]``, whose slew repeater the ECO's setup rule left out.
