@@ -9,6 +9,7 @@ Build
 
 * Checkout: a clone of the repository at ``69ab82b``, whose build folder is a copy of run D's (``cp -al``, with the top's logs, reports, objects and finishing results copied in full so that nothing written in run E reaches run D's files).
   Every stamp but the finishing stage's was checked unchanged before the run, and ``make top-final`` rebuilt that stage alone, from run D's ``5_route.odb``, in 2 h 30 min.
+  The second clone let run D's whole sign-off run read run D's files while run E was built; because its build folder is a linked copy made by hand, run E is not a closing build in the sense of the release (a build folder that started empty, or stages resumed by their stamps in the same checkout). Run D's own clone gives the same finishing stage by ``make top-final`` there, which has not been run.
 * Changes against run D's finishing stage (``fc06245``):
 
   - the clock ECO (``flow/top/eco_clock.tcl`` chooses, the cell ECO's repair step takes the stages out and routes the changed nets), ``d5c6ffa``;
@@ -52,3 +53,15 @@ clock checks                  pass                                pass
 
 The two endpoints left are the output gate and its clone (``sequencer/out_gate/gate`` and ``gate_clone272``, ENA), from holding 4's ``due_stay[0]`` through the OR tree of the eight holdings' flags: 703 ps of data path across the north strip into a gate clocked 184 ps before the launching flop.
 The one slew miss is ``combiner/sum/partial[150]/D``.
+
+The whole run (53 min) ended SIGNOFF OPEN with 27 checks passed (routing, LVS, DRC on 217 of 1,083 windows, equivalence, gatesim, mutants at 27 of 30 and 16 of 20, power at 110.1 mW, IR at 1.57%), and slack and electrical open on their pending rows (``top_signoff_e.txt``).
+
+Project checks
+--------------
+
+In the same clone at ``69ab82b``, on run E's final netlists:
+
+* ``make gatesim``: 10 of 10 scan chains return their pattern (47,382 flops), the four-state reset leaves no control output unknown at either level, and the self-test's damaged cases fail as expected.
+* ``make power``: idle 9.9% and half rate 54.0% of full load (limits 15% and 55%, budgets 8% and 54%), full load 167.9 mW of standard cells (top 26.6 mW, tiles 141.3 mW).
+* ``make flat-timing`` with the whole run's SPEFs (``top_flat_timing_e.txt``): hold met in both modes at both corners (worst +0.55 ps at fast, inside the tiles); func setup at slow -26.95 ps on the sign-off paths, and -0.58 ps on ``scan_in[1]`` into tile 1's scan input, a max-delay path through the cell ECO's chain of four hold buffers, which sign-off with the tile's view reads as met. That flat miss is new in run E: the chain grew from three buffers to four with the raised chain limit.
+* ``make level-metrics``: the top's flops at 597 to 682 ps at SS (mean 628 ps; run C 616 to 691, mean 647), gating 96.82%, SLVT 2.19% of cells, utilization 29.3%.

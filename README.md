@@ -15,6 +15,7 @@ The top is not: its whole run (`runs/top_signoff_c.txt`) leaves setup at SS, hol
 Routing, LVS and DRC of the top are clean in run C.
 Its hand-off (`make handoff` in the same clone: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and constraints of both levels, with the power report and one SAIF per mode) carries the shift constraints of `7d6e8a5`; the corrected `rst_n` budget in shift came after, at `32d3e35`.
 The commits after `7d6e8a5` change the flow for the next top build (see below), so a `make signoff` at a later commit no longer gives release 1.0's figures.
+The latest top build is run E (see Closed and open): SIGNOFF OPEN, with setup -26.9 ps at SS on 2 endpoints and one slew miss left.
 
 ## Targets and results
 
@@ -65,7 +66,7 @@ The SRAM has a typical-only view (derated 10%), so its paths are estimates.
 
 Closed: the tile's whole and release runs (SIGNOFF PASS), and on the top the bench on the RTL and the final netlist, equivalence, the RTL check, coverage, mutants, crossings, constraints, corners, placement, grid, macros, parasitics, power, IR, routing, LVS and DRC among run C's passing checks, with the project's own scan shift, four-state reset, power ratio and level checks on run C's final netlists.
 
-Open in run C's whole run (`signoff/pending` now carries run D's figures for the setup and slew rows, and run D met the other two):
+Open in run C's whole run (`signoff/pending` now carries run E's figures for the setup and slew rows, and runs D and E met the other two):
 
 - setup -67.0 ps at SS on 9 endpoints, all behind one 280 um wire from holding 4's due flag, whose repeater the global route's setup repair removed;
 - hold -1.7 ps at FF in func and -4.0 ps in shift, each on a port path (`smp_data[189]`, `scan_in[0]`), and flat timing's hold on the smp_data ports (-10.9 ps at fast);
@@ -74,13 +75,32 @@ Open in run C's whole run (`signoff/pending` now carries run D's figures for the
 
 Run C's whole run ended SIGNOFF FAIL rather than OPEN for two reasons, both corrected at `32d3e35` after it: the pending rows for routing, LVS and DRC stood for misses that run C no longer has, and the shift constraints gave `rst_n` functional exceptions that match no path in shift mode, where its synchronizer takes scan inputs (`exceptions` and `sdc` failed on them). The top's release run on run C's databases with the corrected constraints and pending list (`runs/top_signoff_release_c.txt`) passes exceptions, sdc, routing, LVS and DRC, and fails on the open items above and on the record, whose exception count the corrected constraints took from 18 to 16 (renewed since by `signoff run --only exceptions --record`).
 
-Run D, after release 1.0, rebuilt the top in run C's clone with the fixes that run C's record called for: the global route's setup repair removes no buffer, clock gate clones are grouped by column and by strip, and the finishing stage's cell ECO takes hold endpoints from sign-off's own constraints of both modes and from flat timing and puts repeaters on long wires of setup paths ([Run D](runs/top_run_d.rst)).
-Only sign-off's slack, clocks and electrical checks have run on it (`runs/top_signoff_d_partial.txt`): hold is met (+2.4 ps at FF) and so is clock pin slew (45.9 ps at TT), so their pending rows are gone; setup is -42.8 ps at SS on 5 endpoints (the combiner's final sum and the output gate's enable) and 7 pins miss their slew at SS.
-On its final netlists flat timing meets hold in both modes at both corners (`runs/top_flat_timing_d.txt`) and `make gatesim` passes (10 of 10 scan chains, four-state reset at both levels, self-test). Its whole sign-off run and the other project checks are still to be made, so the targets above stay those of run C.
+Runs D and E came after release 1.0, on the same RTL and tile.
+Run D rebuilt the top in run C's clone with the fixes that run C's record called for: the global route's setup repair removes no buffer, clock gate clones are grouped by column and by strip, and the finishing stage's cell ECO takes hold endpoints from sign-off's own constraints of both modes and from flat timing and puts repeaters on long wires of setup paths ([Run D](runs/top_run_d.rst)).
+Its whole sign-off run (`runs/top_signoff_d.txt`) ends SIGNOFF OPEN with 27 checks passed, routing, LVS and DRC among them; only setup (-42.8 ps at SS on 5 endpoints) and slew (7 pins at SS) stay open.
+Run E made run D's finishing stage again with a clock ECO, which takes the tree builder's delay stages out ahead of the late north-strip branch that launched run D's misses, and with slew repeaters in the cell ECO ([Run E](runs/top_run_e.rst), [Clock ECO](runs/top_eco_clock.rst)).
+Its whole sign-off run (`runs/top_signoff_e.txt`) ends SIGNOFF OPEN the same way, 27 checks passed, with the two pending rows as the only open items; the table below gives its figures and those of the project's checks on its netlists.
+Run E was built by `make top-final` in a second clone whose build folder is a hand-made linked copy of run D's, so it is not a closing build, and the targets above stay release 1.0's.
+
+| target | limit | run E | run |
+|---|---|---|---|
+| top setup after routing | met | -26.9 ps at SS on 2 endpoints (TNS -53.4 ps): holding 4's due flag through the OR tree into the sequencer's output gate enable (miss; run D -42.8 ps on 5) | run E's whole run |
+| top hold after routing | met | +2.4 ps at FF, both modes | same |
+| top slew after routing | 200 ps | 1 pin at each corner: `combiner/sum/partial[150]/D`, 234.9 ps at SS (miss; run D 7 pins at SS) | same |
+| top clock checks | met | pass (clock pin slew, skew 93.3 ps, port skew 39.7 ps within 44.4 ps) | same |
+| top LVS, DRC, routing, equivalence | clean | pass: 0 DRC violations in 217 of 1,083 windows | same |
+| top IR drop | 2% | 1.57% | same |
+| mutants, top's draw | 26 of 30, 14 of 20 in control | 27 of 30, 16 of 20 | same |
+| top power at the workload (sign-off, typical) | | 110.1 mW | same |
+| flat timing across the hierarchy | met | func slow: setup -26.95 ps (the sign-off paths) and -0.58 ps on `scan_in[1]` into tile 1's scan input, a max-delay path through the cell ECO's four hold buffers that sign-off reads as met with the tile's view (miss); hold met in both modes at both corners (worst +0.55 ps at fast, inside the tiles) | `make flat-timing` on run E's final netlists with its whole run's SPEFs (`runs/top_flat_timing_e.txt`) |
+| scan shift, every chain; four-state reset | every chain; no control output unknown | 10 of 10 chains (47,382 flops); no unknown output at either level | `make gatesim` on run E's final netlists |
+| idle and half-rate power | at most 15% and 55% of full load | 9.9% (budget 8%) and 54.0% (budget 54%); full load 167.9 mW of standard cells | `make power` on run E's final netlists |
+| top clock arrival at the flops | | 597 to 682 ps at SS (mean 628), 359 to 410 ps at FF; tile clock pins at 226 to 236 ps at SS | `make level-metrics` on run E's final databases |
+| flop gating, SLVT share, utilization | as the plan, at most 28% SLVT | top 96.82%, 2.19% of cells, 29.3% | same |
 
 Known weaknesses, each described in the [Top-level run history](runs/top_history.rst) or the run C record:
 
-- the north-strip window still packs the register block, the combiner's master rows and the through-buses of holdings 6 and 7: detailed routing left its violations there (142 in run C, 47 in run D), and only the cell ECO's reroute cleared them;
+- the north-strip window still packs the register block, the combiner's master rows and the through-buses of holdings 6 and 7: detailed routing left its violations there (142 in run C, 47 in run D), and only the ECOs' reroutes cleared them;
 - the power ratios: idle is 9.8% against the plan's budget of 8% (the floor is the tiles' clocks and the top's clock tree), and half rate sits at the budget of 54.0%;
 - the port paths' hold depends on where the constraints' mean clock arrival falls: flat timing, which sees the tiles' flops, reads the smp_data ports 9 to 23 ps worse than sign-off does with the tiles' views;
 - both levels are over the requirements' cell estimates, and sign-off's size check reads the ceiling as its plan;
@@ -101,7 +121,7 @@ The project needs the machine's installed tools: OpenROAD-flow-scripts in `$FLOW
 | `make tile-final` | tile clock tree, routing, fill, final database, SPEF and GDS |
 | `make top-views` | tile abstract (LEF and Liberty per corner, one corner a session) from the final tile |
 | `make top-place` | top synthesized, floorplanned and placed (`build/mld_top/placed.odb`) |
-| `make top-final` | top clock tree, routing, fill, the finishing stage's threshold voltage ECO and cell ECO on the routed database, final database, SPEF and GDS with the tile merged |
+| `make top-final` | top clock tree, routing, fill, the finishing stage's clock ECO, threshold voltage ECO and cell ECO on the routed database, final database, SPEF and GDS with the tile merged |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels under `build/handoff/`, with the power check's activity files of the same netlists (release 1.0: made from run C in its clone) |
 | `make signoff` | both levels to GDS, the whole sign-off run of each, and the project's own checks |
 | `make gatesim` | scan shift through every chain and the four-state reset check, on the final netlists |
