@@ -65,3 +65,4 @@ In the same clone at ``69ab82b``, on run E's final netlists:
 * ``make power``: idle 9.9% and half rate 54.0% of full load (limits 15% and 55%, budgets 8% and 54%), full load 167.9 mW of standard cells (top 26.6 mW, tiles 141.3 mW).
 * ``make flat-timing`` with the whole run's SPEFs (``top_flat_timing_e.txt``): hold met in both modes at both corners (worst +0.55 ps at fast, inside the tiles); func setup at slow -26.95 ps on the sign-off paths, and -0.58 ps on ``scan_in[1]`` into tile 1's scan input, a max-delay path through the cell ECO's chain of four hold buffers, which sign-off with the tile's view reads as met. That flat miss is new in run E: the chain grew from three buffers to four with the raised chain limit.
 * ``make level-metrics``: the top's flops at 597 to 682 ps at SS (mean 628 ps; run C 616 to 691, mean 647), gating 96.82%, SLVT 2.19% of cells, utilization 29.3%.
+* ``make power-selftest reports-selftest handoff``: both self-tests pass (every damaged input stops its run), and the hand-off views of run E's databases were written (``build/handoff``, not committed).
