@@ -561,7 +561,7 @@ set slew_limit [eco_cells_env ECO_CELLS_SLEW_PS ""]
 set slew_count 0
 if {$slew_limit ne ""} {
   set slew_count [eco_split_nets SIGNAL $slew_limit [eco_cells_env ECO_CELLS_SLEW_BUFFER $repeater] {} eco_cells_slew 0.5 \
-    [eco_cells_env ECO_CELLS_SLEW_SETUP_PS 10.0]]
+    [eco_cells_env ECO_CELLS_SLEW_SETUP_PS 10.0] [eco_cells_env ECO_CELLS_SLEW_FORCE_PS ""]]
 }
 
 # Clock leaf splits. The gates' delay stages and the trunk's nets keep their
@@ -573,16 +573,39 @@ if {$clock_slew ne ""} {
     [eco_cells_env ECO_CELLS_CLOCK_KEEP_NETS "$::env(ECO_CLOCK_KEEP_NETS) delaynet_* *clk_trunk*"]
 }
 
-# Clock delay stages to take out (ECO_CELLS_CLOCK_REMOVE, the list that
-# flow/top/eco_clock.tcl wrote): each stage's loads move to the net that
-# drives it, and the stage and its output net go.
+# Clock changes (ECO_CELLS_CLOCK_REMOVE, the list that
+# flow/top/eco_clock.tcl wrote). A delay stage to take out: its loads move
+# to the net that drives it, and the stage and its output net go. A gate
+# to delay: a chain of GATE_DELAY_CELL in front of its clock pin, beside
+# it, as the flow's own stages in front of gates.
 set removed_count 0
+set delay_count 0
 set remove_file [eco_cells_env ECO_CELLS_CLOCK_REMOVE ""]
 if {$remove_file ne ""} {
   set stream [open $remove_file r]
   foreach line [split [read $stream] "\n"] {
     set line [string trim $line]
     if {$line eq "" || [string index $line 0] eq "#"} {
+      continue
+    }
+    if {[lindex $line 0] eq "delay"} {
+      lassign $line - name stages
+      set gate [$block findInst $name]
+      if {$gate eq "NULL" || ![string match ICG* [[$gate getMaster] getName]]} {
+        error "eco cells: clock gate $name from $remove_file not found"
+      }
+      set target [sta::find_pin $name/CLK]
+      lassign [[$gate findITerm CLK] getAvgXY] ok x y
+      for {set link 0} {$link < $stages} {incr link} {
+        incr delay_count
+        insert_buffer -buffer_cell $::env(GATE_DELAY_CELL) -net [get_nets -of_objects $target] \
+          -load_pins [list $target] -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+          -buffer_name eco_clkdelay_$delay_count -net_name eco_clkdelaynet_$delay_count
+        [[sta::sta_to_db_pin $target] getNet] setSigType CLOCK
+        set target [eco_driver_input $target]
+      }
+      [[sta::sta_to_db_pin $target] getNet] setSigType CLOCK
+      puts "eco cells: $stages delay stages in front of $name"
       continue
     }
     set name [lindex $line 0]
@@ -726,6 +749,47 @@ if {$reroute_file ne "" && [file exists $reroute_file]} {
   close $stream
 }
 
+# Nets of the router's markers on the input database (ECO_CELLS_REROUTE_MARKERS,
+# the routing step's report), routed again from new guides. Run F's routing
+# left 268 markers on 157 nets in the north-strip window, and the ECO's
+# rounds, which start from those wires, kept 206.
+set marker_count 0
+set marker_file [eco_cells_env ECO_CELLS_REROUTE_MARKERS ""]
+if {$marker_file ne ""} {
+  set stream [open $marker_file r]
+  foreach line [split [read $stream] "\n"] {
+    if {![regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      continue
+    }
+    foreach source $sources {
+      if {![string match net:* $source]} {
+        continue
+      }
+      # The report may escape brackets as the DEF does
+      set net_name [string range $source 4 end]
+      set net [$block findNet $net_name]
+      if {$net eq "NULL"} {
+        set net_name [string map {\\ ""} $net_name]
+        set net [$block findNet $net_name]
+      }
+      if {$net eq "NULL"} {
+        # An earlier step of the stage may have taken the net out
+        puts "eco cells: marker net $net_name from $marker_file is gone"
+        continue
+      }
+      if {[$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set net_name [$net getName]
+      if {![dict exists $reroute $net_name]} {
+        dict set reroute $net_name marker
+        incr marker_count
+      }
+    }
+  }
+  close $stream
+}
+
 if {[dict size $reroute] > $reroute_limit} {
   error "eco cells: [dict size $reroute] nets to route again, more than $reroute_limit"
 }
@@ -736,7 +800,7 @@ dict for {net_name kind} $reroute {
   }
 }
 puts "eco cells: [dict size $reroute] nets to route again: $changed_count changed, $split_count split on a pin,\
- $blocked_count over a new cell, $named_count named by the router"
+ $blocked_count over a new cell, $named_count named by the router, $marker_count on the router's markers"
 
 log_cmd global_route -end_incremental -allow_congestion
 global_connect
@@ -747,7 +811,10 @@ if {[eco_cells_env ECO_CELLS_DRY 0]} {
 }
 
 set_thread_count $::env(NUM_CORES)
-set droute_args [list -output_drc $eco_drc_file -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
+# The router's rounds after the eighth rip up only around its markers, up
+# to the seventeenth, which rips up every net again (ECO_CELLS_ROUTE_END_ITERATION).
+set droute_args [list -output_drc $eco_drc_file \
+  -droute_end_iter [eco_cells_env ECO_CELLS_ROUTE_END_ITERATION $::env(DETAILED_ROUTE_END_ITERATION)] -verbose 1]
 log_cmd detailed_route {*}$droute_args
 set antenna_rounds 0
 while {[check_antennas] && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
@@ -777,9 +844,11 @@ puts $stream "nets_changed $changed_count"
 puts $stream "nets_split_on_pin $split_count"
 puts $stream "nets_over_new_cell $blocked_count"
 puts $stream "nets_named_by_router $named_count"
+puts $stream "nets_on_markers $marker_count"
+puts $stream "clock_delay_stages $delay_count"
 puts $stream "router_violations $violations"
 puts $stream "antenna_rounds $antenna_rounds"
 puts $stream "antenna_nets $antenna_nets"
 close $stream
 puts "eco cells: $hold_count hold buffers, $repeat_count repeaters, $slew_count slew repeaters, $clock_count clock buffers,\
- $removed_count clock stages taken out, $violations router violations"
+ $removed_count clock stages taken out, $delay_count clock delay stages added, $violations router violations"

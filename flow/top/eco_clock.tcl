@@ -25,11 +25,30 @@
 # at the fast corner too, and the cell ECO after the threshold voltage ECO
 # repairs them from a fresh extraction, as it does every hold miss.
 #
+# A path that no stage taken out can meet gets delay stages in front of
+# the clock gate nearest its capture register instead (ECO_CLOCK_DELAY_STAGES
+# at most, GATE_DELAY_CELL at GATE_DELAY_PS each, the stages that the flow
+# already puts in front of gates). Run F's worst path launched at 772 ps
+# behind two clock net repair buffers and captured at 495 ps, below a gate
+# clone of the partial sums that the tree had clocked 93 ps before the
+# mean, and the late branch had no builder stage to take out. A gate is
+# delayed only if
+#  - every setup path launched below it to a register outside it keeps
+#    ECO_CLOCK_ROOM_PS beyond the added delay,
+#  - no register below it is a port register (sign-off holds their skew to
+#    the port budgets) and no hardened block's clock pin lies below it,
+#  - the hold paths captured below it from outside keep no worse than
+#    -ECO_CLOCK_HOLD_PS after the added delay at the fast corner (taken
+#    as ECO_CLOCK_FAST_RATIO of the slow corner's), which the cell ECO's
+#    hold chains repair.
+#
 # The session writes no database (the extractor reorders the wires of the
-# database that it reads). It writes ECO_CLOCK_LIST, one stage a line:
-# instance, delay (ps), flops below, their earliest arrival (ps), the
-# mean (ps). The cell ECO's repair step (ECO_CELLS_CLOCK_REMOVE) takes the
-# stages out and routes the changed nets.
+# database that it reads). It writes ECO_CLOCK_LIST, one change a line:
+# a stage to take out as instance, delay (ps), flops below, their earliest
+# arrival (ps), the mean (ps); a gate to delay as the word delay, the gate,
+# stages, delay (ps), flops below, setup room of the paths they launch
+# (ps). The cell ECO's repair step (ECO_CELLS_CLOCK_REMOVE) makes the
+# changes and routes the changed nets.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(TOP_FLOW)/eco_procs.tcl
@@ -46,6 +65,10 @@ set room [eco_clock_env ECO_CLOCK_ROOM_PS 20.0]
 set max_flops [eco_clock_env ECO_CLOCK_MAX_FLOPS 200]
 set max_paths [eco_clock_env ECO_CLOCK_PATHS 50]
 set pattern [eco_clock_env ECO_CLOCK_DELAY_PATTERN delaybuf_*]
+set delay_stages_max [eco_clock_env ECO_CLOCK_DELAY_STAGES 0]
+set stage_ps [eco_clock_env GATE_DELAY_PS 18.0]
+set hold_floor [expr {-[eco_clock_env ECO_CLOCK_HOLD_PS 40.0]}]
+set fast_ratio [eco_clock_env ECO_CLOCK_FAST_RATIO 0.65]
 set list_file $::env(ECO_CLOCK_LIST)
 file delete -force $list_file
 
@@ -226,6 +249,111 @@ proc eco_clock_shift {chain} {
   return $shift
 }
 
+# Delay added in front of gates: gate name -> delay (ps)
+set delayed [dict create]
+proc eco_clock_added {chain} {
+  set added 0.0
+  foreach inst $chain {
+    if {[dict exists $::delayed [$inst getName]]} {
+      set added [expr {$added + [dict get $::delayed [$inst getName]]}]
+    }
+  }
+  return $added
+}
+
+# Port registers: the registers that a data input reaches or that reach a
+# data output, with no register between. The clocks and the scan ports are
+# not data ports: the scan enable reaches every scan flop, and the shift
+# mode's port skew limit (0.5 ns) is more than ECO_CLOCK_DELAY_STAGES can add.
+set port_registers [dict create]
+set data_inputs {}
+foreach port [all_inputs] {
+  set name [get_full_name $port]
+  if {$name ni {clk reg_clk scan_en} && ![string match scan_in* $name]} {
+    lappend data_inputs $port
+  }
+}
+set data_outputs {}
+foreach port [all_outputs] {
+  if {![string match scan_out* [get_full_name $port]]} {
+    lappend data_outputs $port
+  }
+}
+set port_pins {}
+foreach path_end [find_timing_paths -from $data_inputs -path_delay max -corner slow \
+    -group_path_count 100000 -endpoint_path_count 1] {
+  lappend port_pins [get_property $path_end endpoint]
+}
+foreach port $data_outputs {
+  foreach path_end [find_timing_paths -to $port -path_delay max -corner slow \
+      -group_path_count 1000 -endpoint_path_count 1000 -unique_paths_to_endpoint] {
+    lappend port_pins [get_property $path_end startpoint]
+  }
+}
+foreach pin $port_pins {
+  if {[$pin is_top_level_port]} {
+    continue
+  }
+  dict set port_registers [sta::sta_to_db_inst [$pin instance]] 1
+}
+puts "eco clock: [dict size $port_registers] port registers"
+unset port_pins
+
+# Worst setup slack (ps) of the paths launched below a gate into registers
+# outside it, and worst hold slack (ps) at the fast corner of the paths
+# captured below it from outside
+proc eco_clock_gate_room {flops} {
+  set inside [dict create]
+  set clocks {}
+  set ins {}
+  foreach flop $flops {
+    dict set inside $flop 1
+    lappend clocks [sta::find_pin [$flop getName]/CLK]
+    foreach name {D SI SE} {
+      set pin [sta::find_pin [$flop getName]/$name]
+      if {$pin ne "" && $pin ne "NULL"} {
+        lappend ins $pin
+      }
+    }
+  }
+  set out 1e30
+  foreach path_end [find_timing_paths -from $clocks -path_delay max -corner slow \
+      -group_path_count 5000 -endpoint_path_count 1 -sort_by_slack] {
+    set end_inst [eco_clock_pin_inst [get_property $path_end endpoint]]
+    if {$end_inst ne "NULL" && [dict exists $inside $end_inst]} {
+      continue
+    }
+    set out [get_property $path_end slack]
+    break
+  }
+  # A path launched below the same gate keeps its hold slack
+  set hold 1e30
+  foreach path_end [find_timing_paths -to $ins -path_delay min -corner fast \
+      -group_path_count 5000 -endpoint_path_count 20 -sort_by_slack] {
+    set start_inst [eco_clock_pin_inst [get_property $path_end startpoint]]
+    if {$start_inst ne "NULL" && [dict exists $inside $start_inst]} {
+      continue
+    }
+    set hold [get_property $path_end slack]
+    break
+  }
+  return [list $out $hold]
+}
+
+# The gate nearest a capture register on its clock path, or NULL; a gate
+# whose enable is the endpoint is its own
+proc eco_clock_capture_gate {capture capture_chain} {
+  if {[eco_clock_is_gate $capture]} {
+    return $capture
+  }
+  foreach inst $capture_chain {
+    if {[eco_clock_is_gate $inst]} {
+      return $inst
+    }
+  }
+  return NULL
+}
+
 set lines {}
 set unmet 0
 foreach record $records {
@@ -236,7 +364,11 @@ foreach record $records {
   }
   set launch_chain [eco_clock_chain $launch CLK]
   set capture_chain [eco_clock_chain $capture CLK]
-  set predicted [expr {$slack + [eco_clock_shift $launch_chain] - [eco_clock_shift $capture_chain]}]
+  if {[eco_clock_is_gate $capture]} {
+    set capture_chain [linsert $capture_chain 0 $capture]
+  }
+  set predicted [expr {$slack + [eco_clock_shift $launch_chain] - [eco_clock_shift $capture_chain]
+                       + [eco_clock_added $capture_chain] - [eco_clock_added $launch_chain]}]
   if {$predicted >= $margin} {
     continue
   }
@@ -277,6 +409,46 @@ foreach record $records {
       break
     }
   }
+  set gate [eco_clock_capture_gate $capture $capture_chain]
+  if {$predicted < $margin && $delay_stages_max > 0 && $gate ne "NULL" && $gate ni $launch_chain} {
+    set gate_name [$gate getName]
+    lassign [eco_clock_below $gate] flops gates blocks
+    set ports {}
+    foreach flop $flops {
+      if {[dict exists $port_registers $flop]} {
+        lappend ports [$flop getName]
+      }
+    }
+    set already [expr {[dict exists $delayed $gate_name] ? [dict get $delayed $gate_name] : 0.0}]
+    set have [expr {int(round($already / $stage_ps))}]
+    if {[llength $blocks] || [llength $ports]} {
+      puts "eco clock: $gate_name kept: [llength $blocks] hardened blocks and [llength $ports] port registers\
+ below it [lrange $ports 0 2]"
+    } elseif {$have < $delay_stages_max} {
+      lassign [eco_clock_gate_room $flops] out hold
+      # The slacks were read before any change: the delay already added here
+      # is taken off them.
+      set out_left [expr {$out - $already - $room}]
+      set hold_left [expr {$hold - $fast_ratio * $already - $hold_floor}]
+      set want [expr {int(ceil(($margin - $predicted) / $stage_ps))}]
+      set fit [expr {min($delay_stages_max - $have, int(floor($out_left / $stage_ps)),
+                         int(floor($hold_left / ($fast_ratio * $stage_ps))))}]
+      set stages [expr {min($want, $fit)}]
+      if {$stages < 1} {
+        puts [format "eco clock: %s kept: setup out of its flops %.1f ps, hold into them %.1f ps" \
+          $gate_name [expr {$out - $already}] [expr {$hold - $fast_ratio * $already}]]
+      } else {
+        set add [expr {$stages * $stage_ps}]
+        dict set delayed $gate_name [expr {$already + $add}]
+        set predicted [expr {$predicted + $add}]
+        lappend lines [format "delay %s %d %.1f %d %.1f" $gate_name $stages $add [llength $flops] \
+          [expr {$out - $already}]]
+        puts [format "eco clock: %d delay stages before %s (%.1f ps, %d flops below, setup out of them %.1f ps,\
+ hold into them %.1f ps): %s -> %s predicted %.1f ps" $stages $gate_name $add [llength $flops] \
+          [expr {$out - $already}] [expr {$hold - $fast_ratio * $already}] $start $end $predicted]
+      }
+    }
+  }
   if {$predicted < $margin} {
     incr unmet
     puts [format "eco clock: %s -> %s (%.1f ps): no further stage to take out, predicted %.1f ps" \
@@ -285,9 +457,11 @@ foreach record $records {
 }
 
 set stream [open $list_file w]
-puts $stream "# Clock delay stages to take out (flow/top/eco_clock.tcl): instance, delay ps, flops below, earliest arrival ps, mean ps"
+puts $stream "# Clock changes (flow/top/eco_clock.tcl). A stage to take out: instance, delay ps, flops below,\
+ earliest arrival ps, mean ps. A gate to delay: delay, gate, stages, delay ps, flops below, setup room ps"
 if {[llength $lines]} {
   puts $stream [join $lines "\n"]
 }
 close $stream
-puts "eco clock: [dict size $removed] delay stages to take out, $unmet paths left below $margin ps"
+puts "eco clock: [dict size $removed] delay stages to take out, [dict size $delayed] gates to delay,\
+ $unmet paths left below $margin ps"

@@ -58,9 +58,13 @@ proc eco_net_signature {net} {
 # fraction of the way from its driver to their centre, which shortens the
 # wire to them however many they are, and only where every far load keeps
 # setup_room (ps) of setup slack for the buffer's delay (it adds to the
-# fast corner's paths, which hold can take). Nets are chosen before any
+# fast corner's paths, which hold can take). A net whose worst edge is at
+# least force_ps (empty for none) is split whatever its setup slack: on
+# such a wire the far loads' own delay grows with the edge by more than a
+# buffer costs (run F: combiner/_3924_ at 656 ps, left alone at 2.4 ps of
+# setup slack, came to sign-off at 659 ps). Nets are chosen before any
 # buffer goes in. Returns the number of nets split.
-proc eco_split_nets {sig_type limit_ps buffer_cell keep_patterns prefix fraction setup_room} {
+proc eco_split_nets {sig_type limit_ps buffer_cell keep_patterns prefix fraction setup_room {force_ps ""}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set single {}
@@ -121,7 +125,7 @@ proc eco_split_nets {sig_type limit_ps buffer_cell keep_patterns prefix fraction
       set x [expr {$dx + ($x - $dx) * $fraction}]
       set y [expr {$dy + ($y - $dy) * $fraction}]
     }
-    if {$low_setup ne ""} {
+    if {$low_setup ne "" && ($force_ps eq "" || $worst < $force_ps)} {
       puts "eco: [get_full_name $net] ([format %.0f $worst] ps) left alone: setup slack of $low_setup"
       continue
     }

@@ -112,7 +112,8 @@ STAMP_SETTINGS_top-final = vt_rounds=$(ECO_VT_ROUNDS) eco_cells=$(ECO_CELLS) att
   clock_slew=$(ECO_CELLS_CLOCK_SLEW_PS) repeaters=$(ECO_CELLS_REPEATERS) hold_ps=$(ECO_CELLS_HOLD_PS) \
   hold_endpoints=$(ECO_CELLS_HOLD_BUFFERS) hold_chain=$(ECO_CELLS_HOLD_CHAIN) reroute=$(ECO_CELLS_MAX_REROUTE) slew=$(ECO_CELLS_SLEW_PS) slew_buffer=$(ECO_CELLS_SLEW_BUFFER) \
   eco_clock=$(ECO_CLOCK) clock_setup=$(ECO_CLOCK_SETUP_PS) clock_room=$(ECO_CLOCK_ROOM_PS) \
-  clock_flops=$(ECO_CLOCK_MAX_FLOPS)
+  clock_flops=$(ECO_CLOCK_MAX_FLOPS) clock_delay_stages=$(ECO_CLOCK_DELAY_STAGES) clock_hold=$(ECO_CLOCK_HOLD_PS) \
+  slew_force=$(ECO_CELLS_SLEW_FORCE_PS) route_rounds=$(ECO_CELLS_ROUTE_END_ITERATION) marker_nets=$(ECO_CELLS_MARKER_NETS)
 $(call stamp,top-cts): $(TILE_VIEW_FILES)
 $(call stamp,top-final): $(TILE_RESULTS)/6_final.gds
 
@@ -151,11 +152,22 @@ ECO_CLOCK_SETUP_PS ?= 5.0
 ECO_CLOCK_ROOM_PS ?= 20.0
 # No stage with more flops than this below it is taken out
 ECO_CLOCK_MAX_FLOPS ?= 200
+# Delay stages at most in front of a capture's clock gate, where no stage
+# can be taken out on the launch side (0 turns them off). Run F's worst
+# setup path (-118.9 ps on the routed extraction) launched behind two
+# clock net repair buffers at 772 ps into a partial-sum gate clone clocked
+# at 495 ps, 93 ps before the mean.
+ECO_CLOCK_DELAY_STAGES ?= 8
+# Hold slack (ps, below zero) that the paths captured below a delayed gate
+# from outside may come to at the fast corner, for the cell ECO's hold
+# chains to repair (eight BUFx2 add about 93 ps there)
+ECO_CLOCK_HOLD_PS ?= 80.0
 TOP_ECO_CLOCK_LIST = $(TOP_RESULTS)/6_1_eco_clock.txt
 TOP_ECO_CLOCK_SPEF = $(TOP_WORK)/objects/asap7/mld_top/base/eco_clock.spef
 TOP_ECO_CLOCK_REPAIR = $(TOP_ORFS) DONT_USE_CELLS="$(DONT_USE_BASE)" ECO_CELLS_NAME=6_1_eco_clock \
   ECO_CELLS_INPUT=6_1_fill_unrepaired.odb ECO_CELLS_SPEF=$(TOP_ECO_CLOCK_SPEF) \
   ECO_CELLS_HOLD_PS=-1000 ECO_CELLS_REPEATERS=0 ECO_CELLS_CLOCK_REMOVE=$(TOP_ECO_CLOCK_LIST) \
+  ECO_CELLS_ROUTE_END_ITERATION=$(ECO_CELLS_ROUTE_END_ITERATION) \
   ECO_CELLS_REROUTE=$(TOP_RESULTS)/6_1_eco_clock_reroute.txt RUN_SCRIPT=$(CURDIR)/flow/top/eco_cells.tcl
 # The threshold voltage ECO's input
 TOP_ECO_VT_INPUT = $(if $(filter 1,$(ECO_CLOCK)),6_1_eco_clock.odb,6_1_fill_unrepaired.odb)
@@ -183,16 +195,31 @@ ECO_CELLS_HOLD_PS ?= 3.0
 # one's chain. The clock ECO moves the launches below its stages ahead, so
 # their short paths need more than run D's 45 endpoints.
 ECO_CELLS_HOLD_BUFFERS ?= 250
-ECO_CELLS_HOLD_CHAIN ?= 4
+# Run F's holdings' capture registers, below the late north-strip branch,
+# missed by up to 76 ps with over 500 ps of setup slack, and chains of four
+# left -23 ps; the setup room rule still shortens a chain where setup lacks room.
+ECO_CELLS_HOLD_CHAIN ?= 8
 # Signal nets with a load over this edge (ps) at the slow corner get a
 # repeater of ECO_CELLS_SLEW_BUFFER. Sign-off allows 200 ps; the ECO's
 # extraction read run D's worst pins as sign-off did (239 ps), and a dry
 # run at 185 ps chose 26 nets, most of them in the north-strip window.
 ECO_CELLS_SLEW_PS ?= 195
 ECO_CELLS_SLEW_BUFFER ?= BUFx4f_ASAP7_75t_L
+# A net whose loads see twice the limit or more gets its repeater whatever
+# its setup slack (flow/top/eco_procs.tcl, eco_split_nets)
+ECO_CELLS_SLEW_FORCE_PS ?= 400
+# Rounds of the ECO's detailed route. Run F's went 282, 245, 224 and 206
+# over rounds 5 to 8 at about a minute each; rounds 9 to 16 rip up only
+# around the markers, and round 17 rips up every net again.
+ECO_CELLS_ROUTE_END_ITERATION ?= 16
 # Nets that one repair may route again (each hold buffer changes two)
-ECO_CELLS_MAX_REROUTE ?= 1000
+ECO_CELLS_MAX_REROUTE ?= 1500
+# The nets of the routing step's markers are routed again from new guides
+# in the cell ECO (1 turns it on)
+ECO_CELLS_MARKER_NETS ?= 1
 TOP_ECO_CELLS = $(TOP_ORFS) DONT_USE_CELLS="$(DONT_USE_BASE)" ECO_CELLS_CLOCK_SLEW_PS=$(ECO_CELLS_CLOCK_SLEW_PS) \
+  ECO_CELLS_SLEW_FORCE_PS=$(ECO_CELLS_SLEW_FORCE_PS) ECO_CELLS_ROUTE_END_ITERATION=$(ECO_CELLS_ROUTE_END_ITERATION) \
+  ECO_CELLS_REROUTE_MARKERS=$(if $(filter 1,$(ECO_CELLS_MARKER_NETS)),$(TOP_REPORTS)/5_route_drc.rpt) \
   ECO_CELLS_REPEATERS=$(ECO_CELLS_REPEATERS) \
   ECO_CELLS_HOLD_PS=$(ECO_CELLS_HOLD_PS) ECO_CELLS_HOLD_BUFFERS=$(ECO_CELLS_HOLD_BUFFERS) \
   ECO_CELLS_HOLD_CHAIN=$(ECO_CELLS_HOLD_CHAIN) ECO_CELLS_MAX_REROUTE=$(ECO_CELLS_MAX_REROUTE) \
@@ -255,7 +282,8 @@ define top_eco_clock
 	$(TOP_ORFS) DONT_USE_CELLS="$(DONT_USE_BASE)" ECO_CLOCK_INPUT=6_1_fill_unrepaired.odb \
 	  ECO_CLOCK_LIST=$(TOP_ECO_CLOCK_LIST) ECO_CLOCK_SPEF=$(TOP_ECO_CLOCK_SPEF) \
 	  ECO_CLOCK_SETUP_PS=$(ECO_CLOCK_SETUP_PS) ECO_CLOCK_ROOM_PS=$(ECO_CLOCK_ROOM_PS) \
-	  ECO_CLOCK_MAX_FLOPS=$(ECO_CLOCK_MAX_FLOPS) RUN_SCRIPT=$(CURDIR)/flow/top/eco_clock.tcl \
+	  ECO_CLOCK_MAX_FLOPS=$(ECO_CLOCK_MAX_FLOPS) ECO_CLOCK_DELAY_STAGES=$(ECO_CLOCK_DELAY_STAGES) \
+  ECO_CLOCK_HOLD_PS=$(ECO_CLOCK_HOLD_PS) RUN_SCRIPT=$(CURDIR)/flow/top/eco_clock.tcl \
 	  RUN_LOG_NAME_STEM=6_1_eco_clock_choice run
 	grep -q '^eco clock: .* delay stages to take out' $(TOP_LOGS)/6_1_eco_clock_choice.log
 	test -f $(TOP_ECO_CLOCK_LIST)
