@@ -588,13 +588,17 @@ if {$remove_file ne ""} {
     if {$line eq "" || [string index $line 0] eq "#"} {
       continue
     }
-    if {[lindex $line 0] eq "delay"} {
-      lassign $line - name stages
+    # The names are the database's, with its escapes, so the line is split
+    # on white space rather than read as a list.
+    if {[regexp {^delay\s+(\S+)\s+([0-9]+)} $line -> name stages]} {
       set gate [$block findInst $name]
       if {$gate eq "NULL" || ![string match ICG* [[$gate getMaster] getName]]} {
         error "eco cells: clock gate $name from $remove_file not found"
       }
-      set target [sta::find_pin $name/CLK]
+      set target [sta::find_pin [$gate getName]/CLK]
+      if {$target eq "" || $target eq "NULL"} {
+        error "eco cells: no pin $name/CLK"
+      }
       lassign [[$gate findITerm CLK] getAvgXY] ok x y
       for {set link 0} {$link < $stages} {incr link} {
         incr delay_count
@@ -608,7 +612,7 @@ if {$remove_file ne ""} {
       puts "eco cells: $stages delay stages in front of $name"
       continue
     }
-    set name [lindex $line 0]
+    set name [lindex [regexp -inline {\S+} $line] 0]
     set stage [$block findInst $name]
     if {$stage eq "NULL"} {
       error "eco cells: clock stage $name from $remove_file not found"
