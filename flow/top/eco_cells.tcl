@@ -754,9 +754,9 @@ if {$reroute_file ne "" && [file exists $reroute_file]} {
 }
 
 # Nets of the router's markers on the input database (ECO_CELLS_REROUTE_MARKERS,
-# the routing step's report), routed again from new guides. Run F's routing
-# left 268 markers on 157 nets in the north-strip window, and the ECO's
-# rounds, which start from those wires, kept 206.
+# the report of the route that made it), routed again from new guides.
+# Run F's routing left 268 markers on 157 nets in the north-strip window,
+# and the ECO's nine rounds, which start from those wires, kept 206.
 set marker_count 0
 set marker_file [eco_cells_env ECO_CELLS_REROUTE_MARKERS ""]
 if {$marker_file ne ""} {

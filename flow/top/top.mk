@@ -214,12 +214,14 @@ ECO_CELLS_SLEW_FORCE_PS ?= 400
 ECO_CELLS_ROUTE_END_ITERATION ?= 16
 # Nets that one repair may route again (each hold buffer changes two)
 ECO_CELLS_MAX_REROUTE ?= 1500
-# The nets of the routing step's markers are routed again from new guides
-# in the cell ECO (1 turns it on)
+# The nets of the markers that the cell ECO's input database carries (the
+# clock ECO's route, or the routing step's where the clock ECO changed
+# nothing) are routed again from new guides in the cell ECO (1 turns it on)
 ECO_CELLS_MARKER_NETS ?= 1
+TOP_ECO_CELLS_MARKERS = $(TOP_REPORTS)/$(if $(filter 1,$(ECO_CLOCK)),6_1_eco_clock_drc.rpt,5_route_drc.rpt)
 TOP_ECO_CELLS = $(TOP_ORFS) DONT_USE_CELLS="$(DONT_USE_BASE)" ECO_CELLS_CLOCK_SLEW_PS=$(ECO_CELLS_CLOCK_SLEW_PS) \
   ECO_CELLS_SLEW_FORCE_PS=$(ECO_CELLS_SLEW_FORCE_PS) ECO_CELLS_ROUTE_END_ITERATION=$(ECO_CELLS_ROUTE_END_ITERATION) \
-  ECO_CELLS_REROUTE_MARKERS=$(if $(filter 1,$(ECO_CELLS_MARKER_NETS)),$(TOP_REPORTS)/5_route_drc.rpt) \
+  ECO_CELLS_REROUTE_MARKERS=$(if $(filter 1,$(ECO_CELLS_MARKER_NETS)),$(TOP_ECO_CELLS_MARKERS)) \
   ECO_CELLS_REPEATERS=$(ECO_CELLS_REPEATERS) \
   ECO_CELLS_HOLD_PS=$(ECO_CELLS_HOLD_PS) ECO_CELLS_HOLD_BUFFERS=$(ECO_CELLS_HOLD_BUFFERS) \
   ECO_CELLS_HOLD_CHAIN=$(ECO_CELLS_HOLD_CHAIN) ECO_CELLS_MAX_REROUTE=$(ECO_CELLS_MAX_REROUTE) \
@@ -289,8 +291,9 @@ define top_eco_clock
 	test -f $(TOP_ECO_CLOCK_LIST)
 	if grep -qv '^#' $(TOP_ECO_CLOCK_LIST); then \
 	  $(call top_eco_attempts,$(TOP_ECO_CLOCK_REPAIR),6_1_eco_clock); \
-	else cp $(TOP_RESULTS)/6_1_fill_unrepaired.odb $(TOP_RESULTS)/6_1_eco_clock.odb; fi
-	test -f $(TOP_RESULTS)/6_1_eco_clock.odb
+	else cp $(TOP_RESULTS)/6_1_fill_unrepaired.odb $(TOP_RESULTS)/6_1_eco_clock.odb; \
+	  cp $(TOP_REPORTS)/5_route_drc.rpt $(TOP_REPORTS)/6_1_eco_clock_drc.rpt; fi
+	test -f $(TOP_RESULTS)/6_1_eco_clock.odb -a -f $(TOP_REPORTS)/6_1_eco_clock_drc.rpt
 endef
 
 define top_eco_cells
