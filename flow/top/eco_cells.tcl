@@ -281,6 +281,8 @@ set eco_step [eco_cells_env ECO_CELLS_STEP repair]
 # step under a stem of its own
 set eco_name [eco_cells_env ECO_CELLS_NAME 6_1_eco_cells]
 set eco_output $eco_name.odb
+# New cells' names start with this, one prefix a round (ECO_CELLS_PREFIX)
+set cell_prefix [eco_cells_env ECO_CELLS_PREFIX eco_cells]
 set eco_count_file $::env(RESULTS_DIR)/$eco_name.count
 set eco_drc_file $::env(REPORTS_DIR)/${eco_name}_drc.rpt
 
@@ -509,7 +511,7 @@ foreach {name slack} $hold_pins {
     incr hold_count
     insert_buffer -buffer_cell $hold_buffer -net [get_nets -of_objects $target] -load_pins [list $target] \
       -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-      -buffer_name eco_cells_holdbuf_$hold_count -net_name eco_cells_holdnet_$hold_count
+      -buffer_name ${cell_prefix}_holdbuf_$hold_count -net_name ${cell_prefix}_holdnet_$hold_count
     set target [eco_driver_input $target]
   }
   lappend endpoints $name
@@ -544,7 +546,7 @@ foreach wire $long_wires {
     set y [expr {($dy + ($ly - $dy) * $i / double($count + 1)) / double($dbu)}]
     incr repeat_count
     insert_buffer -buffer_cell $repeater -net [get_nets -of_objects $target] -load_pins [list $target] \
-      -location [list $x $y] -buffer_name eco_cells_rptbuf_$repeat_count -net_name eco_cells_rptnet_$repeat_count
+      -location [list $x $y] -buffer_name ${cell_prefix}_rptbuf_$repeat_count -net_name ${cell_prefix}_rptnet_$repeat_count
     set target [eco_driver_input $target]
   }
   lappend endpoints $load
@@ -560,7 +562,7 @@ foreach wire $long_wires {
 set slew_limit [eco_cells_env ECO_CELLS_SLEW_PS ""]
 set slew_count 0
 if {$slew_limit ne ""} {
-  set slew_count [eco_split_nets SIGNAL $slew_limit [eco_cells_env ECO_CELLS_SLEW_BUFFER $repeater] {} eco_cells_slew 0.5 \
+  set slew_count [eco_split_nets SIGNAL $slew_limit [eco_cells_env ECO_CELLS_SLEW_BUFFER $repeater] {} ${cell_prefix}_slew 0.5 \
     [eco_cells_env ECO_CELLS_SLEW_SETUP_PS 10.0] [eco_cells_env ECO_CELLS_SLEW_FORCE_PS ""]]
 }
 

@@ -113,7 +113,8 @@ STAMP_SETTINGS_top-final = vt_rounds=$(ECO_VT_ROUNDS) eco_cells=$(ECO_CELLS) att
   hold_endpoints=$(ECO_CELLS_HOLD_BUFFERS) hold_chain=$(ECO_CELLS_HOLD_CHAIN) reroute=$(ECO_CELLS_MAX_REROUTE) slew=$(ECO_CELLS_SLEW_PS) slew_buffer=$(ECO_CELLS_SLEW_BUFFER) \
   eco_clock=$(ECO_CLOCK) clock_setup=$(ECO_CLOCK_SETUP_PS) clock_room=$(ECO_CLOCK_ROOM_PS) \
   clock_flops=$(ECO_CLOCK_MAX_FLOPS) clock_delay_stages=$(ECO_CLOCK_DELAY_STAGES) clock_hold=$(ECO_CLOCK_HOLD_PS) \
-  slew_force=$(ECO_CELLS_SLEW_FORCE_PS) route_rounds=$(ECO_CELLS_ROUTE_END_ITERATION) marker_nets=$(ECO_CELLS_MARKER_NETS)
+  slew_force=$(ECO_CELLS_SLEW_FORCE_PS) route_rounds=$(ECO_CELLS_ROUTE_END_ITERATION) marker_nets=$(ECO_CELLS_MARKER_NETS) \
+  cell_rounds=$(ECO_CELLS_ROUNDS)
 $(call stamp,top-cts): $(TILE_VIEW_FILES)
 $(call stamp,top-final): $(TILE_RESULTS)/6_final.gds
 
@@ -237,7 +238,7 @@ TOP_MODE_SDC_func = constraints/mld_top.sdc
 TOP_MODE_SDC_shift = constraints/mld_top_shift.sdc
 TOP_MODE_SDCS = $(foreach mode,$(TOP_MODES),$(TOP_MODE_SDC_$(mode)))
 
-top_eco_endpoints = $(TOP_ECO_CELLS) ECO_CELLS_STEP=endpoints ECO_CELLS_MODE=$(1) \
+top_eco_endpoints = $(TOP_ECO_CELLS) $(2) ECO_CELLS_STEP=endpoints ECO_CELLS_MODE=$(1) \
   ECO_CELLS_MODE_SDC=$(CURDIR)/$(TOP_MODE_SDC_$(1)) RUN_LOG_NAME_STEM=6_1_eco_cells_$(1) \
   $(if $(filter func,$(1)),ECO_CELLS_NETLIST=$(TOP_RESULTS)/6_1_eco_cells_flat.v) run && \
   test -f $(TOP_RESULTS)/6_1_eco_cells_hold_$(1).txt
@@ -253,7 +254,7 @@ define top_eco_flat
 	$(foreach run,$(ECO_FLAT_RUNS),MODE=$(word 1,$(subst _, ,$(run))) CORNER=$(word 2,$(subst _, ,$(run))) \
 	  SDC=$(TOP_MODE_SDC_$(word 1,$(subst _, ,$(run)))) ESTIMATE=0 LIMITS=0 \
 	  TILE_NETLIST=$(TILE_RESULTS)/6_final.v TOP_NETLIST=$(TOP_RESULTS)/6_1_eco_cells_flat.v \
-	  TILE_SPEF=$(TILE_RESULTS)/6_final.spef TOP_SPEF=$(TOP_WORK)/objects/asap7/mld_top/base/eco_vt.spef \
+	  TILE_SPEF=$(TILE_RESULTS)/6_final.spef TOP_SPEF=$(1) \
 	  ENDPOINTS=$(TOP_RESULTS)/6_1_eco_cells_hold_flat_$(run).txt ENDPOINT_LIMIT=$(ECO_CELLS_HOLD_PS) \
 	  REPORT=$(TOP_REPORTS)/6_1_eco_cells_flat_$(run).rpt $(REPORT_STA) scripts/flat_timing.tcl \
 	  > $(TOP_LOGS)/6_1_eco_cells_flat_$(run).log 2>&1 & ) wait
@@ -296,16 +297,47 @@ define top_eco_clock
 	test -f $(TOP_RESULTS)/6_1_eco_clock.odb -a -f $(TOP_REPORTS)/6_1_eco_clock_drc.rpt
 endef
 
-define top_eco_cells
+# One round of the cell ECO on 6_1_fill.odb: $(1) the extraction that it
+# reads, $(2) settings of its own
+define top_eco_cells_round
 	rm -f $(TOP_RESULTS)/6_1_eco_cells* $(TOP_LOGS)/6_1_eco_cells_*.log
-	$(call top_eco_endpoints,func)
-	$(call top_eco_endpoints,shift)
-	$(top_eco_flat)
-	$(call top_eco_attempts,$(TOP_ECO_CELLS),6_1_eco_cells)
+	$(call top_eco_endpoints,func,$(2))
+	$(call top_eco_endpoints,shift,$(2))
+	$(call top_eco_flat,$(1))
+	$(call top_eco_attempts,$(TOP_ECO_CELLS) $(2),6_1_eco_cells)
 	$(TOP_ECO_CELLS) ECO_CELLS_STEP=extract RUN_LOG_NAME_STEM=6_1_eco_cells_extract run
 	grep -q '^eco eco_cells' $(TOP_LOGS)/6_1_eco_cells_extract.log
 	cp $(TOP_RESULTS)/6_1_eco_cells.odb $(TOP_RESULTS)/6_1_fill.odb
 endef
+
+# A second round where the first leaves a router marker or a hold miss in
+# its extraction (run G's first round: one short in the north-strip
+# window and -3.6 ps of hold at the fast corner). It reads the first
+# round's extraction, takes its hold endpoints afresh and routes the nets
+# of the first round's markers again; the first round's logs, count,
+# markers and extraction are kept under the stem 6_1_eco_cells_round1.
+ECO_CELLS_ROUNDS ?= 2
+TOP_OBJECTS = $(TOP_WORK)/objects/asap7/mld_top/base
+top_eco_cells_left = awk '/^router_violations/ { v = $$2 } END { exit !(v > 0) }' $(TOP_RESULTS)/6_1_eco_cells.count || \
+  awk '/^eco eco_cells +(slow|fast) setup/ { if ($$8 + 0 < 0) bad = 1 } END { exit !bad }' $(TOP_LOGS)/6_1_eco_cells_extract.log
+
+define top_eco_cells
+	$(call top_eco_cells_round,$(TOP_OBJECTS)/eco_vt.spef,)
+	if test $(ECO_CELLS_ROUNDS) -ge 2 && { $(top_eco_cells_left); }; then \
+	  mkdir -p $(TOP_LOGS)/6_1_eco_cells_round1 && mv $(TOP_LOGS)/6_1_eco_cells_*.log $(TOP_LOGS)/6_1_eco_cells_round1/ && \
+	  cp $(TOP_RESULTS)/6_1_eco_cells.count $(TOP_RESULTS)/6_1_eco_cells_round1.count && \
+	  cp $(TOP_REPORTS)/6_1_eco_cells_drc.rpt $(TOP_REPORTS)/6_1_eco_cells_round1_drc.rpt && \
+	  cp $(TOP_OBJECTS)/eco_cells.spef $(TOP_OBJECTS)/eco_cells_round1.spef && \
+	  $(MAKE) --no-print-directory top-eco-cells-round2; \
+	else echo "cell ECO: one round"; fi
+	test -f $(TOP_RESULTS)/6_1_fill.odb
+endef
+
+# The second round alone, on the first round's results
+.PHONY: top-eco-cells-round2
+top-eco-cells-round2:
+	$(call top_eco_cells_round,$(TOP_OBJECTS)/eco_cells_round1.spef,ECO_CELLS_SPEF=$(TOP_OBJECTS)/eco_cells_round1.spef ECO_CELLS_PREFIX=eco_cells2 \
+	  ECO_CELLS_REROUTE_MARKERS=$(if $(filter 1,$(ECO_CELLS_MARKER_NETS)),$(TOP_REPORTS)/6_1_eco_cells_round1_drc.rpt))
 
 $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(call stamp,top-final)
 	rm -f $(TOP_RESULTS)/6_*.odb $(TOP_RESULTS)/6_final.* $(TOP_RESULTS)/6_1_eco_vt_*
@@ -325,9 +357,17 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(call stamp,top-final)
 	test $$last != 0 || exit 1; \
 	cp $(TOP_RESULTS)/6_1_eco_vt_$$last.odb $(TOP_RESULTS)/6_1_fill.odb
 	$(if $(filter 1,$(ECO_CELLS)),$(top_eco_cells))
+	$(top_final_write)
+
+# The final database, netlist, DEF, SPEF and merged GDS from 6_1_fill.odb
+define top_final_write
 	$(TOP_ORFS) DONT_USE_CELLS="$(DONT_USE_BASE)" do-6_final.sdc do-6_report elapsed
 	$(TOP_ORFS) DONT_USE_CELLS="$(DONT_USE_BASE)" do-gds
 	test -s $(TOP_RESULTS)/6_final.odb
+endef
+.PHONY: top-final-write
+top-final-write:
+	$(top_final_write)
 
 $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef: $(TOP_RESULTS)/6_final.gds
 
