@@ -84,4 +84,18 @@ routing              206 router violations, all in the north-strip window, which
 ===================  ==========================================================================
 
 The register side keeps its 2.25 ns input budget: the worst ``reg_clk`` path at the global route's end, ``reg_req`` into the acknowledge's clock gate enable after the constraints' 2.25 ns of input delay, had 2,269.6 ps of slack. In the partial sign-off run the output budget items pass at every corner in both modes; the input paths are judged within setup, whose 17 failing endpoints were not listed one by one.
-Not run on run F: the whole run's other checks (bench on the netlists, equivalence, LVS, DRC, mutants among them), the record, and the project's gate-level simulations, power ratios, flat timing and level metrics, with their self-tests.
+Whole sign-off run
+------------------
+
+``signoff run signoff/mld_top.toml -j 8 --record`` on the same final database (32 minutes, ``top_signoff_f.txt``) ends SIGNOFF FAIL with 23 checks passed.
+Bench, gate-level simulation, equivalence, the RTL check, coverage, mutants (2 of 2 items), crossings, constraints, corners, clocks, power (250.49 mW) and IR pass.
+Failed: slack (hold -23.1 ps at FF in both modes, no pending row), routing (27 of 31 items, every marker in the north-strip window), LVS (33 shorts, the router's shorts in that window) and DRC (6 rules with 2 to 4 markers each on M4 to M6 and V4 to V6, at x 340 to 361 um and y 182 to 185 um, the same window).
+Open on their rows: setup (-112.6 ps at SS on 17 endpoints) and slew (16 pins at SS).
+Its lock check reads N/A, since the clone lies outside the project's folder; ``signoff lock`` in the project's checkout passes.
+
+The window
+----------
+
+At x 339 to 347 um and y 179 to 187 um the final layout holds 61.1 um2 of cells in 64 um2 and 2,051 pins, 94 of its buffers the electrical repair's long-wire buffers (``wire*``) and 17 its slew buffers (``load_slew*``).
+The placed database already had 49.6 um2 there with 90 and 16 of them: the repair after global placement buffers the long nets that run along the top rows of the north strip (the holdings' ``tile_stay_data`` from the tiles, the sequencer's and the register block's long nets), and every 8 um window of the strip's top row band (y 176 to 184 um) is 65% to 79% full after placement with 34 to 113 such buffers, against the density target of 55%.
+The finishing stage's reroutes work on wires whose pins already crowd the window, which is why the markers stay there.

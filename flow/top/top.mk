@@ -315,7 +315,8 @@ endef
 # window and -3.6 ps of hold at the fast corner). It reads the first
 # round's extraction, takes its hold endpoints afresh and routes the nets
 # of the first round's markers again; the first round's logs, count,
-# markers and extraction are kept under the stem 6_1_eco_cells_round1.
+# markers and extraction are kept (6_1_round1_eco_cells.count and the stem
+# 6_1_eco_cells_round1 elsewhere, which the round's own cleaning spares).
 ECO_CELLS_ROUNDS ?= 2
 TOP_OBJECTS = $(TOP_WORK)/objects/asap7/mld_top/base
 top_eco_cells_left = awk '/^router_violations/ { v = $$2 } END { exit !(v > 0) }' $(TOP_RESULTS)/6_1_eco_cells.count || \
@@ -325,7 +326,7 @@ define top_eco_cells
 	$(call top_eco_cells_round,$(TOP_OBJECTS)/eco_vt.spef,)
 	if test $(ECO_CELLS_ROUNDS) -ge 2 && { $(top_eco_cells_left); }; then \
 	  mkdir -p $(TOP_LOGS)/6_1_eco_cells_round1 && mv $(TOP_LOGS)/6_1_eco_cells_*.log $(TOP_LOGS)/6_1_eco_cells_round1/ && \
-	  cp $(TOP_RESULTS)/6_1_eco_cells.count $(TOP_RESULTS)/6_1_eco_cells_round1.count && \
+	  cp $(TOP_RESULTS)/6_1_eco_cells.count $(TOP_RESULTS)/6_1_round1_eco_cells.count && \
 	  cp $(TOP_REPORTS)/6_1_eco_cells_drc.rpt $(TOP_REPORTS)/6_1_eco_cells_round1_drc.rpt && \
 	  cp $(TOP_OBJECTS)/eco_cells.spef $(TOP_OBJECTS)/eco_cells_round1.spef && \
 	  $(MAKE) --no-print-directory top-eco-cells-round2; \
