@@ -243,9 +243,9 @@ The tile's M5 straps are its supply pins, a VDD and VSS pair every 4.608 um betw
    * - level
      - share
      - static drop at full rate, typical corner
-   * - ``mld_top`` (run F)
+   * - ``mld_top`` (run G)
      - 2%
-     - VSS 1.72% (12.0 mV) at tile 0's supply pins and VDD 1.50% (10.5 mV) at tile 7's, with every tile at its run's 27.96 mW (run F, partial sign-off run ``runs/top_signoff_f_partial.txt``)
+     - VSS 1.72% (12.0 mV) at tile 0's supply pins and VDD 1.50% (10.5 mV) at tile 7's, with every tile at its run's 27.96 mW (run G's whole sign-off run, ``runs/top_signoff_g.txt``, on run F's grid)
    * - ``mld_tile`` (whole run on the tile built in a clean clone, ``runs/tile_signoff_f.txt``)
      - 1%
      - VSS 0.70% (4.9 mV) and VDD 0.68% (4.75 mV), both at clock buffers in the middle of the tile

@@ -474,14 +474,24 @@ Rows before the clock tree have no overflow or DRC figures.
    * - F, top with the register port's mend and the full-rate grid
      - top
      - ``7a22f17``, flow of ``fc6cc37``
-     - GDS by ``make top-route top-final``; partial sign-off run (``top_run_f.rst``, ``top_signoff_f_partial.txt``)
+     - GDS by ``make top-route top-final``; partial and whole sign-off runs (``top_run_f.rst``, ``top_signoff_f_partial.txt``, ``top_signoff_f.txt``)
      - -22.0 after the tree; -58.8 at the global route's end; -118.9 routed (extracted); -112.6 in sign-off (17 endpoints)
      - -123.4 at the global route's end; -1,812.8 routed; -606.9 in sign-off
      - -75.6 at the global route's end; -79.0 at FF routed; -23.1 at FF in sign-off (12 endpoints)
      - 0 (806,430 um)
-     - 268 after nine rounds, 206 after the cell ECO's reroute, all in the north-strip window
-     - M8 0.94 um every 2.88 um, M9 1.88 um every 5.76 um; IR at full rate 1.72%; 16 slew pins at SS
+     - 268 after nine rounds, 206 after the cell ECO's reroute, all in the north-strip window; whole run: routing, LVS (33 shorts) and DRC fail there
+     - M8 0.94 um every 2.88 um, M9 1.88 um every 5.76 um; IR at full rate 1.72%; 16 slew pins at SS; whole run SIGNOFF FAIL, 23 checks passed
+   * - G, run F's routed top finished again
+     - top
+     - run F's ``5_route.odb``; finishing stage of ``2b78a23``, second cell ECO round of ``9c08441``
+     - ``make top-final``, ``make top-eco-cells-round2 top-final-write`` in a second clone; whole sign-off run (``top_run_g.rst``, ``top_signoff_g.txt``)
+     - -48.1 after the clock ECO's delay stages; -35.8 after the threshold voltage ECO; -33.6 in sign-off (10 endpoints)
+     - -279.6 after the clock ECO; -156.2 in sign-off
+     - -3.6 at FF after the first cell ECO round (438 buffers), -0.7 after the second (44 buffers); -0.71 at FF in sign-off (2 endpoints)
+     - as run F
+     - 268 from routing; 6 after the clock ECO's route (16 rounds), 1 after the first cell ECO round, 0 after the second
+     - 32 clock delay stages in front of ten gates; 12 slew pins at SS
 
 The figures of the last recorded whole run are in ``signoff.csv``, which ``signoff run --record`` writes.
 
-Records: ``tile_first_synthesis.rst`` (the survivor count), ``tile_placement.rst``, ``top_placement.rst``, ``tile_closure.rst``, ``top_clock_tree.rst``, ``top_routing.rst``, ``top_eco_cells.rst``, ``top_eco_clock.rst``, ``top_run_d.rst``, ``top_run_e.rst``, ``ir_full_rate.rst`` and ``top_run_f.rst``.
+Records: ``tile_first_synthesis.rst`` (the survivor count), ``tile_placement.rst``, ``top_placement.rst``, ``tile_closure.rst``, ``top_clock_tree.rst``, ``top_routing.rst``, ``top_eco_cells.rst``, ``top_eco_clock.rst``, ``top_run_d.rst``, ``top_run_e.rst``, ``ir_full_rate.rst``, ``top_run_f.rst`` and ``top_run_g.rst``.

@@ -93,3 +93,30 @@ hold at FF at the end (ps)                              +2.4      +2.4
 The combiner's final sum came out at +1.7 ps after the threshold voltage ECO, where run D's cell ECO had left it at -42.8 ps.
 The clock ECO added no hold endpoint below the cell ECO's 3 ps limit (45 in both runs).
 What remains is the output gate's enable from holding 4's ``due_stay[0]``: its launch came 24.6 ps earlier with ``delaybuf_90_clk`` out, and the other builder stages on that clock path (``delaybuf_92_clk`` to ``delaybuf_95_clk``) have 385 to 511 flops below them, over the ECO's bound of 200 (counted on run E's final database), so the ECO left them.
+
+Capture-side delay stages (run G)
+---------------------------------
+
+Run F's late branch had no builder stage to take out: its worst path, ``combiner/sum/column[238]`` into ``partial[151]`` (-118.9 ps on the routed extraction), launched at 772 ps behind two clock net repair buffers and captured at 495 ps, below the partial-sum gate clone 55, which the tree had clocked 93 ps before the mean of 588 ps.
+Since ``f175e39`` the choice also delays the gate nearest the capture register, by up to ``ECO_CLOCK_DELAY_STAGES`` (8) of the BUFx2 stages that the flow already puts in front of gates (18 ps each at SS), where the paths that the gate's flops launch keep ``ECO_CLOCK_ROOM_PS`` beyond the added delay, no port register or hardened block lies below it, and the hold paths captured below it from outside stay above -80 ps at FF (taken as 0.65 of the SS delay), for the cell ECO's chains of up to eight to repair.
+Scan ports do not count as data ports here: the shift mode's port skew limit is 0.5 ns.
+
+On run F's routed database (run G) the choice took no stage out and delayed ten gates by 32 stages in all:
+
+=============================================  ======  ==================  ================
+gate                                           stages  setup out (ps)      hold in (ps, FF)
+=============================================  ======  ==================  ================
+``combiner/sum/partial_gate/gate_clone55``     7       383.3               23.0
+``combiner/sum/partial_gate/gate_clone54``     6       239.4               17.9
+``port_clk_side/read_gate/gate_clone237``      4       531.8               23.9
+``sequencer/out_gate/gate``                    3       152.3               21.9
+``sequencer/out_gate/gate_clone272``           3       586.9               31.7
+``combiner/sum/partial_gate/gate_clone53``     3       401.4               16.4
+``combiner/sum/partial_gate/gate``             2       389.2               10.2
+``feeder/staging[0].stage/drain_gate/gate``    2       401.9               9.1
+``feeder/staging[4].stage/drain_gate/...159``  1       350.8               33.1
+``port_clk_side/read_gate/gate``               1       728.6               36.3
+=============================================  ======  ==================  ================
+
+Eight of its 50 paths stayed below 5 ps on the prediction, all but one the sequencer's ``advanced`` flag into ``load_seq``, whose capture gate (``sequencer/free_gate_clone290``) has 18.4 ps of setup room on the paths its flops launch.
+The repair, routed to round 16, read -48.1 ps on its own extraction (TNS -279.6 ps, against -118.9 and -1,812.8 ps before), and its route took the routing step's 268 markers in the north-strip window down to 6 (355, 277, 279, 224, 208, 183, 166, 153, 153, 77, 65, 65, 15, 11, 11, 6 and 6 over rounds 0 to 16).

@@ -99,3 +99,16 @@ The window
 At x 339 to 347 um and y 179 to 187 um the final layout holds 61.1 um2 of cells in 64 um2 and 2,051 pins, 94 of its buffers the electrical repair's long-wire buffers (``wire*``) and 17 its slew buffers (``load_slew*``).
 The placed database already had 49.6 um2 there with 90 and 16 of them: the repair after global placement buffers the long nets that run along the top rows of the north strip (the holdings' ``tile_stay_data`` from the tiles, the sequencer's and the register block's long nets), and every 8 um window of the strip's top row band (y 176 to 184 um) is 65% to 79% full after placement with 34 to 113 such buffers, against the density target of 55%.
 The finishing stage's reroutes work on wires whose pins already crowd the window, which is why the markers stay there.
+
+Project checks
+--------------
+
+In the same clone, on run F's final netlists and the whole run's parasitics:
+
+- ``make gatesim``: passes (scan shift through every chain, four-state reset), with its self-test cases;
+- ``make power``: idle 9.9% and half rate 54.0% of the full load's 167.97 mW of standard cells, both within their limits (15% and 55%);
+- ``make flat-timing``: func slow misses setup by -112.60 ps on 17 endpoints (the sign-off paths, open on its row) and meets hold (+13.39 ps); func fast fails on hold -23.11 ps (11 endpoints, the holdings' capture registers, the same paths as sign-off's hold miss), which has no row in ``signoff/pending``, and make stopped there, so the shift runs did not run;
+- ``make level-metrics``: flop gating 96.82% (at least 92%) and SLVT 3.39% of cells (at most 28%), met;
+- ``make power-selftest`` and ``make reports-selftest``: every damaged input and every over-limit figure without its row stops its run, including the new over-limit cases.
+
+Run G (``top_run_g.rst``) finished this routed database again.
