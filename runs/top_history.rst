@@ -4,7 +4,7 @@ Top-level run history
 The top was built in passes on a frozen RTL, and each pass was judged by its runs.
 The run table (Runs) lists every run that decided something, and the records Top placement, Top clock tree and Top global routing give the detail.
 This page keeps what the README used to carry: the RTL changes since the freeze, the figures of earlier runs, and what the runs have left open.
-Run PE is the top's latest whole sign-off run, run P's routed top finished by the threshold voltage ECO.
+Its figures run up to run PE, run P's routed top finished by the threshold voltage ECO; the records of runs C to G carry the later builds.
 
 RTL freeze
 ----------
