@@ -17,6 +17,8 @@ Its whole sign-off run (`runs/top_signoff_g.txt`) ends SIGNOFF FAIL on one item,
 - hold -0.71 ps at FF on 2 endpoints of the register read's data register, which the cell ECO leaves alone because their setup slack (14.1 ps) is under its room;
 - slew: 12 pins over 200 ps at SS (worst 232.7 ps), 5 at TT and 5 at FF, all in or beside the north-strip window.
 
+With those rows, a run of slack and electrical on the same database reads both OPEN (`runs/top_signoff_g_rows.txt`).
+
 Run G was made in a second clone from a copy of run F's build folder, and its second cell ECO round by that round's own targets (see the record), so it is not a build from an empty folder.
 Release 1.0 is the closing build, run C, with its hand-off ([Run C, the closing build](runs/top_run_c.rst)); the [Top-level run history](runs/top_history.rst) keeps the figures of the runs before run G.
 
@@ -74,6 +76,7 @@ Known weaknesses, each described in the [Top-level run history](runs/top_history
 - the port paths' hold depends on where the constraints' mean clock arrival falls, and the cell ECO sizes hold chains into tile ports from the tiles' views, not from flat timing;
 - both levels are over the requirements' cell estimates, and sign-off's size check reads the ceiling as its plan;
 - the bench cannot provoke `STATUS.BANK_LATE`, and some control mutants survive for reasons given in `signoff/pending`;
+- the clock ECO's delay stages put a scan chain's last register 68.7 ps from the mean in the shift mode (limit 0.5 ns), since scan ports are not taken as data ports there;
 - the top's static drop at full rate leaves little of its 2% share; the estimate (`scripts/ir_estimate.tcl`) matched sign-off to 0.02% on run F.
 
 ## RTL freeze
