@@ -66,6 +66,8 @@ module mld_sequencer
   logic out_last;
   logic out_free;
   logic load;
+  (* keep *) logic any_stay;
+  (* keep *) logic any_advance;
   logic out_clk;
   logic dec_clk;
 
@@ -127,9 +129,16 @@ module mld_sequencer
   assign picked_data = advanced ? picked_advance_data : picked_stay_data;
   assign picked_mark = advanced ? picked_advance_mark : picked_stay_mark;
 
+  // Whether an entry is due under each of the two numbers, from the holdings'
+  // flops alone. The nets are kept, so that synthesis chooses between them at
+  // the output stage by advanced rather than sending advanced out into the
+  // reduction over the strip, which made it the slowest path into load_seq.
+  assign any_stay = |match_stay;
+  assign any_advance = |match_advance;
+
   assign out_last = out_valid & (out_upper | out_single);
   assign out_free = !out_valid | out_last;
-  assign load = out_free & (advanced ? (|match_advance) : (|match_stay));
+  assign load = out_free & (advanced ? any_advance : any_stay);
   assign taken = out_free ? match : '0;
 
   // output stage

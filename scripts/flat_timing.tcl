@@ -238,6 +238,9 @@ if {$endpoint_file ne "none"} {
   file delete $endpoint_file
   set ends [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
     -sort_by_slack -slack_max $endpoint_limit]
+  if {[llength $ends] >= 1000} {
+    error "flat timing: 1000 hold endpoints or more below $endpoint_limit ps, more than the file takes"
+  }
   set endpoint_lines {}
   foreach end $ends {
     set pin [$end pin]

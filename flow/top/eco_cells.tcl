@@ -276,6 +276,37 @@ proc eco_driver_input {pin} {
   return $input
 }
 
+# Leg of an endpoint's worst hold path at the fast corner to delay where
+# the endpoint itself lacks setup room: the input pin nearest the endpoint
+# whose own setup slack (the worst of the paths through it) is at least
+# room_ps, so that a buffer there delays only paths with that room. The
+# walk stops at a clock pin or a port. Returns {pin setup_ps}, or {} when
+# no pin of the path has the room.
+proc eco_cells_hold_leg {endpoint room_ps} {
+  set ends [find_timing_paths -path_delay min -corner fast -to $endpoint -group_path_count 1 \
+    -endpoint_path_count 1]
+  if {$ends eq {}} {
+    return {}
+  }
+  foreach pin [[[lindex $ends 0] path] pins] {
+    if {[get_full_name $pin] eq [get_full_name $endpoint]} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [string match -nocase clk [[$iterm getMTerm] getName]]} {
+      break
+    }
+    if {[[[$iterm getInst] getMaster] isBlock] || [get_property $pin direction] ne "input"} {
+      continue
+    }
+    set setup [get_property $pin slack_max]
+    if {$setup ne "" && $setup >= $room_ps} {
+      return [list $pin $setup]
+    }
+  }
+  return {}
+}
+
 set eco_step [eco_cells_env ECO_CELLS_STEP repair]
 # The files' stem: the clock ECO (flow/top/eco_clock.tcl) runs the repair
 # step under a stem of its own
@@ -359,6 +390,9 @@ if {$eco_step eq "endpoints"} {
   foreach corner {slow fast} {
     set ends [find_timing_paths -path_delay min -corner $corner -group_path_count $hold_max \
       -endpoint_path_count 1 -sort_by_slack -slack_max $hold_limit]
+    if {[llength $ends] >= $hold_max} {
+      error "eco cells: $hold_max hold endpoints or more below $hold_limit ps at $corner in $mode, more than the ECO takes"
+    }
     foreach path_end $ends {
       set name [get_full_name [$path_end pin]]
       set slack [expr {[$path_end slack] * 1e12}]
@@ -407,6 +441,9 @@ eco_report before
 # Hold endpoints, read in full before any query that frees the paths
 set ends [find_timing_paths -path_delay min -corner fast -group_path_count $hold_max \
   -endpoint_path_count 1 -sort_by_slack -slack_max $hold_limit]
+if {[llength $ends] >= $hold_max} {
+  error "eco cells: $hold_max hold endpoints or more below $hold_limit ps at the fast corner, more than the ECO takes"
+}
 set hold_pins {}
 foreach path_end $ends {
   lappend hold_pins [get_full_name [$path_end pin]] [expr {[$path_end slack] * 1e12}]
@@ -468,7 +505,10 @@ eco_legalize_new {}
 # Hold delay buffers: a chain of as many as the miss needs at
 # ECO_HOLD_BUFFER_PS each (a BUFx2 added 11.6 ps at FF on run C, more at
 # SS), at most ECO_CELLS_HOLD_CHAIN, and one fewer for each setup_room
-# that the endpoint's setup slack lacks
+# that the endpoint's setup slack lacks. An endpoint with less setup slack
+# than one setup_room gets its chain on a leg of its hold path instead, and
+# where no leg has the room, in front of it all the same: no hold endpoint
+# is left out.
 set hold_buffer_ps [eco_cells_env ECO_HOLD_BUFFER_PS 10.0]
 set hold_chain_max [eco_cells_env ECO_CELLS_HOLD_CHAIN 3]
 set hold_count 0
@@ -479,11 +519,39 @@ foreach {name slack} $hold_pins {
     error "eco cells: hold endpoint $name not found"
   }
   set setup [get_property $pin slack_max]
+  set chain [expr {min($hold_chain_max, max(1, int(ceil(($hold_limit - $slack) / $hold_buffer_ps))))}]
   if {$setup ne "" && $setup < $setup_room} {
-    puts [format "eco cells: hold %s (%.2f ps) skipped, setup slack %.1f ps" $name $slack $setup]
+    # The endpoint lacks the setup room for a chain in front of it: the
+    # chain goes on one leg of the hold path instead (eco_cells_hold_leg).
+    set leg [eco_cells_hold_leg $pin $setup_room]
+  } else {
+    set leg {}
+  }
+  if {$leg eq {} && $setup ne "" && $setup < $setup_room} {
+    # No leg has the room either: hold goes first, and the chain goes in
+    # front of the endpoint at the cost of its setup slack.
+    puts [format "eco cells: hold %s (%.2f ps, setup %.1f ps): no leg with %.0f ps of setup room,\
+ %d %s in front of it" $name $slack $setup $setup_room $chain $hold_buffer]
+    set setup ""
+  }
+  if {$leg ne {}} {
+    lassign $leg leg_pin leg_setup
+    set leg_chain [expr {max(1, min($chain, int($leg_setup / $setup_room)))}]
+    set leg_name [get_full_name $leg_pin]
+    lassign [[sta::sta_to_db_pin $leg_pin] getAvgXY] ok x y
+    set target $leg_pin
+    for {set link 0} {$link < $leg_chain} {incr link} {
+      incr hold_count
+      insert_buffer -buffer_cell $hold_buffer -net [get_nets -of_objects $target] -load_pins [list $target] \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name ${cell_prefix}_holdbuf_$hold_count -net_name ${cell_prefix}_holdnet_$hold_count
+      set target [eco_driver_input $target]
+    }
+    lappend endpoints $name
+    puts [format "eco cells: hold %s (%.2f ps, setup %.1f ps) gets %d %s on its leg %s (setup %.1f ps)" \
+      $name $slack $setup $leg_chain $hold_buffer $leg_name $leg_setup]
     continue
   }
-  set chain [expr {min($hold_chain_max, max(1, int(ceil(($hold_limit - $slack) / $hold_buffer_ps))))}]
   if {$setup ne ""} {
     set chain [expr {max(1, min($chain, int($setup / $setup_room)))}]
   }

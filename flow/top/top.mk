@@ -194,11 +194,14 @@ ECO_CELLS_REPEATERS ?= 1
 ECO_CELLS_HOLD_PS ?= 3.0
 # Hold endpoints that the repair takes, and delay buffers at most in each
 # one's chain. The clock ECO moves the launches below its stages ahead, so
-# their short paths need more than run D's 45 endpoints.
-ECO_CELLS_HOLD_BUFFERS ?= 250
+# their short paths need more than run D's 45 endpoints (run F: 94). More
+# endpoints than this stop the stage rather than leave any unrepaired.
+ECO_CELLS_HOLD_BUFFERS ?= 600
 # Run F's holdings' capture registers, below the late north-strip branch,
 # missed by up to 76 ps with over 500 ps of setup slack, and chains of four
-# left -23 ps; the setup room rule still shortens a chain where setup lacks room.
+# left -23 ps; the setup room rule still shortens a chain where setup lacks
+# room, and an endpoint without that room gets its chain on a leg of its
+# hold path (flow/top/eco_cells.tcl).
 ECO_CELLS_HOLD_CHAIN ?= 8
 # Signal nets with a load over this edge (ps) at the slow corner get a
 # repeater of ECO_CELLS_SLEW_BUFFER. Sign-off allows 200 ps; the ECO's
@@ -206,9 +209,11 @@ ECO_CELLS_HOLD_CHAIN ?= 8
 # run at 185 ps chose 26 nets, most of them in the north-strip window.
 ECO_CELLS_SLEW_PS ?= 195
 ECO_CELLS_SLEW_BUFFER ?= BUFx4f_ASAP7_75t_L
-# A net whose loads see twice the limit or more gets its repeater whatever
-# its setup slack (flow/top/eco_procs.tcl, eco_split_nets)
-ECO_CELLS_SLEW_FORCE_PS ?= 400
+# A net whose loads see more than sign-off's limit gets its repeater
+# whatever its setup slack (flow/top/eco_procs.tcl, eco_split_nets): at
+# twice the limit, run G kept 12 pins over it at SS, among them the load of
+# a repeater from the first round on a setup path (232.7 ps).
+ECO_CELLS_SLEW_FORCE_PS ?= 200
 # Rounds of the ECO's detailed route. Run F's went 282, 245, 224 and 206
 # over rounds 5 to 8 at about a minute each; rounds 9 to 16 rip up only
 # around the markers, and round 17 rips up every net again.
