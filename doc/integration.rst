@@ -17,7 +17,7 @@ The block is laid with its long side along the package edge, the south edge faci
 Every signal pin is an M5 shape of 0.024 by 0.192 um on the die edge, and every bus runs in bit order from west to east.
 Signals use M1 to M7 inside the block and power uses M8 and M9, and the abstract blocks M1 to M9 over the whole outline, so no chip wire can cross the block.
 
-The pins of run C's final layout, with the x of the pin centres (the same pin script placed them as in run PE, and no pin has moved):
+The pins of run U's layout, with the x of the pin centres (the same pin script placed them as in runs C to G, and no signal pin has moved; the M9 straps are those of the top's grid since run F):
 
 .. list-table::
    :header-rows: 1
@@ -114,18 +114,18 @@ The pins of run C's final layout, with the x of the pin centres (the same pin sc
      - 341.676 to 381.228
      - M5
    * - ``VDD``
-     - 65 straps
+     - 97 straps
      - all
-     - 6.848 to 559.808, every 8.64
+     - 6.528 to 559.488, every 5.76
      - M9
    * - ``VSS``
-     - 65 straps
+     - 97 straps
      - all
-     - 3.648 to 556.608, every 8.64
+     - 3.648 to 556.608, every 5.76
      - M9
 
 The scan pins of tiles ``k`` and ``k + 4`` sit side by side at the ends of column ``k``: ``scan_in`` at 60.540 and 62.508, 202.236 and 204.204, 343.932 and 345.900, and 485.628 and 487.596 um, ``scan_out`` at 129.276 and 131.244, 270.972 and 272.940, 412.668 and 414.636, and 554.364 and 556.332 um.
-The supply straps are 1.6 um wide and run the full height, from y 1.071 to 187.929 um.
+The supply straps are 1.88 um wide and run the full height, from y 1.071 to 187.929 um.
 
 Inside, the tiles sit in two rows of four, all in R0, with their origins at x 0.864, 142.560, 284.256 and 425.952 um and y 23.760 um (tiles 0 to 3) and 99.360 um (tiles 4 to 7).
 
@@ -327,10 +327,10 @@ The requirements planned 27,000 cells for the tile (at two survivors) and 14,000
 The tile keeps that plan with a ceiling of 54,000.
 The top's plan is now 35,000 cells as synthesized, with a ceiling of 70,000, because the feeder's staging of sixteen vectors per tile is inherent to the block scheme.
 Note that sign-off's size check takes the figure in each limits file (54,000 and 70,000) as its planned count and passes up to 1.5 times that (81,000 and 105,000 cells), so the ceilings are kept by the tables below rather than by that check.
-Run C's checks read those figures and passed 35,451 cells against 105,000 at the top and 28,325 against 81,000 at the tile.
+The logic cell totals of the tables below, 35,463 at the top and 28,325 at the tile, are the figures that sign-off's size check reads.
 
-The tables count the synthesized netlists of run C, both synthesized in the closing build's clone: the top's from the RTL of ``05d5ca9``, and the tile's from tile RTL unchanged since ``0342696``.
-Logic cells leave out buffers and ties, as sign-off's size check does, and both totals equal that check's figures.
+The tables count the synthesized netlists of run U, both built by ``make`` from an empty build folder: the top's from the RTL of ``3b2d079``, and the tile's from tile RTL unchanged since ``0342696``.
+Logic cells leave out buffers and ties, as sign-off's size check does.
 The top's netlist keeps its hierarchy, so its split is exact.
 The tile's netlist is flat, so each cell is charged to the unit that its own name or its output net names, and an unnamed cell to the unit that most of its loads belong to, which makes the tile's split an attribution and its total exact.
 The tables come from:
@@ -370,13 +370,13 @@ The top's own logic:
      - 2,246
    * - sequencer, with its eight holdings
      - 1,800
-     - 6,393
-     - 5,951
+     - 6,400
+     - 5,960
      - 1,368
    * - register port (registers, both sides of the port, reset)
      - 700
-     - 1,916
-     - 1,795
+     - 1,920
+     - 1,798
      - 449
    * - top level
      -
@@ -385,18 +385,18 @@ The top's own logic:
      - 0
    * - total (planned now 35,000, ceiling 70,000)
      - 14,000
-     - 37,509
-     - 35,451
+     - 37,520
+     - 35,463
      - 10,062
 
 The top's own logic is about 2.5 times its first estimate, and the staging banks are the largest part of it.
 Each bank has 675 flops: sixteen 36-bit vectors for its tile, the outgoing word and 63 of control.
 Its 16-to-1 read multiplexer over the 36 bits, with the control logic, adds about 1,370 cells, most of them NAND2, OA211, OR3 and inverters.
 A bank thus takes 2,047 logic cells, and the eight take 16,376, more than the feeder's whole estimate of 9,500.
-The rest of the overrun is spread, though: of the 21,451 logic cells above the estimate, the feeder gives 8,485, the combiner 7,719, the sequencer 4,151 and the register port 1,095.
+The rest of the overrun is spread, though: of the 21,463 logic cells above the estimate, the feeder gives 8,485, the combiner 7,719, the sequencer 4,160 and the register port 1,098.
 The combiner holds every tile's row of counts in the column bands (816 flops), the pipelined sum with its adders (886 flops, 408 of them in the column stage added after the RTL freeze) and the master (252 flops).
 Each of the sequencer's eight holdings keeps a captured and a held result with their sequence numbers and both due compares (142 flops a holding), and the register port holds the 36 coefficient shadows (252 flops) and the read selection of the register map.
-That selection is built by row since ``05d5ca9``, which makes the register port 449 logic cells smaller than in run PE.
+That selection is built by row since ``05d5ca9``, and the register port is 446 logic cells smaller than in run PE.
 
 The tile, with the plan's groups:
 
