@@ -491,7 +491,17 @@ Rows before the clock tree have no overflow or DRC figures.
      - as run F
      - 268 from routing; 6 after the clock ECO's route (16 rounds), 1 after the first cell ECO round, 0 after the second
      - 32 clock delay stages in front of ten gates; 12 slew pins at SS
+   * - U, both levels from an empty build folder
+     - tile and top
+     - ``3b2d079`` (top RTL with the sequencer's kept reductions; tile by ``make tile-final top-views`` at ``260d3a6``, same tile inputs)
+     - ``make tile-final top-views``, ``make top-final``, whole sign-off runs of both levels (``top_run_u.rst``, ``tile_signoff_u.txt``, ``top_signoff_u.txt``)
+     - tile +14.4 in sign-off; top +1.6 placed (ideal clocks), -115.0 at the global route's end, -208.5 routed (extracted), -121.6 after the clock and threshold voltage ECOs, -125.2 in sign-off (20 endpoints)
+     - top -1,951.4 at the global route's end; -3,929.3 routed; -555.7 in sign-off
+     - tile +0.6 at FF; top -22.6 at the global route's end, -68.9 at FF before the cell ECO, -49.8 after its first round (389 buffers), -36.4 after its second (46 buffers); -36.4 at FF in sign-off (6 endpoints)
+     - 0 (826,054 um)
+     - 69 after nine rounds; 0 after the clock ECO's route and after each cell ECO round
+     - 53 clock delay stages in front of ten gates; 13 slew pins at SS, all on clock nets; clock pin slew 180.1 ps at TT on 10 pins; whole run SIGNOFF FAIL
 
 The figures of the last recorded whole run are in ``signoff.csv``, which ``signoff run --record`` writes.
 
-Records: ``tile_first_synthesis.rst`` (the survivor count), ``tile_placement.rst``, ``top_placement.rst``, ``tile_closure.rst``, ``top_clock_tree.rst``, ``top_routing.rst``, ``top_eco_cells.rst``, ``top_eco_clock.rst``, ``top_run_d.rst``, ``top_run_e.rst``, ``ir_full_rate.rst``, ``top_run_f.rst`` and ``top_run_g.rst``.
+Records: ``tile_first_synthesis.rst`` (the survivor count), ``tile_placement.rst``, ``top_placement.rst``, ``tile_closure.rst``, ``top_clock_tree.rst``, ``top_routing.rst``, ``top_eco_cells.rst``, ``top_eco_clock.rst``, ``top_run_d.rst``, ``top_run_e.rst``, ``ir_full_rate.rst``, ``top_run_f.rst``, ``top_run_g.rst`` and ``top_run_u.rst``.

@@ -37,13 +37,17 @@ Function and outlines stayed the same through every change below.
      - the north-strip window report (``runs/top_window_report.txt``): the register block's read selection, 1,248 cells of a priority chain over all 72 coefficient words with a sign extension per word, sat in the window where detailed routing left all its markers, and a placement fence for the block only moved the hot spot one window west (``runs/top_placement.rst``)
      - each row of six shadows and six master words selects its own field by one-hot AND-OR, and the addressed field is sign-extended once after the OR; Yosys proves the module equivalent (911 of 911 points), with 2,314 generic gates instead of 3,478 and 86 multiplexers instead of 2,358
      - bench 16 of 16, 27 of 30 and 16 of 20, coverage passes
+   * - ``3b2d079``
+     - run G's whole sign-off run (the second run G, run F's routed top finished again): setup -33.6 ps at SS from the sequencer's ``advanced`` flag into ``load_seq``, through the reduction of the sixteen due flags, which synthesis had built with ``advanced`` at its leaves across the strip
+     - the two reductions (``any_stay``, ``any_advance``) are kept nets, and ``load`` chooses between them by ``advanced``; synthesis now brings ``advanced`` in at the reduction's last OR
+     - bench 16 of 16 (latency 148 cycles), 27 of 30 and 17 of 20, coverage passes (run U's whole sign-off run)
 
 In run G the due flops' next value still waited for the output stage's load, which is the OR over all sixteen entries, and the entries of columns 0 and 3 sit at the ends of the strip, so that path crossed the strip twice in one cycle.
 In run H each half added four 17-bit counts from two column bands about 390 um apart in one cycle, 17 levels of logic and the wire.
 The bench and mutant figures are from ``signoff run signoff/mld_top.toml --only lock,design,bench`` and ``--only mutants,coverage`` on each RTL.
 The new survivor of ``e4da238`` is the feeder staging's state gate with its reset term stuck on, whose idle cycles only reload the same state (see the sign-off pending list).
 
-The top is built from the RTL of ``e4da238`` and the tile from the synthesis of ``0342696``, since no tile file has changed after it.
+The top is built from the RTL of ``3b2d079`` and the tile from the synthesis of ``0342696``, since no tile file has changed after it.
 The outlines at the freeze are now locked goals:
 
 =============  =======================  ==============
