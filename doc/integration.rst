@@ -8,7 +8,9 @@ These notes give what the views don't show.
 Ports, registers and reset behaviour are in the Homespun-MLD interface description.
 
 The block is not signed off.
-The views of release 1.0 are made from run C, the closing build (``make`` in a clean clone at commit ``7d6e8a5``), and from the tile that the same clone rebuilt, and the last section lists what is still open.
+The views of release 1.1 are made by ``make handoff`` in the project checkout from run U, which built the tile and the top with ``make`` from an empty build folder.
+On run U the tile's whole sign-off run ends SIGNOFF PASS.
+The top's ends SIGNOFF FAIL on hold and clock pin slew, with setup and slew open on their pending rows, and the last section lists what is still open.
 
 Outline and pins
 ----------------
@@ -135,7 +137,7 @@ Clocks
 The two clocks are asynchronous, and every crossing between them goes through a two-flop synchronizer.
 There is no generated clock.
 The port budgets count from the mean clock arrival at the block's port registers, so the chip's tree should treat each clock pin as a sink with that insertion delay: the front end and the flit layer then launch and capture on the edge that the block's port registers see.
-These arrivals and the spread of the port registers around them are sign-off's figures on run C's extracted layout:
+These arrivals and the spread of the port registers around them are sign-off's figures on run U's extracted layout in functional mode:
 
 .. list-table::
    :header-rows: 1
@@ -149,18 +151,18 @@ These arrivals and the spread of the port registers around them are sign-off's f
    * - ``clk``
      - S, x 280.812
      - 888.8 ps
-     - 565.2 / 421.0 / 340.7 ps (248 registers)
-     - 25.7 / 22.9 / 21.5 ps (44.4 ps)
+     - 565.2 / 421.5 / 341.3 ps (248 registers)
+     - 31.0 / 26.6 / 24.3 ps (44.4 ps)
    * - ``reg_clk``
      - N, x 336.972
      - 5 ns
-     - 200.9 / 143.4 / 111.5 ps (52 registers)
-     - 26.9 / 19.5 / 15.4 ps (250 ps)
+     - 260.9 / 199.1 / 164.0 ps (52 registers)
+     - 88.4 / 76.0 / 68.3 ps (250 ps)
 
-Behind the ports, ``clk`` reaches the top's 10,012 flops between 615.8 and 690.6 ps at SS (mean 647.2 ps) and between 371.7 and 412.9 ps at FF, and the clock pins of the eight tiles between 226.4 and 236.3 ps at SS and between 145.4 and 157.2 ps at FF.
+Behind the ports, ``clk`` reaches the top's 10,012 flops between 604.4 and 808.2 ps at SS (mean 638.2 ps) and between 362.2 and 481.4 ps at FF, and the clock pins of the eight tiles between 226.3 and 237.0 ps at SS and between 145.5 and 157.6 ps at FF.
 The tiles' own trees take 428.8 to 479.4 ps at SS and 240.2 to 279.6 ps at FF from the tile's pin to its flops.
-``reg_clk`` reaches 58 flops between 175.5 and 193.1 ps at SS.
-Those figures are ``make level-metrics`` on run C's final top and final tile, with parasitics estimated from placement.
+``reg_clk`` reaches 58 flops between 175.8 and 190.0 ps at SS.
+Those figures are ``make level-metrics`` on run U's final top and final tile, with parasitics estimated from placement.
 In scan shift both clocks run at 100 MHz.
 
 Port budgets
@@ -193,10 +195,9 @@ The functional mode gives these delays outside the block, counted from the clock
      - no budget; at most one compute period (888.8 ps) from or to the pin, no hold check
 
 In scan shift every port has 4 ns in and out, and ``scan_en`` is held high (low in functional mode).
-In run C every port path meets its budget except two at FF, both with the input delay of 0.
-``smp_data[189]`` misses hold into ``feeder/lanes[189]`` by 1.7 ps in both modes, and in shift mode ``scan_in[0]`` misses it into the scan input of tile 0 by 4.0 ps.
-Until the block gets delay cells there, the front end's and the tester's paths to those pins need that much hold of their own.
-Flat timing reads the ``smp_data`` ports worse than sign-off does (Tile views and flat timing).
+In run U every port path meets its budget in both modes and at all three corners.
+The closest are ``smp_valid`` into the enable of the feeder's input gate, which meets setup at SS by 2.0 ps, and ``reg_addr[7]`` into the register port, which meets hold at FF by 9.4 ps.
+In shift mode ``scan_in[0]`` meets hold into the scan input of tile 0 by 6.0 ps at FF, as read through the tile view (Tile views and flat timing).
 
 The top's hand-off timing views assume that every edge arrives no slower than the ``BUFx2_ASAP7_75t_R`` neighbour gives it (late bounds at FF, TT and SS: ``clk`` 25, 30 and 45 ps, ``reg_clk`` 35, 45 and 65 ps, data inputs 10, 15 and 20 ps), and their early arcs start from an ideal edge.
 A parent that delivers slower edges must time the block flat.
@@ -243,15 +244,15 @@ The tile's M5 straps are its supply pins, a VDD and VSS pair every 4.608 um betw
    * - level
      - share
      - static drop at full rate, typical corner
-   * - ``mld_top`` (run G)
+   * - ``mld_top`` (run U's whole sign-off run)
      - 2%
-     - VSS 1.72% (12.0 mV) at tile 0's supply pins and VDD 1.50% (10.5 mV) at tile 7's, with every tile at its run's 27.96 mW (run G's whole sign-off run, ``runs/top_signoff_g.txt``, on run F's grid)
-   * - ``mld_tile`` (whole run on the tile built in a clean clone, ``runs/tile_signoff_f.txt``)
+     - VSS 1.72% (12.0 mV) inside tile 0 (x 67.452, y 57.24 um) and VDD 1.50% (10.5 mV) inside tile 7 (x 492.204, y 132.84 um), with each tile drawing 27.96 mW and the block 251 mW
+   * - ``mld_tile`` (whole sign-off run of run U's tile)
      - 1%
-     - VSS 0.70% (4.9 mV) and VDD 0.68% (4.75 mV), both at clock buffers in the middle of the tile
+     - VSS 0.70% (4.9 mV) and VDD 0.68% (4.75 mV), both at clock buffers of the tile's register clock branch
 
 Sign-off takes the power and the drop from 200 cycles into the ``workload`` run's full-rate burst to its end.
-There the tile draws 27.96 mW, of which 10.2 mW are the SRAM (its Liberty figure and 4 mW added, until a characterized model exists).
+There run U's tile draws 27.96 mW, of which 10.2 mW are the SRAM (its Liberty figure and 4 mW added, until a characterized model exists).
 
 M5 tracks over the tiles
 ------------------------
@@ -260,8 +261,9 @@ The top's buses to the farther tile of each column run on M5 over the nearer til
 The tile reserves one third of its M5 tracks for them in evenly spaced bands: of every 24 tracks (1.152 um at the 0.048 um pitch, the first track at x 0.012 um in tile coordinates), tracks 0 to 7 are blocked inside the tile and left open in its abstract, which gives 117 bands across the tile.
 The tile's supply straps sit between the bands in every fourth period, and its pins sit on every other track of the rest, at least two tracks from a strap.
 
-The pin script also leaves the last track of each period free, because a pin there lies one pitch from the next band's blockage (``flow/scripts/m5_bands.tcl``, commit ``821a587``).
-Run C's tile was built after that change, and its final database has none of its 290 pins on that track, so run C's tile abstract and its top already carry the moved pins.
+The pin script also leaves the last track of each period free, because a pin there lies one pitch from the next band's blockage (commit ``821a587``).
+Every tile since has been built after that change, and run U's tile is byte for byte run F's.
+The tile abstract that run U's top was built with has all 290 signal pins on M5 tracks and none on the last track of a period, so run U's top carries the moved pins.
 
 SRAM model
 ----------
@@ -274,51 +276,58 @@ Tile views and flat timing
 --------------------------
 
 The top's sign-off times the tiles through their Liberty views.
-``make flat-timing`` instead links run C's final netlist with the final tile's, each tile copy with its own extracted parasitics.
-On run C it finds no hold miss at the tile boundary, but it reads the ``smp_data`` ports worse than the views do:
+``make flat-timing`` instead links the top's final netlist with the final tile's, each tile copy with its own extracted parasitics.
+On run U it has run the functional mode at slow and at fast, and each stops on a hold miss that has no pending row, so the shift mode is not covered here:
 
 .. list-table::
    :header-rows: 1
    :widths: 34 33 33
 
-   * - check (func mode unless named)
-     - top with the tile views (run C's sign-off)
-     - flat (``make flat-timing`` on run C)
+   * - check (func mode)
+     - top with the tile views (run U's sign-off)
+     - flat (``make flat-timing`` on run U)
    * - setup at slow
-     - -67.0 ps (9 endpoints)
-     - -67.0 ps (9 endpoints)
+     - -125.2 ps (20 endpoints, TNS -555.7 ps)
+     - -125.2 ps (17 endpoints, TNS -523.5 ps)
    * - hold at slow
-     - +0.6 ps
-     - -25.3 ps (6 endpoints)
+     - -26.5 ps (2 endpoints)
+     - -26.5 ps (2 endpoints)
+   * - setup at fast
+     - +167.6 ps
+     - +174.3 ps
    * - hold at fast
-     - -1.7 ps (1 endpoint)
-     - -10.9 ps (3 endpoints)
-   * - hold at fast, shift mode
-     - -4.0 ps (2 endpoints)
-     - +0.6 ps
+     - -36.4 ps (6 endpoints, TNS -53.5 ps)
+     - -36.4 ps (7 endpoints, TNS -53.5 ps)
+   * - paths through the tile ports
+     - setup -14.9 ps at slow at worst (``mx_data[1]`` into tile 4)
+     - setup +7.0 ps and hold +66.2 ps at slow, setup +300.8 ps and hold +13.1 ps at fast
 
-In run C's flat run none of the 100 worst hold paths at either corner crosses a tile boundary, and the paths through the tile ports meet hold by 31.0 ps at slow and 21.0 ps at fast.
-Every flat hold miss is an ``smp_data`` port into the feeder's lane registers, the worst ``smp_data[189]`` (``[197]`` and ``[2]`` follow at fast).
-The input delay's reference is the cause.
-Flat timing takes it from the clock arrival at another flop (a tile's flop at 499 ps at slow, a staging register at 307 ps at fast), while sign-off takes the mean over the port registers (565.2 and 340.7 ps), and the lane registers behind the feeder's input gate clones are clocked at 587 and 347 ps.
+Both read the same worst paths, from holding 2's entry flag into the sequencer's output gate for setup and from ``combiner/sum/column[134]`` into ``combiner/sum/partial[33]`` for hold.
+The three setup endpoints that sign-off adds at slow are the matrix inputs of tiles 0 and 4 (``mx_data[1]`` and ``mx_data[23]``, -6.5 to -14.9 ps through the views).
+Flat timing meets every path through a tile port by at least 7.0 ps, the worst into tile 0's ``mx_data_q[1]`` register, so the views are pessimistic there.
+At either corner at most two of its 100 worst setup paths and none of its 100 worst hold paths cross a tile boundary.
+At fast the flat run finds the six hold endpoints of sign-off and ``port_clk_side/read_data[13]``, which misses by less than 0.01 ps.
+No port path misses in the flat runs, unlike run C's, where the ``smp_data`` ports missed hold into the feeder's lane registers.
+
 The flat shift figures hold the scan enable at the flops' SE pins, because OpenSTA passes no edge through a clock gate whose test enable is held at 1 (a flat run of run PE read +10.1 ps with every gated flop untimed).
-In run C's flat runs that case analysis was moved to the flops only after the SDC had been read, so the shift mode's port reference was chosen while every ``clk`` register was still untimed.
-Flat timing now reads the SDC with the case on the flops from the start (``ee7cf7c``), and on run C's database after the threshold voltage ECO it finds the same ``scan_in[0]`` miss as sign-off (-3.4 ps at fast into tile 0's first scan flop) and the lane registers' misses in shift too (-25.7 ps at slow).
+Flat timing reads the SDC with the case on the flops from the start (``ee7cf7c``).
 
 Run PE's flat run had found more hold miss at the tile boundary than its views showed (-14.0 ps at fast against -4.9 ps, with 99 of the 100 worst hold paths across a boundary).
-That gap came from the way the views were written (Tile views against flat timing, the run record ``runs/top_view_trace.rst``).
+That gap came from the way the views were written (the run record "Tile views against flat timing").
 ``write_timing_model`` gives each tile output one clock-to-output arc from the latest arrival, which the top also read for hold, it computes the input checks without the tile's derates, and the tile's SDC drove every input through a BUFx2.
 The views written by the flow since ``054f47c`` carry an early arc beside the late one, the tile's own derates in the input checks, and edge bounds at the pins, and on run PE they read every boundary path within 0.1 ps of flat timing or pessimistic, for hold and setup at both corners.
 Run C's views were written the same way, one corner a session from its final tile, with the early arcs also set at the port load (``d112916``), and no path-by-path comparison with flat timing was made on run C.
 The scan paths from ``scan_in[k]`` into a tile's ``scan_in`` pin are the exception: their timing exception cannot reach the insertion delay inside the view's check, so flat timing stays the check for them.
-In run C sign-off reads ``scan_in[0]`` at -4.0 ps through the view, and run C's flat run gave the same path +20.3 ps into tile 0's first scan flop, with the shift reference chosen as described above; read the corrected way, the database before the cell ECO gives -3.4 ps.
+In run C sign-off read ``scan_in[0]`` at -4.0 ps through the view, and flat timing, with the case on the flops from the start, read -3.4 ps at fast into tile 0's first scan flop.
+On run U sign-off reads the same path through the view at +6.0 ps at FF.
 
 Scan
 ----
 
 There are ten chains: ``scan_in[k]`` to ``scan_out[k]`` through tile ``k`` (0 to 7), chain 8 through the top's ``clk`` flops and chain 9 through its ``reg_clk`` flops.
 Every clock gate's test enable is ``scan_en``, so every gate is open in shift.
-On run C's final netlists every chain returns its pattern after its own length (47,382 flops in all, ``make gatesim``).
+On run U's final netlists ``make gatesim`` shifts every chain at 100 MHz, and each returns its pattern after its own length (47,382 flops in all, 4,664 in each tile chain, 10,012 in chain 8 and 58 in chain 9).
+The gate-level simulations of run U's whole sign-off run pass 24 of 24 items.
 
 Cell counts
 -----------
@@ -457,28 +466,25 @@ The survivor state and the distance array came out at a third and a half of thei
 What is still open
 ------------------
 
-Run C's whole sign-off run ends SIGNOFF FAIL with 21 checks passed.
-Five checks failed for two causes outside the layout, both corrected at ``32d3e35`` after the run.
-Routing, LVS and DRC found their pending rows standing for misses that run C no longer has: routing has no short or open, LVS traces every pin to its net, and the DRC deck found 0 violations in 217 of 1,083 windows.
-The shift constraints bounded ``rst_n`` as in functional mode, which matches no path in shift because its synchronizer's flops then take their scan inputs, and the corrected constraints give it the tester budget of the other shift inputs.
-Every miss of the design stands in ``signoff/pending`` with its cause:
+Run U's tile passes its whole sign-off run with 28 checks passed.
+Run U's top ends its whole sign-off run SIGNOFF FAIL with 26 checks passed, and four of its results miss:
 
 .. list-table::
    :header-rows: 1
    :widths: 22 78
 
    * - check
-     - run C
-   * - setup
-     - -67.0 ps at SS on 9 endpoints (TNS -295.6 ps), all behind holding 4's ``due_stay`` flop, into the sequencer's output gate enable and the load sequence registers, because the global route's setup repair took the repeater off its 280 um wire
+     - run U
    * - hold
-     - -1.7 ps at FF in func (1 endpoint, ``smp_data[189]`` into ``feeder/lanes[189]``), -4.0 ps in shift (2 endpoints, the worst from ``scan_in[0]`` into tile 0's scan input), TT and SS met
-   * - slew
-     - 53 pins over 200 ps at SS, 19 at TT, 19 at FF, worst 468 ps at ``tiles[0].tile/mx_valid`` on the matrix broadcast's net to tiles 0 and 4, whose repeater the same repair removed
+     - -36.4 ps at FF on 6 endpoints, -34.3 ps at TT and -26.5 ps at SS on 2, in both modes, failing with no pending row. The worst runs from ``combiner/sum/column[134]`` into ``combiner/sum/partial[33]``, the second endpoint at every corner is ``combiner/sum/partial[31]``, and at FF ``combiner/sum/partial[30]`` and the register read's ``port_clk_side/read_data[17]``, ``[10]`` and ``[16]`` miss as well
    * - clock pin slew
-     - 62.5 ps against 60 ps at TT on 2 of 10,070 clock pins, the reset stage's copies
-   * - flat timing
-     - func hold -25.3 ps at slow (6 endpoints) and -10.9 ps at fast (3 endpoints), all from ``smp_data`` ports into the feeder's lane registers, shift met, no boundary path among the 100 worst hold paths
+     - 180.1 ps against 60 ps at TT on 10 of 10,070 clock pins, all on one leaf net of the combiner's count row 2 (worst ``combiner/count[2].data[64]``), failing
+   * - setup
+     - -125.2 ps at SS on 20 endpoints (TNS -555.7 ps), TT and FF met, the worst from holding 2's entry flag into ``sequencer/out_gate/gate/ENA``, open on its pending row
+   * - slew
+     - 13 pins over 200 ps at SS (worst 245 ps), 11 at TT and 11 at FF, in both modes, all on clock nets in the north strip, open on its pending row
 
-The setup, slew and clock pin slew misses lie inside the block, and none changes the pins, the outline or the supply grid above.
-The hold misses at ``smp_data[189]`` and ``scan_in[0]`` and flat timing's hold on the ``smp_data`` ports are the ones that reach the chip's own timing.
+The pending rows give each open miss with its cause and the repairs tried so far.
+None of the failing paths starts or ends at a port.
+The hold misses stay inside the combiner's sum and the register read, and the setup misses end at flops of the sequencer, the combiner and the feeder and at the matrix inputs of tiles 0 and 4.
+No miss therefore reaches the chip's own timing, and none changes the pins, the outline or the supply grid above.
