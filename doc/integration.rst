@@ -277,13 +277,13 @@ Tile views and flat timing
 
 The top's sign-off times the tiles through their Liberty views.
 ``make flat-timing`` instead links the top's final netlist with the final tile's, each tile copy with its own extracted parasitics.
-On run U it has run the functional mode at slow and at fast, and each stops on a hold miss that has no pending row, so the shift mode is not covered here:
+On run U the two agree inside the top, and flat timing reads the paths into and out of the tiles no worse than the views do:
 
 .. list-table::
    :header-rows: 1
    :widths: 34 33 33
 
-   * - check (func mode)
+   * - check (func mode unless named)
      - top with the tile views (run U's sign-off)
      - flat (``make flat-timing`` on run U)
    * - setup at slow
@@ -298,16 +298,22 @@ On run U it has run the functional mode at slow and at fast, and each stops on a
    * - hold at fast
      - -36.4 ps (6 endpoints, TNS -53.5 ps)
      - -36.4 ps (7 endpoints, TNS -53.5 ps)
-   * - paths through the tile ports
-     - setup -14.9 ps at slow at worst (``mx_data[1]`` into tile 4)
-     - setup +7.0 ps and hold +66.2 ps at slow, setup +300.8 ps and hold +13.1 ps at fast
+   * - hold at slow and at fast, shift mode
+     - -26.5 ps (2 endpoints) and -36.4 ps (6 endpoints)
+     - -26.5 ps (2 endpoints) and -36.4 ps (7 endpoints)
+   * - setup into a tile at slow, worst path
+     - -14.9 ps (``mx_data[1]`` of tile 4)
+     - +7.0 ps (``mx_data[1]`` of tile 0)
+   * - hold through a tile port at fast, worst path
+     - +12.5 ps (``fd_valid`` of tile 1)
+     - +13.1 ps (``lc_data[62]`` of tile 2)
 
 Both read the same worst paths, from holding 2's entry flag into the sequencer's output gate for setup and from ``combiner/sum/column[134]`` into ``combiner/sum/partial[33]`` for hold.
-The three setup endpoints that sign-off adds at slow are the matrix inputs of tiles 0 and 4 (``mx_data[1]`` and ``mx_data[23]``, -6.5 to -14.9 ps through the views).
-Flat timing meets every path through a tile port by at least 7.0 ps, the worst into tile 0's ``mx_data_q[1]`` register, so the views are pessimistic there.
-At either corner at most two of its 100 worst setup paths and none of its 100 worst hold paths cross a tile boundary.
-At fast the flat run finds the six hold endpoints of sign-off and ``port_clk_side/read_data[13]``, which misses by less than 0.01 ps.
-No port path misses in the flat runs, unlike run C's, where the ``smp_data`` ports missed hold into the feeder's lane registers.
+Sign-off counts three more setup endpoints at slow because it reads the combiner's matrix broadcast into tiles 0 and 4 (``mx_data[1]`` and ``mx_data[23]``) at -6.5 to -14.9 ps through the views, while flat timing meets those paths, the worst by 7.0 ps.
+At fast flat timing also counts ``port_clk_side/read_data[13]``, which it reads at 0.00 ps.
+None of the 100 worst hold paths crosses a tile boundary at either corner in either mode, and at most two of the 100 worst setup paths do.
+None of flat timing's hold misses is at a port, unlike run C's, where the ``smp_data`` ports missed hold into the feeder's lane registers.
+Note that flat timing anchors the port budgets at a different flop than sign-off does (at fast in functional mode, a flop of tile 5 clocked at 359.1 ps against sign-off's 341.3 ps), so its port slacks are not the budgets' own figures.
 
 The flat shift figures hold the scan enable at the flops' SE pins, because OpenSTA passes no edge through a clock gate whose test enable is held at 1 (a flat run of run PE read +10.1 ps with every gated flop untimed).
 Flat timing reads the SDC with the case on the flops from the start (``ee7cf7c``).
@@ -316,10 +322,13 @@ Run PE's flat run had found more hold miss at the tile boundary than its views s
 That gap came from the way the views were written (the run record "Tile views against flat timing").
 ``write_timing_model`` gives each tile output one clock-to-output arc from the latest arrival, which the top also read for hold, it computes the input checks without the tile's derates, and the tile's SDC drove every input through a BUFx2.
 The views written by the flow since ``054f47c`` carry an early arc beside the late one, the tile's own derates in the input checks, and edge bounds at the pins, and on run PE they read every boundary path within 0.1 ps of flat timing or pessimistic, for hold and setup at both corners.
-Run C's views were written the same way, one corner a session from its final tile, with the early arcs also set at the port load (``d112916``), and no path-by-path comparison with flat timing was made on run C.
-The scan paths from ``scan_in[k]`` into a tile's ``scan_in`` pin are the exception: their timing exception cannot reach the insertion delay inside the view's check, so flat timing stays the check for them.
-In run C sign-off read ``scan_in[0]`` at -4.0 ps through the view, and flat timing, with the case on the flops from the start, read -3.4 ps at fast into tile 0's first scan flop.
-On run U sign-off reads the same path through the view at +6.0 ps at FF.
+Run U's views are written the same way, one corner a session from the final tile, with the early arcs also set at the port load (``d112916``).
+On run U every boundary path we compared reads pessimistic through the views, from 0.3 ps on the count rows' hold (tile 2's ``lc_data[62]`` at fast, tile 3's ``lc_data[6]`` at slow) to 48 ps on the matrix broadcast's setup.
+
+The scan paths from ``scan_in[k]`` into a tile's ``scan_in`` pin are the exception.
+Their timing exception cannot reach the insertion delay inside the view's check, so flat timing stays the check for them.
+On run U the view reads ``scan_in[0]`` into tile 0 at +6.0 ps of hold at FF in shift mode, and flat timing reads +6.6 ps into tile 0's first scan flop.
+At slow the views read some of these paths better than flat timing does, for example ``scan_in[1]`` at +52.1 ps against +49.6 ps.
 
 Scan
 ----
@@ -467,7 +476,8 @@ What is still open
 ------------------
 
 Run U's tile passes its whole sign-off run with 28 checks passed.
-Run U's top ends its whole sign-off run SIGNOFF FAIL with 26 checks passed, and four of its results miss:
+Run U's top ends its whole sign-off run SIGNOFF FAIL with 26 checks passed.
+The slack and clocks checks fail and the electrical check stays open on the results below, which are listed with flat timing's on the same layout:
 
 .. list-table::
    :header-rows: 1
@@ -483,8 +493,12 @@ Run U's top ends its whole sign-off run SIGNOFF FAIL with 26 checks passed, and 
      - -125.2 ps at SS on 20 endpoints (TNS -555.7 ps), TT and FF met, the worst from holding 2's entry flag into ``sequencer/out_gate/gate/ENA``, open on its pending row
    * - slew
      - 13 pins over 200 ps at SS (worst 245 ps), 11 at TT and 11 at FF, in both modes, all on clock nets in the north strip, open on its pending row
+   * - flat timing
+     - hold -26.5 ps at slow (2 endpoints) and -36.4 ps at fast (7 endpoints) in both modes, on the paths of sign-off's hold misses, with no pending row. Setup -125.2 ps at slow (17 endpoints), open on its pending row
 
 The pending rows give each open miss with its cause and the repairs tried so far.
-None of the failing paths starts or ends at a port.
-The hold misses stay inside the combiner's sum and the register read, and the setup misses end at flops of the sequencer, the combiner and the feeder and at the matrix inputs of tiles 0 and 4.
+No path that misses in sign-off starts or ends at a port, and neither does any of flat timing's hold misses.
+The hold misses stay inside the combiner's sum and the register read.
+The setup misses end in the sequencer (its output gate's enable and its flops), in the combiner's partial sums, at one feeder flop and at the matrix inputs of tiles 0 and 4.
 No miss therefore reaches the chip's own timing, and none changes the pins, the outline or the supply grid above.
+The hold misses do not scale with the clock period, though, so the chip cannot relieve them by running the block slower.

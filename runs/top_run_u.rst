@@ -70,7 +70,8 @@ clock pin slew         pass                                             180.1 ps
 =====================  ===============================================  ==============================================
 
 Slack fails on hold in every corner of both modes (the endpoints of the cell ECO's second round above), and setup is open on its row, the worst from holding 2's entry flag into ``sequencer/out_gate/gate/ENA``.
-Run G's ``load_seq`` paths from ``advanced`` are gone from the list.
+Of the other 19 setup endpoints, 10 are paths from the sequencer's ``load_seq[0]`` into the holdings' due flags, 4 the combiner's partial sums, 3 the matrix broadcast into tiles 0 and 4 (read through the views; flat timing meets them), and 2 end at ``feeder/open_valid`` and ``sequencer/load_seq[5]``.
+The whole run started before the pending rows were rewritten for run U, so its open items quote run G's rows; the items' keys are the same.
 Clocks fails on the clock pin slew of one leaf net below the combiner's count row 2 gate clone (``clkbuf_1_0__f_combiner/count[2].gate/gate_clone10_gclk``, a BUFx12f with 13 sinks).
 Every slew pin over the limit is on a clock net (the buffers below the combiner's column gate clone 49 at 245 ps, ``clkbuf_leaf_15`` at 240 ps, four holding gates' clock pins at 219 to 220 ps), so the cell ECO's signal repeaters cleared every signal pin but could not reach these.
 
@@ -82,8 +83,8 @@ In the same checkout, on run U's final netlists:
 - ``make gatesim``: 10 of 10 chains at the top (47,382 flops) and the tile's chain return their patterns, no control output is unknown after reset, and the self-test's 5 damaged cases fail as they should;
 - ``make power``: full load 168.41 mW of standard cells, idle 10.08% and half rate 54.08% (limits 15% and 55%, both over their budgets of 8% and 54%);
 - ``make level-metrics``: flop gating 99.87% in the tile and 96.82% at the top, SLVT 0.38% and 3.56% of cells, utilization 30.66% at the top;
-- ``make flat-timing`` (``top_flat_timing_u.txt``): func slow reads setup -125.18 ps on 17 endpoints (the sign-off setup paths, on their row) and hold -26.51 ps on 2, func fast meets setup (+174.33 ps) and misses hold by -36.44 ps on 7 endpoints, the sign-off hold endpoints and ``port_clk_side/read_data[13]`` (by less than 0.01 ps); each hold miss has no row, so each run stops on it, and ``make -k flat-timing`` ran the shift runs after them; no port path and none of the 100 worst hold paths crosses a tile boundary;
-- ``make power-selftest``: 19 of 19 damaged cases behave as expected;
+- ``make flat-timing`` (``top_flat_timing_u.txt``): func slow reads setup -125.18 ps on 17 endpoints (the sign-off setup paths, on their row) and hold -26.51 ps on 2, func fast meets setup (+174.33 ps) and misses hold by -36.44 ps on 7 endpoints, the sign-off hold endpoints and ``port_clk_side/read_data[13]`` (by less than 0.01 ps); shift slow and shift fast meet setup and read the same hold misses (-26.51 ps on 2 and -36.44 ps on 7); each hold miss has no row, so each run stops on it, and ``make -k flat-timing`` ran the four runs; no port path and none of the 100 worst hold paths crosses a tile boundary;
+- ``make power-selftest`` and ``make reports-selftest``: 19 of 19 damaged power cases behave as expected, and every damaged input and every miss without its row stops its flat timing or metrics run;
 - ``make handoff``: GDS, LEF, Liberty per corner, netlist, SPEF and SDC of both levels and the three activity files under ``build/handoff/`` (release 1.1).
 
 The layout picture is ``top_routed_u.png`` (``make top-routed-image``).

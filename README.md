@@ -56,7 +56,7 @@ The tile's rows are run U's tile (byte for byte run F's), the top's rows run U (
 | top IR drop at full rate | 2% | VSS 1.72% (12.0 mV), VDD 1.50% (10.5 mV) | same |
 | top LVS, DRC, routing | clean | pass: no short or open, 0 router violations, 0 DRC violations in 217 of 1,083 windows | same |
 | top power at full rate (sign-off, typical) | | 251.0 mW in the full-rate window, each tile at its run's 27.96 mW | same |
-| flat timing across the hierarchy | met | func slow: setup -125.18 ps on 17 endpoints (the sign-off paths, open on its row), hold -26.51 ps; func fast: hold -36.44 ps on 7 endpoints (the sign-off hold endpoints and `read_data[13]`), setup met; the hold misses have no row, so each run stops there (miss, fails) | `make flat-timing` on run U's final netlists |
+| flat timing across the hierarchy | met | func slow: setup -125.18 ps on 17 endpoints (the sign-off paths, open on its row), hold -26.51 ps; func fast: hold -36.44 ps on 7 endpoints (the sign-off hold endpoints and `read_data[13]`), setup met; shift slow and fast: the same hold misses, setup met; the hold misses have no row, so each run stops there (miss, fails) | `make flat-timing` on run U's final netlists |
 | scan shift, every chain; four-state reset | every chain returns its pattern; no control output unknown | 10 of 10 chains (47,382 flops) at the top, 1 of 1 in the tile; no control output unknown at either level; the check's damaged cases fail as they should | `make gatesim` on run U's final netlists |
 | idle power | at most 15% of full load | 10.1% (budget 8%), of 168.41 mW at full load | `make power` on run U's final netlists |
 | half-rate power | at most 55% of full load | 54.1% (budget 54%) | same |
