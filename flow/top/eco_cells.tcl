@@ -276,35 +276,46 @@ proc eco_driver_input {pin} {
   return $input
 }
 
-# Leg of an endpoint's worst hold path at the fast corner to delay where
-# the endpoint itself lacks setup room: the input pin nearest the endpoint
-# whose own setup slack (the worst of the paths through it) is at least
-# room_ps, so that a buffer there delays only paths with that room. The
-# walk stops at a clock pin or a port. Returns {pin setup_ps}, or {} when
-# no pin of the path has the room.
-proc eco_cells_hold_leg {endpoint room_ps} {
-  set ends [find_timing_paths -path_delay min -corner fast -to $endpoint -group_path_count 1 \
-    -endpoint_path_count 1]
-  if {$ends eq {}} {
-    return {}
+# Hold paths into an endpoint at the fast corner, worst first: up to count
+# paths through distinct pins, each as {slack_ps pins}, where pins runs
+# from the endpoint back to the launch and leaves out the endpoint itself.
+# Each pin is {name setup_ps usable}: its own setup slack (the worst of the
+# paths through it) and whether a buffer may go in front of it (an input
+# of a standard cell). The walk stops at a clock pin or a port.
+proc eco_cells_hold_paths {endpoint count} {
+  set ends [find_timing_paths -path_delay min -corner fast -to $endpoint -group_path_count $count \
+    -endpoint_path_count $count -unique_paths_to_endpoint -sort_by_slack]
+  # The paths are read in full before any other query, which frees them
+  set raw {}
+  set end_name [get_full_name $endpoint]
+  foreach path_end $ends {
+    set names {}
+    foreach pin [[$path_end path] pins] {
+      lappend names [get_full_name $pin]
+    }
+    lappend raw [list [expr {[$path_end slack] * 1e12}] $names]
   }
-  foreach pin [[[lindex $ends 0] path] pins] {
-    if {[get_full_name $pin] eq [get_full_name $endpoint]} {
-      continue
+  set ends {}
+  set paths {}
+  foreach entry $raw {
+    lassign $entry slack names
+    set pins {}
+    foreach name $names {
+      if {$name eq $end_name} {
+        continue
+      }
+      set pin [get_pins -quiet $name]
+      set iterm [expr {$pin eq "" ? "NULL" : [sta::sta_to_db_pin $pin]}]
+      if {$iterm eq "NULL" || [string match -nocase clk [[$iterm getMTerm] getName]]} {
+        break
+      }
+      set usable [expr {![[[$iterm getInst] getMaster] isBlock] && [get_property $pin direction] eq "input"}]
+      set setup [get_property $pin slack_max]
+      lappend pins [list $name [expr {$setup eq "" ? 1e9 : $setup}] $usable]
     }
-    set iterm [sta::sta_to_db_pin $pin]
-    if {$iterm eq "NULL" || [string match -nocase clk [[$iterm getMTerm] getName]]} {
-      break
-    }
-    if {[[[$iterm getInst] getMaster] isBlock] || [get_property $pin direction] ne "input"} {
-      continue
-    }
-    set setup [get_property $pin slack_max]
-    if {$setup ne "" && $setup >= $room_ps} {
-      return [list $pin $setup]
-    }
+    lappend paths [list $slack $pins]
   }
-  return {}
+  return $paths
 }
 
 set eco_step [eco_cells_env ECO_CELLS_STEP repair]
@@ -433,10 +444,15 @@ set repeater [eco_cells_env ECO_REPEATER_BUFFER BUFx12f_ASAP7_75t_L]
 
 load_design [eco_cells_env ECO_CELLS_INPUT 6_1_fill.odb] 5_route.sdc
 set_propagated_clock [all_clocks]
-foreach corner {slow fast} {
-  read_spef -corner $corner [eco_cells_env ECO_CELLS_SPEF $::env(OBJECTS_DIR)/eco_vt.spef]
+# ECO_CELLS_SPEF = none: no extraction is read (the clock wires' pass, which
+# changes no cell)
+set eco_spef [eco_cells_env ECO_CELLS_SPEF $::env(OBJECTS_DIR)/eco_vt.spef]
+if {$eco_spef ne "none"} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $eco_spef
+  }
+  eco_report before
 }
-eco_report before
 
 # Hold endpoints, read in full before any query that frees the paths
 set ends [find_timing_paths -path_delay min -corner fast -group_path_count $hold_max \
@@ -502,63 +518,46 @@ remove_fillers
 # cell is held for this pass.
 eco_legalize_new {}
 
-# Hold delay buffers: a chain of as many as the miss needs at
-# ECO_HOLD_BUFFER_PS each (a BUFx2 added 11.6 ps at FF on run C, more at
-# SS), at most ECO_CELLS_HOLD_CHAIN, and one fewer for each setup_room
-# that the endpoint's setup slack lacks. An endpoint with less setup slack
-# than one setup_room gets its chain on a leg of its hold path instead, and
-# where no leg has the room, in front of it all the same: no hold endpoint
-# is left out.
+# Hold delay buffers, ECO_HOLD_BUFFER_PS each at the fast corner (a BUFx2
+# added 11.6 ps at FF on run C, more at SS), each costing setup_room of
+# setup slack wherever it goes. An endpoint's chain goes first in front of
+# the endpoint, as long as the endpoint's setup slack has a room for each
+# buffer (at most ECO_CELLS_HOLD_CHAIN). Where that falls short of the
+# need, each of its hold paths that still misses (worst first, up to
+# ECO_CELLS_HOLD_PATHS of them through distinct pins) gets the rest on its
+# legs: from the endpoint back, each input pin takes as many buffers as its
+# own setup slack has rooms for, less the buffers already downstream of it
+# on that path, until the path's need is met. A path that no leg can serve
+# gets the rest in front of the endpoint all the same: hold goes first, and
+# no hold endpoint is left out. Up to ECO_CELLS_HOLD_PASSES passes run,
+# each on the timing after the last (new nets unextracted), over the
+# endpoints that still miss.
 set hold_buffer_ps [eco_cells_env ECO_HOLD_BUFFER_PS 10.0]
 set hold_chain_max [eco_cells_env ECO_CELLS_HOLD_CHAIN 3]
+set hold_path_count [eco_cells_env ECO_CELLS_HOLD_PATHS 20]
+set hold_passes [eco_cells_env ECO_CELLS_HOLD_PASSES 3]
 set hold_count 0
 set endpoints {}
-foreach {name slack} $hold_pins {
-  set pin [get_pins -quiet $name]
-  if {$pin eq ""} {
-    error "eco cells: hold endpoint $name not found"
+
+# A chain of count buffers in front of a pin, placed at xy (um)
+proc eco_cells_hold_chain {pin count xy} {
+  global hold_count hold_buffer cell_prefix
+  set target $pin
+  for {set link 0} {$link < $count} {incr link} {
+    incr hold_count
+    insert_buffer -buffer_cell $hold_buffer -net [get_nets -of_objects $target] -load_pins [list $target] \
+      -location $xy -buffer_name ${cell_prefix}_holdbuf_$hold_count -net_name ${cell_prefix}_holdnet_$hold_count
+    set target [eco_driver_input $target]
   }
-  set setup [get_property $pin slack_max]
-  set chain [expr {min($hold_chain_max, max(1, int(ceil(($hold_limit - $slack) / $hold_buffer_ps))))}]
-  if {$setup ne "" && $setup < $setup_room} {
-    # The endpoint lacks the setup room for a chain in front of it: the
-    # chain goes on one leg of the hold path instead (eco_cells_hold_leg).
-    set leg [eco_cells_hold_leg $pin $setup_room]
-  } else {
-    set leg {}
-  }
-  if {$leg eq {} && $setup ne "" && $setup < $setup_room} {
-    # No leg has the room either: hold goes first, and the chain goes in
-    # front of the endpoint at the cost of its setup slack.
-    puts [format "eco cells: hold %s (%.2f ps, setup %.1f ps): no leg with %.0f ps of setup room,\
- %d %s in front of it" $name $slack $setup $setup_room $chain $hold_buffer]
-    set setup ""
-  }
-  if {$leg ne {}} {
-    lassign $leg leg_pin leg_setup
-    set leg_chain [expr {max(1, min($chain, int($leg_setup / $setup_room)))}]
-    set leg_name [get_full_name $leg_pin]
-    lassign [[sta::sta_to_db_pin $leg_pin] getAvgXY] ok x y
-    set target $leg_pin
-    for {set link 0} {$link < $leg_chain} {incr link} {
-      incr hold_count
-      insert_buffer -buffer_cell $hold_buffer -net [get_nets -of_objects $target] -load_pins [list $target] \
-        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-        -buffer_name ${cell_prefix}_holdbuf_$hold_count -net_name ${cell_prefix}_holdnet_$hold_count
-      set target [eco_driver_input $target]
-    }
-    lappend endpoints $name
-    puts [format "eco cells: hold %s (%.2f ps, setup %.1f ps) gets %d %s on its leg %s (setup %.1f ps)" \
-      $name $slack $setup $leg_chain $hold_buffer $leg_name $leg_setup]
-    continue
-  }
-  if {$setup ne ""} {
-    set chain [expr {max(1, min($chain, int($setup / $setup_room)))}]
-  }
-  lassign [[sta::sta_to_db_pin $pin] getAvgXY] ok x y
-  # A pin of a hardened block lies on its edge: the buffers go a few um
-  # out towards the net's driver, and the legalizer takes them from there.
+}
+
+# Where a chain in front of a pin goes: at the pin, or for a pin of a
+# hardened block, which lies on its edge, a few um out towards the net's
+# driver, from where the legalizer takes it
+proc eco_cells_chain_xy {pin} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set db_pin [sta::sta_to_db_pin $pin]
+  lassign [$db_pin getAvgXY] ok x y
   if {[[[$db_pin getInst] getMaster] isBlock]} {
     set driver [lindex [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
     if {$driver eq ""} {
@@ -574,16 +573,102 @@ foreach {name slack} $hold_pins {
     set x [expr {$x + ($dx - $x) * $step / $length}]
     set y [expr {$y + ($dy - $y) * $step / $length}]
   }
-  set target $pin
-  for {set link 0} {$link < $chain} {incr link} {
-    incr hold_count
-    insert_buffer -buffer_cell $hold_buffer -net [get_nets -of_objects $target] -load_pins [list $target] \
-      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-      -buffer_name ${cell_prefix}_holdbuf_$hold_count -net_name ${cell_prefix}_holdnet_$hold_count
-    set target [eco_driver_input $target]
+  return [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+
+# Endpoints to repair in a pass: {name slack_ps}, the slack being the worst
+# that any of the stage's analyses gave (the first pass) or this session's
+# timing (later passes)
+set pass_pins $hold_pins
+set hold_repaired [dict create]
+for {set pass 1} {$pass <= $hold_passes && [llength $pass_pins] > 0} {incr pass} {
+  foreach {name slack} $pass_pins {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      error "eco cells: hold endpoint $name not found"
+    }
+    # This session's own slack at the fast corner; an endpoint that another
+    # analysis reads worse keeps that offset on each of its paths.
+    set own [get_property $pin slack_min]
+    set offset [expr {($own eq "" || $slack < $own) ? $slack - ($own eq "" ? $slack : $own) : 0.0}]
+    set setup [get_property $pin slack_max]
+    set need [expr {max(1, int(ceil(($hold_limit - $slack) / $hold_buffer_ps)))}]
+    set front [expr {min($hold_chain_max, $need)}]
+    if {$setup ne ""} {
+      set front [expr {min($front, int(max(0.0, $setup) / $setup_room))}]
+    }
+    set paths {}
+    set legs [dict create]
+    if {$front < $need} {
+      set paths [eco_cells_hold_paths $pin $hold_path_count]
+    }
+    # Buffers that no leg can take, in front of the endpoint in the end
+    set forced 0
+    foreach path $paths {
+      lassign $path path_slack pins
+      set path_slack [expr {$path_slack + $offset}]
+      set added [expr {$front + $forced}]
+      foreach leg $pins {
+        if {[dict exists $legs [lindex $leg 0]]} {
+          incr added [dict get $legs [lindex $leg 0]]
+        }
+      }
+      set path_need [expr {int(ceil(($hold_limit - $path_slack) / $hold_buffer_ps)) - $added}]
+      if {$path_need <= 0} {
+        continue
+      }
+      # From the endpoint back: the buffers downstream of a leg on this path
+      # cost its setup slack too
+      set downstream [expr {$front + $forced}]
+      foreach leg $pins {
+        lassign $leg leg_name leg_setup usable
+        set here [expr {[dict exists $legs $leg_name] ? [dict get $legs $leg_name] : 0}]
+        if {$usable && $path_need > 0} {
+          set room [expr {int(max(0.0, $leg_setup) / $setup_room) - $downstream - $here}]
+          set take [expr {min($path_need, $room, $hold_chain_max - $here)}]
+          if {$take > 0} {
+            dict set legs $leg_name [expr {$here + $take}]
+            incr here $take
+            incr path_need -$take
+          }
+        }
+        incr downstream $here
+      }
+      if {$path_need > 0} {
+        incr forced $path_need
+      }
+    }
+    set front_total [expr {min($front + $forced, max($hold_chain_max, $front))}]
+    if {$front_total == 0 && [dict size $legs] == 0} {
+      # Nothing found to serve the endpoint: hold goes first
+      set front_total [expr {min($hold_chain_max, $need)}]
+    }
+    dict for {leg_name count} $legs {
+      set leg_pin [get_pins $leg_name]
+      eco_cells_hold_chain $leg_pin $count [eco_cells_chain_xy $leg_pin]
+    }
+    if {$front_total > 0} {
+      eco_cells_hold_chain $pin $front_total [eco_cells_chain_xy $pin]
+    }
+    if {$name ni $endpoints} {
+      lappend endpoints $name
+    }
+    set leg_text [join [lmap {leg_name count} $legs {format "%d on %s" $count $leg_name}] ", "]
+    puts [format "eco cells: hold pass %d %s (%.2f ps, setup %s ps) gets %d %s in front%s%s" $pass $name $slack \
+      [expr {$setup eq "" ? "-" : [format %.1f $setup]}] $front_total $hold_buffer \
+      [expr {$leg_text eq "" ? "" : " and $leg_text"}] \
+      [expr {$forced > 0 ? " ($forced past the setup room, no leg with room)" : ""}]]
+    dict set hold_repaired $name 1
   }
-  lappend endpoints $name
-  puts [format "eco cells: hold %s (%.2f ps, setup %.1f ps) gets %d %s" $name $slack $setup $chain $hold_buffer]
+  # The endpoints that still miss on this session's timing go to the next pass
+  set pass_pins {}
+  foreach name $endpoints {
+    set own [get_property [get_pins $name] slack_min]
+    if {$own ne "" && $own < $hold_limit} {
+      lappend pass_pins $name $own
+      puts [format "eco cells: hold pass %d leaves %s at %.2f ps on this session's timing" $pass $name $own]
+    }
+  }
 }
 
 # Repeaters: each long wire gets one buffer every repeat_span_um along the
@@ -798,6 +883,37 @@ foreach net_name [eco_blocking_nets $new_insts] {
   }
 }
 
+# Clock nets that the router sent on a detour (ECO_CELLS_DETOUR_UM, empty
+# for none), routed again from new guides
+set detour_count 0
+set detour_um [eco_cells_env ECO_CELLS_DETOUR_UM ""]
+if {$detour_um ne ""} {
+  foreach found [eco_detoured_clock_nets $detour_um] {
+    lassign $found net_name length half
+    if {![dict exists $reroute $net_name]} {
+      dict set reroute $net_name detour
+      incr detour_count
+    }
+    # The incremental global route takes up only new nets and nets whose
+    # pins changed, and the detailed router follows the stored guides of
+    # any other (a driver connected anew kept run U's guides): the net's
+    # pins move to a new net of the same name, which gets a new global route.
+    set net [$block findNet $net_name]
+    set fresh [odb::dbNet_create $block "${net_name}_eco_detour"]
+    $fresh setSigType CLOCK
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $fresh
+    }
+    foreach bterm [$net getBTerms] {
+      $bterm connect $fresh
+    }
+    odb::dbNet_destroy $net
+    $fresh rename $net_name
+    puts [format "eco cells: clock net %s routed %.1f um over pins %.1f um apart, routed again" $net_name $length $half]
+  }
+}
+
 # Pins named in DRT-1231 by earlier attempts, one a line
 set named_count 0
 set reroute_file [eco_cells_env ECO_CELLS_REROUTE ""]
@@ -847,6 +963,13 @@ if {$marker_file ne ""} {
         set net [$block findNet $net_name]
       }
       if {$net eq "NULL"} {
+        # or without the escapes that the database's names carry
+        set net [$block findNet [string map {[ \\[ ] \\] / \\/} $net_name]]
+      }
+      if {$net eq "NULL"} {
+        set net [$block findNet [string map {[ \\[ ] \\]} $net_name]]
+      }
+      if {$net eq "NULL"} {
         # An earlier step of the stage may have taken the net out
         puts "eco cells: marker net $net_name from $marker_file is gone"
         continue
@@ -874,13 +997,27 @@ dict for {net_name kind} $reroute {
   }
 }
 puts "eco cells: [dict size $reroute] nets to route again: $changed_count changed, $split_count split on a pin,\
- $blocked_count over a new cell, $named_count named by the router, $marker_count on the router's markers"
+ $blocked_count over a new cell, $named_count named by the router, $marker_count on the router's markers,\
+ $detour_count clock nets on a detour"
 
 log_cmd global_route -end_incremental -allow_congestion
 global_connect
 
-# ECO_CELLS_DRY = 1 stops here, with the edits checked and nothing written
+# ECO_CELLS_DRY = 1 stops here, with the edits checked and nothing written,
+# after the global route's length of each clock net that was on a detour
 if {[eco_cells_env ECO_CELLS_DRY 0]} {
+  dict for {net_name kind} $reroute {
+    if {$kind eq "detour"} {
+      set length 0
+      set guides 0
+      foreach guide [[$block findNet $net_name] getGuides] {
+        set box [$guide getBox]
+        incr length [expr {max([$box dx], [$box dy])}]
+        incr guides
+      }
+      puts [format "eco cells: clock net %s has %d guides, %.1f um long" $net_name $guides [expr {$length / double($dbu)}]]
+    }
+  }
   exit
 }
 
@@ -920,6 +1057,7 @@ puts $stream "nets_over_new_cell $blocked_count"
 puts $stream "nets_named_by_router $named_count"
 puts $stream "nets_on_markers $marker_count"
 puts $stream "clock_delay_stages $delay_count"
+puts $stream "clock_nets_on_detour $detour_count"
 puts $stream "router_violations $violations"
 puts $stream "antenna_rounds $antenna_rounds"
 puts $stream "antenna_nets $antenna_nets"

@@ -33,6 +33,62 @@ proc eco_extract {spef} {
   }
 }
 
+# Routed length of a net's wire (um), from its decoded segments
+proc eco_wire_length {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return 0.0
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set length 0
+  foreach shape [eco_wire_shapes $wire] {
+    if {[llength $shape] == 5} {
+      lassign $shape layer x1 y1 x2 y2
+      incr length [expr {abs($x2 - $x1) + abs($y2 - $y1)}]
+    }
+  }
+  return [expr {$length / double($dbu)}]
+}
+
+# Clock nets whose routed wire runs more than excess_um beyond twice the
+# half perimeter of their pins. Run U's global route sent seven clock nets
+# of the north strip round the crowded upper layers: the leaf net below the
+# combiner's count row 2 gate clone 10, whose 13 sinks lie within 15 um,
+# went 72 um south on M7 and back (238.5 um of wire, 48 fF), and its sinks
+# saw 180 ps edges at TT. Returns {name length_um half_perimeter_um} each.
+proc eco_detoured_clock_nets {excess_um} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set found {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] ok x y
+      lappend xs $x
+      lappend ys $y
+    }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      lappend xs [$box xMin]
+      lappend ys [$box yMin]
+    }
+    if {[llength $xs] < 2} {
+      continue
+    }
+    set half [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+      + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+    set length [eco_wire_length $net]
+    if {$length > 2.0 * $half + $excess_um} {
+      lappend found [list [$net getName] $length $half]
+    }
+  }
+  return $found
+}
+
 # A signature of a net's pins: instance, pin, master and location
 proc eco_net_signature {net} {
   set sig {}

@@ -114,7 +114,8 @@ STAMP_SETTINGS_top-final = vt_rounds=$(ECO_VT_ROUNDS) eco_cells=$(ECO_CELLS) att
   eco_clock=$(ECO_CLOCK) clock_setup=$(ECO_CLOCK_SETUP_PS) clock_room=$(ECO_CLOCK_ROOM_PS) \
   clock_flops=$(ECO_CLOCK_MAX_FLOPS) clock_delay_stages=$(ECO_CLOCK_DELAY_STAGES) clock_hold=$(ECO_CLOCK_HOLD_PS) \
   slew_force=$(ECO_CELLS_SLEW_FORCE_PS) route_rounds=$(ECO_CELLS_ROUTE_END_ITERATION) marker_nets=$(ECO_CELLS_MARKER_NETS) \
-  cell_rounds=$(ECO_CELLS_ROUNDS)
+  cell_rounds=$(ECO_CELLS_ROUNDS) eco_wires=$(ECO_WIRES) detour_um=$(ECO_WIRES_DETOUR_UM) \
+  hold_paths=$(ECO_CELLS_HOLD_PATHS) hold_passes=$(ECO_CELLS_HOLD_PASSES)
 $(call stamp,top-cts): $(TILE_VIEW_FILES)
 $(call stamp,top-final): $(TILE_RESULTS)/6_final.gds
 
@@ -137,6 +138,33 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
 # the fill step's result, from which the flow writes the final database,
 # netlist, DEF and SPEF. The tile's GDS is merged into the top's.
 ECO_VT_ROUNDS ?= 4
+
+# Clock wires ahead of the clock ECO (ECO_WIRES = 0 turns them off): the
+# clock nets whose routed wire runs more than ECO_WIRES_DETOUR_UM beyond
+# twice their pins' half perimeter are routed again from new guides, in a
+# repair step of the cell ECO (flow/top/eco_cells.tcl) that changes no
+# cell, so that the clock ECO chooses from the tree's own timing. Run U's
+# global route sent seven clock nets of the north strip round the crowded
+# upper layers, up to 290 um of wire for pins 16 to 78 um apart, and they
+# gave sign-off's clock pin slew miss (180.1 ps at TT on the leaf net below
+# the combiner's count row 2 gate clone 10) and every pin of its slew row.
+# A dry run of this step on run U's database gave that net and the one
+# above it new guides of about a third of their old length; the other five
+# still go round. Later steps leave the clock nets' wires as they are.
+ECO_WIRES ?= 1
+ECO_WIRES_DETOUR_UM ?= 40
+TOP_ECO_CLOCK_BASE = $(if $(filter 1,$(ECO_WIRES)),6_1_eco_wires,6_1_fill_unrepaired)
+TOP_ECO_CLOCK_BASE_DRC = $(TOP_REPORTS)/$(if $(filter 1,$(ECO_WIRES)),6_1_eco_wires_drc.rpt,5_route_drc.rpt)
+TOP_ECO_WIRES_REPAIR = $(TOP_ORFS) DONT_USE_CELLS="$(DONT_USE_BASE)" ECO_CELLS_NAME=6_1_eco_wires \
+  ECO_CELLS_INPUT=6_1_fill_unrepaired.odb ECO_CELLS_SPEF=none ECO_CELLS_HOLD_PS=-1000 ECO_CELLS_REPEATERS=0 \
+  ECO_CELLS_DETOUR_UM=$(ECO_WIRES_DETOUR_UM) ECO_CELLS_ROUTE_END_ITERATION=$(ECO_CELLS_ROUTE_END_ITERATION) \
+  ECO_CELLS_REROUTE_MARKERS=$(TOP_REPORTS)/5_route_drc.rpt \
+  ECO_CELLS_REROUTE=$(TOP_RESULTS)/6_1_eco_wires_reroute.txt RUN_SCRIPT=$(CURDIR)/flow/top/eco_cells.tcl
+define top_eco_wires
+	rm -f $(TOP_RESULTS)/6_1_eco_wires* $(TOP_LOGS)/6_1_eco_wires_*.log
+	$(call top_eco_attempts,$(TOP_ECO_WIRES_REPAIR),6_1_eco_wires)
+	test -f $(TOP_RESULTS)/6_1_eco_wires.odb -a -f $(TOP_REPORTS)/6_1_eco_wires_drc.rpt
+endef
 
 # Clock ECO ahead of the threshold voltage ECO (ECO_CLOCK = 0 turns it off):
 # the tree builder's delay stages on the clock paths of late launches are
@@ -166,12 +194,12 @@ ECO_CLOCK_HOLD_PS ?= 80.0
 TOP_ECO_CLOCK_LIST = $(TOP_RESULTS)/6_1_eco_clock.txt
 TOP_ECO_CLOCK_SPEF = $(TOP_WORK)/objects/asap7/mld_top/base/eco_clock.spef
 TOP_ECO_CLOCK_REPAIR = $(TOP_ORFS) DONT_USE_CELLS="$(DONT_USE_BASE)" ECO_CELLS_NAME=6_1_eco_clock \
-  ECO_CELLS_INPUT=6_1_fill_unrepaired.odb ECO_CELLS_SPEF=$(TOP_ECO_CLOCK_SPEF) \
+  ECO_CELLS_INPUT=$(TOP_ECO_CLOCK_BASE).odb ECO_CELLS_SPEF=$(TOP_ECO_CLOCK_SPEF) \
   ECO_CELLS_HOLD_PS=-1000 ECO_CELLS_REPEATERS=0 ECO_CELLS_CLOCK_REMOVE=$(TOP_ECO_CLOCK_LIST) \
   ECO_CELLS_ROUTE_END_ITERATION=$(ECO_CELLS_ROUTE_END_ITERATION) \
   ECO_CELLS_REROUTE=$(TOP_RESULTS)/6_1_eco_clock_reroute.txt RUN_SCRIPT=$(CURDIR)/flow/top/eco_cells.tcl
 # The threshold voltage ECO's input
-TOP_ECO_VT_INPUT = $(if $(filter 1,$(ECO_CLOCK)),6_1_eco_clock.odb,6_1_fill_unrepaired.odb)
+TOP_ECO_VT_INPUT = $(if $(filter 1,$(ECO_CLOCK)),6_1_eco_clock,$(TOP_ECO_CLOCK_BASE)).odb
 
 # Cell ECO after the threshold voltage ECO (ECO_CELLS = 0 turns it off):
 # hold delay buffers and clock leaf splits chosen from round 0's extraction
@@ -200,9 +228,19 @@ ECO_CELLS_HOLD_BUFFERS ?= 600
 # Run F's holdings' capture registers, below the late north-strip branch,
 # missed by up to 76 ps with over 500 ps of setup slack, and chains of four
 # left -23 ps; the setup room rule still shortens a chain where setup lacks
-# room, and an endpoint without that room gets its chain on a leg of its
-# hold path (flow/top/eco_cells.tcl).
+# room, and the rest of the need goes on the legs of the endpoint's hold
+# paths (flow/top/eco_cells.tcl). At most this many buffers go in front of
+# any one pin.
 ECO_CELLS_HOLD_CHAIN ?= 8
+# Hold paths into an endpoint that the cell ECO serves on their legs where
+# the chain in front of the endpoint falls short (their distinct pins, worst
+# first), and passes over the endpoints that still miss on the session's
+# timing. Run U: combiner/sum/partial[33] had several short legs into its
+# adder, and six buffers on its worst leg left the next at -36.4 ps; three
+# register read data registers with one or two rooms of setup slack got a
+# chain of one each in front and stayed up to 1.1 ps short.
+ECO_CELLS_HOLD_PATHS ?= 20
+ECO_CELLS_HOLD_PASSES ?= 3
 # Signal nets with a load over this edge (ps) at the slow corner get a
 # repeater of ECO_CELLS_SLEW_BUFFER. Sign-off allows 200 ps; the ECO's
 # extraction read run D's worst pins as sign-off did (239 ps), and a dry
@@ -224,8 +262,9 @@ ECO_CELLS_MAX_REROUTE ?= 1500
 # clock ECO's route, or the routing step's where the clock ECO changed
 # nothing) are routed again from new guides in the cell ECO (1 turns it on)
 ECO_CELLS_MARKER_NETS ?= 1
-TOP_ECO_CELLS_MARKERS = $(TOP_REPORTS)/$(if $(filter 1,$(ECO_CLOCK)),6_1_eco_clock_drc.rpt,5_route_drc.rpt)
+TOP_ECO_CELLS_MARKERS = $(if $(filter 1,$(ECO_CLOCK)),$(TOP_REPORTS)/6_1_eco_clock_drc.rpt,$(TOP_ECO_CLOCK_BASE_DRC))
 TOP_ECO_CELLS = $(TOP_ORFS) DONT_USE_CELLS="$(DONT_USE_BASE)" ECO_CELLS_CLOCK_SLEW_PS=$(ECO_CELLS_CLOCK_SLEW_PS) \
+  ECO_CELLS_HOLD_PATHS=$(ECO_CELLS_HOLD_PATHS) ECO_CELLS_HOLD_PASSES=$(ECO_CELLS_HOLD_PASSES) \
   ECO_CELLS_SLEW_FORCE_PS=$(ECO_CELLS_SLEW_FORCE_PS) ECO_CELLS_ROUTE_END_ITERATION=$(ECO_CELLS_ROUTE_END_ITERATION) \
   ECO_CELLS_REROUTE_MARKERS=$(if $(filter 1,$(ECO_CELLS_MARKER_NETS)),$(TOP_ECO_CELLS_MARKERS)) \
   ECO_CELLS_REPEATERS=$(ECO_CELLS_REPEATERS) \
@@ -287,7 +326,7 @@ endef
 # attempts where a stage was chosen
 define top_eco_clock
 	rm -f $(TOP_RESULTS)/6_1_eco_clock* $(TOP_LOGS)/6_1_eco_clock_*.log
-	$(TOP_ORFS) DONT_USE_CELLS="$(DONT_USE_BASE)" ECO_CLOCK_INPUT=6_1_fill_unrepaired.odb \
+	$(TOP_ORFS) DONT_USE_CELLS="$(DONT_USE_BASE)" ECO_CLOCK_INPUT=$(TOP_ECO_CLOCK_BASE).odb \
 	  ECO_CLOCK_LIST=$(TOP_ECO_CLOCK_LIST) ECO_CLOCK_SPEF=$(TOP_ECO_CLOCK_SPEF) \
 	  ECO_CLOCK_SETUP_PS=$(ECO_CLOCK_SETUP_PS) ECO_CLOCK_ROOM_PS=$(ECO_CLOCK_ROOM_PS) \
 	  ECO_CLOCK_MAX_FLOPS=$(ECO_CLOCK_MAX_FLOPS) ECO_CLOCK_DELAY_STAGES=$(ECO_CLOCK_DELAY_STAGES) \
@@ -297,8 +336,8 @@ define top_eco_clock
 	test -f $(TOP_ECO_CLOCK_LIST)
 	if grep -qv '^#' $(TOP_ECO_CLOCK_LIST); then \
 	  $(call top_eco_attempts,$(TOP_ECO_CLOCK_REPAIR),6_1_eco_clock); \
-	else cp $(TOP_RESULTS)/6_1_fill_unrepaired.odb $(TOP_RESULTS)/6_1_eco_clock.odb; \
-	  cp $(TOP_REPORTS)/5_route_drc.rpt $(TOP_REPORTS)/6_1_eco_clock_drc.rpt; fi
+	else cp $(TOP_RESULTS)/$(TOP_ECO_CLOCK_BASE).odb $(TOP_RESULTS)/6_1_eco_clock.odb; \
+	  cp $(TOP_ECO_CLOCK_BASE_DRC) $(TOP_REPORTS)/6_1_eco_clock_drc.rpt; fi
 	test -f $(TOP_RESULTS)/6_1_eco_clock.odb -a -f $(TOP_REPORTS)/6_1_eco_clock_drc.rpt
 endef
 
@@ -349,6 +388,7 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(call stamp,top-final)
 	rm -f $(TOP_RESULTS)/6_*.odb $(TOP_RESULTS)/6_final.* $(TOP_RESULTS)/6_1_eco_vt_*
 	$(TOP_ORFS) DONT_USE_CELLS="$(DONT_USE_BASE)" do-6_1_fill do-6_1_fill.sdc
 	mv $(TOP_RESULTS)/6_1_fill.odb $(TOP_RESULTS)/6_1_fill_unrepaired.odb
+	$(if $(filter 1,$(ECO_WIRES)),$(top_eco_wires))
 	$(if $(filter 1,$(ECO_CLOCK)),$(top_eco_clock))
 	last=0; \
 	for round in $$(seq 0 $(ECO_VT_ROUNDS)); do \
