@@ -501,7 +501,17 @@ Rows before the clock tree have no overflow or DRC figures.
      - 0 (826,054 um)
      - 69 after nine rounds; 0 after the clock ECO's route and after each cell ECO round
      - 53 clock delay stages in front of ten gates; 13 slew pins at SS, all on clock nets; clock pin slew 180.1 ps at TT on 10 pins; whole run SIGNOFF FAIL
+   * - V, run U's routed top finished again
+     - top
+     - run U's ``5_route.odb`` (same inputs); finishing stage of ``e617f39``
+     - ``make top-final`` in run U's build folder, whole sign-off runs of both levels (``top_run_v.rst``, ``tile_signoff_v.txt``, ``top_signoff_v.txt``)
+     - -120.7 after the clock wires step; -123.3 after the clock and threshold voltage ECOs; -141.6 in sign-off (19 endpoints)
+     - -170.5 after the threshold voltage ECO; -548.4 in sign-off
+     - -50.6 at FF before the cell ECO, +2.4 after its one round (204 buffers); +2.4 at FF in sign-off
+     - as run U
+     - 0 after the clock wires step, the clock ECO's route and the cell ECO round
+     - 7 detoured clock nets routed again; 51 clock delay stages in front of 15 gates; 16 slew pins at SS, all on the cell ECO's own nets; clock checks pass; whole run VERDICT_CELL
 
 The figures of the last recorded whole run are in ``signoff.csv``, which ``signoff run --record`` writes.
 
-Records: ``tile_first_synthesis.rst`` (the survivor count), ``tile_placement.rst``, ``top_placement.rst``, ``tile_closure.rst``, ``top_clock_tree.rst``, ``top_routing.rst``, ``top_eco_cells.rst``, ``top_eco_clock.rst``, ``top_run_d.rst``, ``top_run_e.rst``, ``ir_full_rate.rst``, ``top_run_f.rst``, ``top_run_g.rst`` and ``top_run_u.rst``.
+Records: ``tile_first_synthesis.rst`` (the survivor count), ``tile_placement.rst``, ``top_placement.rst``, ``tile_closure.rst``, ``top_clock_tree.rst``, ``top_routing.rst``, ``top_eco_cells.rst``, ``top_eco_clock.rst``, ``top_run_d.rst``, ``top_run_e.rst``, ``ir_full_rate.rst``, ``top_run_f.rst``, ``top_run_g.rst``, ``top_run_u.rst`` and ``top_run_v.rst``.

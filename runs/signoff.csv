@@ -29,16 +29,16 @@ mld_top,bench_idle_end_ns,1356.9
 mld_top,bench_idle_start_ns,468.9
 mld_top,bench_latency_cycles,148
 mld_top,bench_vectors_per_cycle,6
-mld_top,cell_area_um2,8947.92
+mld_top,cell_area_um2,8930.41
 mld_top,core_area_um2,104606
 mld_top,die_area_um2,106142
 mld_top,excepted_endpoints,1612
 mld_top,exceptions,16
-mld_top,hold_slack_ns,-0.036439
+mld_top,hold_slack_ns,0.002363
 mld_top,max_delays_ns,2.5888
 mld_top,period_ns,0.8888
-mld_top,power_mw,250.99
-mld_top,setup_slack_ns,-0.125177
+mld_top,power_mw,250.928
+mld_top,setup_slack_ns,-0.141624
 mld_top,synth_cells,37520
 mld_top,timed_endpoints,41625
-mld_top,wire_length_um,738696
+mld_top,wire_length_um,738627

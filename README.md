@@ -6,78 +6,77 @@ The top level `mld_top` holds the feeder, the LMS combiner, the sequencer and th
 Each tile undoes crosstalk with a 6x6 matrix filter, scores all 32 codewords and runs a reduced-state sequence detector over blocks of 16 vectors.
 The design is documented in `doc/`: the specification, the interface description, the integration notes and the design review.
 
-![Routed top of run U: the feeder in the south strip, two rows of four tiles, the sequencer, combiner and register port in the north strip, under the M8 and M9 supply straps](runs/top_routed_u.png)
+![Routed top of run V: the feeder in the south strip, two rows of four tiles, the sequencer, combiner and register port in the north strip, under the M8 and M9 supply straps](runs/top_routed_v.png)
 
 **Status: not signed off.**
-The current layout is run U, both levels built by `make` from an empty build folder with the flow and RTL of `3b2d079` ([Run U](runs/top_run_u.rst)).
-The tile is signed off: its whole run ends SIGNOFF PASS with 28 checks passed, power and static drop judged at full rate (`runs/tile_signoff_u.txt`), and its final database is byte for byte run F's.
-The top is not. Its whole sign-off run (`runs/top_signoff_u.txt`) ends SIGNOFF FAIL, with 26 checks passed, among them routing, LVS, DRC, equivalence, the bench on the RTL and the netlists, mutants, coverage, power and IR at full rate. It fails on:
+The current layout is run V ([Run V](runs/top_run_v.rst)): run U's routed top, finished again by the finishing stage of `e617f39` in run U's build folder.
+No input of an earlier stage changed after run U, so `make top-final` started again at the finishing stage, and every earlier stage, the tile included, is what run U's `make` from an empty build folder made with the flow and RTL of `3b2d079`.
+Run V itself was not built from an empty folder.
+The tile is signed off: its whole run ends SIGNOFF PASS with 28 checks passed (`runs/tile_signoff_v.txt`), and its final database is byte for byte run F's.
+The top's whole sign-off run (`runs/top_signoff_v.txt`) ends SIGNOFF OPEN with 27 checks passed, among them hold at every corner in both modes (+2.4 ps at FF), the clock checks, routing, LVS, DRC, equivalence, the bench on the RTL and the netlists, mutants, coverage, power and IR at full rate.
+Two items stand open on their rows in `signoff/pending`:
 
-- hold at every corner in both modes, -36.4 ps at FF on 6 endpoints, the worst `combiner/sum/column[134]` into `combiner/sum/partial[33]`, which the finishing stage's cell ECO did not fully repair (see the record);
-- clock pin slew, 180.1 ps at TT against 60 ps on 10 pins of one leaf net of the combiner's count row 2.
+- setup -141.6 ps at SS on 19 endpoints (TNS -548.4 ps), the worst from holding 2's entry flag into the sequencer's output gate enable;
+- slew: 16 pins over 200 ps at SS (worst 325.8 ps), 14 at TT and 13 at FF, all on nets that the cell ECO made in the north-strip window.
 
-Setup and slew are open on their rows in `signoff/pending`:
-
-- setup -125.2 ps at SS on 20 endpoints (TNS -555.7 ps), the worst from holding 2's entry flag into the sequencer's output gate enable;
-- slew: 13 pins over 200 ps at SS (worst 245 ps), 11 at TT and 11 at FF, all on clock nets of the north strip.
-
-Run U keeps the register port's mend, but it loses ground against runs E and G on setup and slew (setup -26.9 ps and -33.6 ps there) and on hold (run E met it, run G missed by 0.71 ps).
-Release 1.1 is run U with its hand-off (`make handoff`); it carries the register port's mend, which release 1.0 (run C) did not.
-The [Top-level run history](runs/top_history.rst) and the records of runs C to G keep the figures of earlier runs.
+Both are worse than the best figures on their rows, run E's setup -26.9 ps on 2 endpoints and 1 slew pin at 234.9 ps, and worse than run U's -125.2 ps and 13 pins at 245 ps.
+Release 1.2 is run V with its hand-off (`make handoff`).
+The [Top-level run history](runs/top_history.rst) and the records of runs C to U keep the figures of earlier runs.
 
 ## Targets and results
 
 Every figure names its run, and the run table is [Runs](runs/README.rst).
-The tile's rows are run U's tile (byte for byte run F's), the top's rows run U (its whole sign-off run, and the project's checks on its final netlists).
+The tile's rows are run V's tile (byte for byte run F's), the top's rows run V (its whole sign-off run, and the project's checks on its final netlists).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| throughput | 6 vectors per cycle | 6.000 | bench `workload`, run U's whole runs |
-| latency, sample to decision | at most 192 cycles | 148 in `workload` | run U's whole run |
-| bench runs | all pass | at the top 16 of 16 bench items on the RTL and 24 of 24 gate-level items on the synthesized and final netlists, and at the tile in place | run U's whole run |
-| mutants, top's draw | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | run U's whole run |
-| mutants, tile's draw | 26 of 30, 14 of 20 in control | 27 of 30, 14 of 20 | run U's tile whole run (`runs/tile_signoff_u.txt`) |
-| coverage | 90% of lines and branches | 100% with the listed exclusions | run U's whole runs |
-| tile cells | planned 27,000, ceiling 54,000 | 28,325 logic cells, 32,528 placed | run U's tile whole run |
-| top's own cells | planned 35,000 as synthesized, ceiling 70,000 (first estimate 14,000) | 35,463 logic cells, 37,520 synthesized | run U's whole run (size check) |
+| throughput | 6 vectors per cycle | 6.000 | bench `workload`, run V's whole runs |
+| latency, sample to decision | at most 192 cycles | 148 in `workload` | run V's whole run |
+| bench runs | all pass | at the top 16 of 16 bench items on the RTL and 24 of 24 gate-level items on the synthesized and final netlists, and at the tile in place | run V's whole run |
+| mutants, top's draw | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | run V's whole run |
+| mutants, tile's draw | 26 of 30, 14 of 20 in control | 27 of 30, 14 of 20 | run V's tile whole run (`runs/tile_signoff_v.txt`) |
+| coverage | 90% of lines and branches | 100% with the listed exclusions | run V's whole runs |
+| tile cells | planned 27,000, ceiling 54,000 | 28,325 logic cells, 32,528 placed | run V's tile whole run |
+| top's own cells | planned 35,000 as synthesized, ceiling 70,000 (first estimate 14,000) | 35,463 logic cells, 37,520 synthesized | run V's whole run (size check) |
 | tile outline at 54% | 2:1 | 134.784 x 66.960 um (9,025 um2), 54.5% placed, 58.0% routed | tile flow, tile's whole run |
 | top outline | about 3:1, channels at most 10 um | 561.600 x 189.000 um (106,142 um2, 2.97), channels 6.9 and 8.6 um | top flow (Top global routing) |
-| tile setup and hold, both modes, SS, TT and FF | met | setup +14.4 ps at SS, hold +0.6 ps at FF | run U's tile whole run |
+| tile setup and hold, both modes, SS, TT and FF | met | setup +14.4 ps at SS, hold +0.6 ps at FF | run V's tile whole run |
 | tile port skew | within 44.4 ps of the mean | 36.2 ps at SS | same |
 | tile IR drop at full rate | 1% | VSS 0.70%, VDD 0.68%, fed at the top's stacks | same, and `runs/ir_full_rate.rst` |
 | tile DRC, LVS, routing, equivalence | clean | 0 router violations; drc, lvs, equiv and rtl pass | same |
 | tile power at full rate, typical | | 27.96 mW, 10.2 mW of it the SRAM | same |
-| top global route | no overflow | 0 overflowing edges, 826,054 um | run U |
-| top detailed route | no violations | 69 after nine rounds; 0 after the clock ECO's route and after each of the two cell ECO rounds | run U |
-| top setup after routing | met | -125.2 ps at SS on 20 endpoints (TNS -555.7 ps); TT and FF met (miss, open) | run U's whole run |
-| top hold after routing | met | -36.4 ps at FF on 6 endpoints, -34.3 ps at TT and -26.5 ps at SS on 2, both modes (miss, fails) | same |
-| top slew after routing | 200 ps | 13 pins at SS (worst 245 ps), 11 at TT, 11 at FF, all on clock nets (miss, open) | same |
-| top clock checks | met | clock pin slew 180.1 ps at TT against 60 ps on 10 pins (miss, fails); port skew passes | same |
+| top global route | no overflow | 0 overflowing edges, 826,054 um | run U (run V's routed database) |
+| top detailed route | no violations | 69 after nine rounds (run U); 0 after the clock wires step, the clock ECO's route and the one cell ECO round | run V |
+| top setup after routing | met | -141.6 ps at SS on 19 endpoints (TNS -548.4 ps); TT and FF met (miss, open) | run V's whole run |
+| top hold after routing | met | +2.4 ps at FF, +5.5 ps at TT, +5.0 ps at SS, both modes | same |
+| top slew after routing | 200 ps | 16 pins at SS (worst 325.8 ps), 14 at TT, 13 at FF, all on the cell ECO's own nets (miss, open) | same |
+| top clock checks | met | pass, clock pin slew and port skew included | same |
 | top IR drop at full rate | 2% | VSS 1.72% (12.0 mV), VDD 1.50% (10.5 mV) | same |
 | top LVS, DRC, routing | clean | pass: no short or open, 0 router violations, 0 DRC violations in 217 of 1,083 windows | same |
-| top power at full rate (sign-off, typical) | | 251.0 mW in the full-rate window, each tile at its run's 27.96 mW | same |
+| top power at full rate (sign-off, typical) | | 250.9 mW in the full-rate window, each tile at its run's 27.96 mW | same |
 | flat timing across the hierarchy | met | func slow: setup -125.18 ps on 17 endpoints (the sign-off paths, open on its row), hold -26.51 ps; func fast: hold -36.44 ps on 7 endpoints (the sign-off hold endpoints and `read_data[13]`), setup met; shift slow and fast: the same hold misses, setup met; the hold misses have no row, so each run stops there (miss, fails) | `make flat-timing` on run U's final netlists |
 | scan shift, every chain; four-state reset | every chain returns its pattern; no control output unknown | 10 of 10 chains (47,382 flops) at the top, 1 of 1 in the tile; no control output unknown at either level; the check's damaged cases fail as they should | `make gatesim` on run U's final netlists |
 | idle power | at most 15% of full load | 10.1% (budget 8%), of 168.41 mW at full load | `make power` on run U's final netlists |
 | half-rate power | at most 55% of full load | 54.1% (budget 54%) | same |
-| flop gating share | as the plan (at least 92%) | tile 99.87%, top 96.82% | `make level-metrics` on run U's final databases |
-| SLVT share | at most 28% of cells | tile 0.38%, top 3.56% | same |
+| flop gating share | as the plan (at least 92%) | tile 99.87%, top 96.82% | `make level-metrics` on run V's final databases |
+| SLVT share | at most 28% of cells | tile 0.38%, top 3.66% | same |
 
 The SRAM has a typical-only view (derated 10%), so its paths are estimates.
 
 ## Closed and open
 
-Closed: the tile's whole run (SIGNOFF PASS); on the top, every check of run U's whole run but slack, electrical and clocks, and the project's checks named in the table.
+Closed: the tile's whole run (SIGNOFF PASS); on the top, every check of run V's whole run but slack (setup) and electrical (slew), and the project's checks named in the table.
 
-Failed, with no row: the top's hold misses and its clock pin slew (above).
 Open, each with its row in `signoff/pending`: the top's setup and slew misses.
 
 Known weaknesses, each described in the run records or the [Top-level run history](runs/top_history.rst):
 
-- the cell ECO's hold repair: a leg delays only the endpoint's worst hold path, and an endpoint with one or two rooms of setup slack gets a chain cut to one buffer a room instead of a leg, which left run U's six hold misses;
-- the top's clock tree: each build's tree leaves some branch of the north strip early or late by 40 to 90 ps; in run U the sequencer's output gate came 41 ps early, and the clock ECO cannot delay a gate whose own flops lack setup room; the tree's clock nets there also carry run U's slew and clock pin slew misses, which no repair touches after the tree;
+- the cell ECO's own nets in the north-strip window: its incremental routes send new nets round the full layers (run V: a slew repeater's net of 47.8 fF for loads within 50 um), which gave all 16 of run V's slew pins, and the stage takes a second round only for a router marker or a hold miss, not for a slew miss that its first round leaves;
+- the sequencer's output gate enable: a long OR tree of the holdings' due flags across the strip with no register between, into a gate that the tree clocks about 240 ps before the flop that launches into it; the clock ECO cannot delay the gate, since the flops below it launch with 25.5 ps of setup room;
+- the top's clock tree: each build's tree leaves some branch of the north strip early or late by 40 to 90 ps, and the global route sent seven of its nets round the crowded upper layers in run U (the clock wires step routes such nets again, and run V's came back straight);
 - the north-strip window: the top rows of the north strip are 65% to 79% full after placement in run F (density target 55%), most of it the electrical repair's buffers, and detailed routing leaves its violations there; only the finishing stage's reroutes clear them;
-- the power ratios: idle (10.1% in run U) and half rate (54.08%) are over the plan's budgets of 8% and 54%, though within the limits of 15% and 55% (the idle floor is the tiles' clocks and the top's clock tree);
+- the hold margin: run V meets hold by 2.4 ps at FF, inside the cell ECO's 3 ps target, which its own extraction read the same;
+- the power ratios: idle and half rate are over the plan's budgets of 8% and 54%, though within the limits of 15% and 55% (the idle floor is the tiles' clocks and the top's clock tree);
 - the port paths' hold depends on where the constraints' mean clock arrival falls, and the cell ECO sizes hold chains into tile ports from the tiles' views, not from flat timing;
 - both levels are over the requirements' cell estimates, and sign-off's size check reads the ceiling as its plan;
 - the bench cannot provoke `STATUS.BANK_LATE`, and some control mutants survive for reasons given in `signoff/pending`;
@@ -99,8 +98,8 @@ The project needs the machine's installed tools: OpenROAD-flow-scripts in `$FLOW
 | `make tile-final` | tile clock tree, routing, fill, final database, SPEF and GDS |
 | `make top-views` | tile abstract (LEF and Liberty per corner, one corner a session) from the final tile |
 | `make top-place` | top synthesized, floorplanned and placed (`build/mld_top/placed.odb`) |
-| `make top-final` | top clock tree, routing, fill, the finishing stage's clock ECO (delay stages taken out on the launch side or added in front of a capture's gate), threshold voltage ECO and cell ECO (a second round where the first leaves a router marker or a hold miss) on the routed database, final database, SPEF and GDS with the tile merged |
-| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels under `build/handoff/`, with the power check's activity files of the same netlists (release 1.1: made from run U) |
+| `make top-final` | top clock tree, routing, fill, the finishing stage's clock wires step (detoured clock nets routed again), clock ECO (delay stages taken out on the launch side or added in front of a capture's gate), threshold voltage ECO and cell ECO (hold chains in front of each endpoint and on the legs of its hold paths, and a second round where the first leaves a router marker or a hold miss) on the routed database, final database, SPEF and GDS with the tile merged |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels under `build/handoff/`, with the power check's activity files of the same netlists (release 1.2: made from run V) |
 | `make signoff` | both levels to GDS, the whole sign-off run of each, and the project's own checks |
 | `make gatesim` | scan shift through every chain and the four-state reset check, on the final netlists |
 | `make power` | idle, half-rate and full-load power on the final netlists: the top and every tile replayed at gate level from the bench's port records, with one SAIF activity file of the whole design per mode |
