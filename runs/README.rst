@@ -510,7 +510,7 @@ Rows before the clock tree have no overflow or DRC figures.
      - -50.6 at FF before the cell ECO, +2.4 after its one round (204 buffers); +2.4 at FF in sign-off
      - as run U
      - 0 after the clock wires step, the clock ECO's route and the cell ECO round
-     - 7 detoured clock nets routed again; 51 clock delay stages in front of 15 gates; 16 slew pins at SS, all on the cell ECO's own nets; clock checks pass; whole run VERDICT_CELL
+     - 7 detoured clock nets routed again; 51 clock delay stages in front of 15 gates; 16 slew pins at SS, all on the cell ECO's own nets; clock checks pass; whole run SIGNOFF OPEN, 27 checks passed; flat timing's shift fast run misses hold by 0.55 ps at ``rst_n``
 
 The figures of the last recorded whole run are in ``signoff.csv``, which ``signoff run --record`` writes.
 

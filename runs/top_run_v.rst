@@ -77,6 +77,19 @@ A second round for a slew miss of its own, and a detour check on every net that 
 Project checks
 --------------
 
-PROJECT_CHECKS
+In the same checkout, on run V's final netlists:
+
+- ``make gatesim``: 10 of 10 chains at the top (47,382 flops) and the tile's chain return their patterns, no control output is unknown after reset, and the self-test's 5 damaged cases fail as they should (the first attempt's two Verilator builds stopped with a missing dependency file while the sign-off run compiled beside them, and passed when run again alone);
+- ``make power``: full load 168.35 mW of standard cells, idle 10.05% and half rate 54.07% (limits 15% and 55%, both over their budgets of 8% and 54%);
+- ``make level-metrics``: flop gating 99.87% in the tile and 96.82% at the top, SLVT 0.38% and 3.66% of cells, utilization 30.60% at the top;
+- ``make -k flat-timing`` (``top_flat_timing_v.txt``): func slow reads setup -141.62 ps on 19 endpoints (the sign-off setup paths, on their row) and hold +5.03 ps; func fast meets both (hold +0.55 ps, on a path inside tile 7, whose own run reads +0.6 ps); shift slow meets both; shift fast misses hold by 0.55 ps on one endpoint, ``rst_n`` into ``reset/reset_sync/meta``, which has no row, so that run stops there;
+- ``make power-selftest`` and ``make reports-selftest``: 19 of 19 damaged power cases behave as expected, and every damaged input and every miss without its row stops its flat timing or metrics run;
+- ``make handoff``: GDS, LEF, Liberty per corner, netlist, SPEF and SDC of both levels and the three activity files under ``build/handoff/`` (release 1.2).
+
+Sign-off reads no hold check on ``rst_n``, which it times by its maximum delay alone, while flat timing gives the port a budget against its own reference arrival.
+The cell ECO took that endpoint from flat timing's runs (-6.80 ps) and gave it one buffer, sized at 10 ps, which added about 6 ps at FF.
+The session's own constraints have no hold check there either, so its later passes, which judge by that timing, could not see the endpoint again.
+It is not repaired: a further cell ECO round and sign-off run were not made.
+The next change to the stage is to judge such endpoints again by flat timing after the round.
 
 The layout picture is ``top_routed_v.png`` (``make top-routed-image``).

@@ -54,10 +54,10 @@ The tile's rows are run V's tile (byte for byte run F's), the top's rows run V (
 | top IR drop at full rate | 2% | VSS 1.72% (12.0 mV), VDD 1.50% (10.5 mV) | same |
 | top LVS, DRC, routing | clean | pass: no short or open, 0 router violations, 0 DRC violations in 217 of 1,083 windows | same |
 | top power at full rate (sign-off, typical) | | 250.9 mW in the full-rate window, each tile at its run's 27.96 mW | same |
-| flat timing across the hierarchy | met | func slow: setup -125.18 ps on 17 endpoints (the sign-off paths, open on its row), hold -26.51 ps; func fast: hold -36.44 ps on 7 endpoints (the sign-off hold endpoints and `read_data[13]`), setup met; shift slow and fast: the same hold misses, setup met; the hold misses have no row, so each run stops there (miss, fails) | `make flat-timing` on run U's final netlists |
-| scan shift, every chain; four-state reset | every chain returns its pattern; no control output unknown | 10 of 10 chains (47,382 flops) at the top, 1 of 1 in the tile; no control output unknown at either level; the check's damaged cases fail as they should | `make gatesim` on run U's final netlists |
-| idle power | at most 15% of full load | 10.1% (budget 8%), of 168.41 mW at full load | `make power` on run U's final netlists |
-| half-rate power | at most 55% of full load | 54.1% (budget 54%) | same |
+| flat timing across the hierarchy | met | func slow: setup -141.62 ps on 19 endpoints (the sign-off paths, open on its row), hold +5.03 ps; func fast: setup and hold met (hold +0.55 ps, inside tile 7); shift slow met; shift fast: hold -0.55 ps on 1 endpoint, `rst_n` into `reset/reset_sync/meta`, which has no row, so that run stops there (miss, fails) | `make -k flat-timing` on run V's final netlists |
+| scan shift, every chain; four-state reset | every chain returns its pattern; no control output unknown | 10 of 10 chains (47,382 flops) at the top, 1 of 1 in the tile; no control output unknown at either level; the check's damaged cases fail as they should | `make gatesim` on run V's final netlists |
+| idle power | at most 15% of full load | 10.05% (budget 8%), of 168.35 mW at full load | `make power` on run V's final netlists |
+| half-rate power | at most 55% of full load | 54.07% (budget 54%) | same |
 | flop gating share | as the plan (at least 92%) | tile 99.87%, top 96.82% | `make level-metrics` on run V's final databases |
 | SLVT share | at most 28% of cells | tile 0.38%, top 3.66% | same |
 
@@ -65,7 +65,9 @@ The SRAM has a typical-only view (derated 10%), so its paths are estimates.
 
 ## Closed and open
 
-Closed: the tile's whole run (SIGNOFF PASS); on the top, every check of run V's whole run but slack (setup) and electrical (slew), and the project's checks named in the table.
+Closed: the tile's whole run (SIGNOFF PASS); on the top, every check of run V's whole run but slack (setup) and electrical (slew), and the project's checks named in the table but flat timing.
+
+Failed, with no row: flat timing's hold in the shift mode at the fast corner, -0.55 ps from `rst_n` into the reset synchronizer's first flop. Sign-off times `rst_n` by its maximum delay alone, with no port budget, so it reads no hold check there, while flat timing's shift constraints give the port a budget against its own mean clock arrival, which counts the tiles' registers too.
 
 Open, each with its row in `signoff/pending`: the top's setup and slew misses.
 
@@ -75,7 +77,7 @@ Known weaknesses, each described in the run records or the [Top-level run histor
 - the sequencer's output gate enable: a long OR tree of the holdings' due flags across the strip with no register between, into a gate that the tree clocks about 240 ps before the flop that launches into it; the clock ECO cannot delay the gate, since the flops below it launch with 25.5 ps of setup room;
 - the top's clock tree: each build's tree leaves some branch of the north strip early or late by 40 to 90 ps, and the global route sent seven of its nets round the crowded upper layers in run U (the clock wires step routes such nets again, and run V's came back straight);
 - the north-strip window: the top rows of the north strip are 65% to 79% full after placement in run F (density target 55%), most of it the electrical repair's buffers, and detailed routing leaves its violations there; only the finishing stage's reroutes clear them;
-- the hold margin: run V meets hold by 2.4 ps at FF, inside the cell ECO's 3 ps target, which its own extraction read the same;
+- the hold margin: run V meets hold by 2.4 ps at FF, inside the cell ECO's 3 ps target, and the cell ECO judges the endpoints that flat timing or the shift mode adds only once, by their first figure, so flat timing's `rst_n` endpoint stayed 0.55 ps short;
 - the power ratios: idle and half rate are over the plan's budgets of 8% and 54%, though within the limits of 15% and 55% (the idle floor is the tiles' clocks and the top's clock tree);
 - the port paths' hold depends on where the constraints' mean clock arrival falls, and the cell ECO sizes hold chains into tile ports from the tiles' views, not from flat timing;
 - both levels are over the requirements' cell estimates, and sign-off's size check reads the ceiling as its plan;
