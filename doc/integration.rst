@@ -8,9 +8,10 @@ These notes give what the views don't show.
 Ports, registers and reset behaviour are in the Homespun-MLD interface description.
 
 The block is not signed off.
-The views of release 1.1 are made by ``make handoff`` in the project checkout from run U, which built the tile and the top with ``make`` from an empty build folder.
-On run U the tile's whole sign-off run ends SIGNOFF PASS.
-The top's ends SIGNOFF FAIL on hold and clock pin slew, with setup and slew open on their pending rows, and the last section lists what is still open.
+The views of release 1.2 are made by ``make handoff`` in the project checkout from run V.
+Run V is run U's routed top finished again by the finishing stage of ``e617f39``, and its tile and every earlier stage are exactly run U's, which ``make`` built from an empty build folder.
+On run V the tile's whole sign-off run ends SIGNOFF PASS.
+The top's ends SIGNOFF OPEN, with setup and slew open on their pending rows, and the last section lists what is still open.
 
 Outline and pins
 ----------------
@@ -19,7 +20,7 @@ The block is laid with its long side along the package edge, the south edge faci
 Every signal pin is an M5 shape of 0.024 by 0.192 um on the die edge, and every bus runs in bit order from west to east.
 Signals use M1 to M7 inside the block and power uses M8 and M9, and the abstract blocks M1 to M9 over the whole outline, so no chip wire can cross the block.
 
-The pins of run U's layout, with the x of the pin centres (the same pin script placed them as in runs C to G, and no signal pin has moved; the M9 straps are those of the top's grid since run F):
+The pins of run V's layout, which are run U's, with the x of the pin centres (the same pin script placed them as in runs C to G, and no signal pin has moved; the M9 straps are those of the top's grid since run F):
 
 .. list-table::
    :header-rows: 1
@@ -137,7 +138,7 @@ Clocks
 The two clocks are asynchronous, and every crossing between them goes through a two-flop synchronizer.
 There is no generated clock.
 The port budgets count from the mean clock arrival at the block's port registers, so the chip's tree should treat each clock pin as a sink with that insertion delay: the front end and the flit layer then launch and capture on the edge that the block's port registers see.
-These arrivals and the spread of the port registers around them are sign-off's figures on run U's extracted layout in functional mode:
+These arrivals and the spread of the port registers around them are sign-off's figures on run V's extracted layout in functional mode:
 
 .. list-table::
    :header-rows: 1
@@ -151,18 +152,18 @@ These arrivals and the spread of the port registers around them are sign-off's f
    * - ``clk``
      - S, x 280.812
      - 888.8 ps
-     - 565.2 / 421.5 / 341.3 ps (248 registers)
-     - 31.0 / 26.6 / 24.3 ps (44.4 ps)
+     - 556.9 / 414.0 / 334.3 ps (248 registers)
+     - 22.7 / 19.2 / 17.4 ps (44.4 ps)
    * - ``reg_clk``
      - N, x 336.972
      - 5 ns
-     - 260.9 / 199.1 / 164.0 ps (52 registers)
-     - 88.4 / 76.0 / 68.3 ps (250 ps)
+     - 211.5 / 153.6 / 121.4 ps (52 registers)
+     - 39.2 / 30.6 / 25.8 ps (250 ps)
 
-Behind the ports, ``clk`` reaches the top's 10,012 flops between 604.4 and 808.2 ps at SS (mean 638.2 ps) and between 362.2 and 481.4 ps at FF, and the clock pins of the eight tiles between 226.3 and 237.0 ps at SS and between 145.5 and 157.6 ps at FF.
+Behind the ports, ``clk`` reaches the top's 10,012 flops between 604.4 and 767.7 ps at SS (mean 637.8 ps) and between 362.2 and 456.9 ps at FF, and the clock pins of the eight tiles between 226.3 and 237.0 ps at SS and between 145.5 and 157.6 ps at FF.
 The tiles' own trees take 428.8 to 479.4 ps at SS and 240.2 to 279.6 ps at FF from the tile's pin to its flops.
 ``reg_clk`` reaches 58 flops between 175.8 and 190.0 ps at SS.
-Those figures are ``make level-metrics`` on run U's final top and final tile, with parasitics estimated from placement.
+Those figures are ``make level-metrics`` on run V's final top and final tile (run U's tile), with parasitics estimated from placement.
 In scan shift both clocks run at 100 MHz.
 
 Port budgets
@@ -195,9 +196,9 @@ The functional mode gives these delays outside the block, counted from the clock
      - no budget; at most one compute period (888.8 ps) from or to the pin, no hold check
 
 In scan shift every port has 4 ns in and out, and ``scan_en`` is held high (low in functional mode).
-In run U every port path meets its budget in both modes and at all three corners.
-The closest are ``smp_valid`` into the enable of the feeder's input gate, which meets setup at SS by 2.0 ps, and ``reg_addr[7]`` into the register port, which meets hold at FF by 9.4 ps.
-In shift mode ``scan_in[0]`` meets hold into the scan input of tile 0 by 6.0 ps at FF, as read through the tile view (Tile views and flat timing).
+In run V every port path meets its budget in both modes and at all three corners.
+The closest are ``smp_valid`` into the enable of one of the feeder's input gate clones, which meets setup at SS by 11.1 ps, and ``reg_addr[7]`` into the register port, which meets hold at FF by 12.2 ps.
+In shift mode ``scan_in[2]`` meets hold into the scan input of tile 2 by 10.2 ps at FF, as read through the tile view (Tile views and flat timing).
 
 The top's hand-off timing views assume that every edge arrives no slower than the ``BUFx2_ASAP7_75t_R`` neighbour gives it (late bounds at FF, TT and SS: ``clk`` 25, 30 and 45 ps, ``reg_clk`` 35, 45 and 65 ps, data inputs 10, 15 and 20 ps), and their early arcs start from an ideal edge.
 A parent that delivers slower edges must time the block flat.
@@ -244,15 +245,15 @@ The tile's M5 straps are its supply pins, a VDD and VSS pair every 4.608 um betw
    * - level
      - share
      - static drop at full rate, typical corner
-   * - ``mld_top`` (run U's whole sign-off run)
+   * - ``mld_top`` (run V's whole sign-off run)
      - 2%
-     - VSS 1.72% (12.0 mV) inside tile 0 (x 67.452, y 57.24 um) and VDD 1.50% (10.5 mV) inside tile 7 (x 492.204, y 132.84 um), with each tile drawing 27.96 mW and the block 251 mW
-   * - ``mld_tile`` (whole sign-off run of run U's tile)
+     - VSS 1.72% (12.0 mV) inside tile 0 (x 67.452, y 57.24 um) and VDD 1.50% (10.5 mV) inside tile 7 (x 492.204, y 132.84 um), with each tile drawing 27.96 mW and the block 250.9 mW
+   * - ``mld_tile`` (whole sign-off run of run V's tile, which is run U's)
      - 1%
      - VSS 0.70% (4.9 mV) and VDD 0.68% (4.75 mV), both at clock buffers of the tile's register clock branch
 
 Sign-off takes the power and the drop from 200 cycles into the ``workload`` run's full-rate burst to its end.
-There run U's tile draws 27.96 mW, of which 10.2 mW are the SRAM (its Liberty figure and 4 mW added, until a characterized model exists).
+There run V's tile draws 27.96 mW, of which 10.2 mW are the SRAM (its Liberty figure and 4 mW added, until a characterized model exists).
 
 M5 tracks over the tiles
 ------------------------
@@ -262,8 +263,8 @@ The tile reserves one third of its M5 tracks for them in evenly spaced bands: of
 The tile's supply straps sit between the bands in every fourth period, and its pins sit on every other track of the rest, at least two tracks from a strap.
 
 The pin script also leaves the last track of each period free, because a pin there lies one pitch from the next band's blockage (commit ``821a587``).
-Every tile since has been built after that change, and run U's tile is byte for byte run F's.
-The tile abstract that run U's top was built with has all 290 signal pins on M5 tracks and none on the last track of a period, so run U's top carries the moved pins.
+Every tile since has been built after that change, and run V's tile is run U's, byte for byte run F's.
+The tile abstract that run V's top was built with has all 290 signal pins on M5 tracks and none on the last track of a period, so run V's top carries the moved pins.
 
 SRAM model
 ----------
@@ -277,66 +278,71 @@ Tile views and flat timing
 
 The top's sign-off times the tiles through their Liberty views.
 ``make flat-timing`` instead links the top's final netlist with the final tile's, each tile copy with its own extracted parasitics.
-On run U the two agree inside the top, and flat timing reads the paths into and out of the tiles no worse than the views do:
+On run V the two agree inside the top as far as flat timing's reports go, and flat timing reads the paths between the top's flops and the tiles no worse than the views do:
 
 .. list-table::
    :header-rows: 1
    :widths: 34 33 33
 
    * - check (func mode unless named)
-     - top with the tile views (run U's sign-off)
-     - flat (``make flat-timing`` on run U)
+     - top with the tile views (run V's sign-off)
+     - flat (``make flat-timing`` on run V)
    * - setup at slow
-     - -125.2 ps (20 endpoints, TNS -555.7 ps)
-     - -125.2 ps (17 endpoints, TNS -523.5 ps)
+     - -141.6 ps (19 endpoints, TNS -548.4 ps)
+     - -141.6 ps (19 endpoints, TNS -548.5 ps)
    * - hold at slow
-     - -26.5 ps (2 endpoints)
-     - -26.5 ps (2 endpoints)
+     - +5.0 ps
+     - +5.0 ps
    * - setup at fast
-     - +167.6 ps
-     - +174.3 ps
+     - +175.6 ps
+     - +177.1 ps
    * - hold at fast
-     - -36.4 ps (6 endpoints, TNS -53.5 ps)
-     - -36.4 ps (7 endpoints, TNS -53.5 ps)
+     - +2.4 ps
+     - +0.55 ps (inside tiles 4 to 7)
    * - hold at slow and at fast, shift mode
-     - -26.5 ps (2 endpoints) and -36.4 ps (6 endpoints)
-     - -26.5 ps (2 endpoints) and -36.4 ps (7 endpoints)
+     - +9.1 ps and +2.4 ps
+     - +5.0 ps and -0.55 ps (1 endpoint, from ``rst_n``)
    * - setup into a tile at slow, worst path
-     - -14.9 ps (``mx_data[1]`` of tile 4)
-     - +7.0 ps (``mx_data[1]`` of tile 0)
+     - +64.0 ps (``mx_data[1]`` of tile 4)
+     - +69.2 ps (``scan_in[1]`` into tile 1)
    * - hold through a tile port at fast, worst path
      - +12.5 ps (``fd_valid`` of tile 1)
-     - +13.1 ps (``lc_data[62]`` of tile 2)
+     - +21.2 ps (``fd_valid`` of tile 1)
 
-Both read the same worst paths, from holding 2's entry flag into the sequencer's output gate for setup and from ``combiner/sum/column[134]`` into ``combiner/sum/partial[33]`` for hold.
-Sign-off counts three more setup endpoints at slow because it reads the combiner's matrix broadcast into tiles 0 and 4 (``mx_data[1]`` and ``mx_data[23]``) at -6.5 to -14.9 ps through the views, while flat timing meets those paths, the worst by 7.0 ps.
-At fast flat timing also counts ``port_clk_side/read_data[13]``, which it reads at 0.00 ps.
-None of the 100 worst hold paths crosses a tile boundary at either corner in either mode, and at most two of the 100 worst setup paths do.
-None of flat timing's hold misses is at a port, unlike run C's, where the ``smp_data`` ports missed hold into the feeder's lane registers.
-Note that flat timing anchors the port budgets at a different flop than sign-off does (at fast in functional mode, a flop of tile 5 clocked at 359.1 ps against sign-off's 341.3 ps), so its port slacks are not the budgets' own figures.
+Both read the same ten worst setup paths at slow, the worst from holding 2's entry flag into the sequencer's output gate, and the same worst hold path at slow, from ``combiner/epoch_restart`` into ``combiner/master_row[5].value[0]``.
+At fast they read the top's own setup paths alike (the output gate's enable at +197.4 ps in both), and their worst setup figures, 1.5 ps apart, are both on ``smp_valid``, a port path (see the note on anchors below).
+At fast flat timing's ten worst hold paths all lie inside the tiles, so its report does not reach the top's own worst hold path.
+The worst runs from ``filter.filtered[40]`` into the scan input of a matrix coefficient flop (+0.55 ps in tiles 4 to 7, +0.59 ps in tiles 0 to 3).
+It is the tile's own worst hold path, which the tile's sign-off reads at +0.57 ps and the top's sign-off does not see through the views.
+The views read the matrix broadcast into tiles 4 and 0 (``mx_data[1]``) at +64.0 and +68.0 ps of setup at slow, and flat timing reads its worst at +85.9 ps (tile 0).
+None of the 100 worst setup or hold paths crosses a tile boundary at either corner in either mode.
+Note that flat timing anchors the port budgets at a different flop than sign-off does (at fast in functional mode, a feeder flop that flat timing clocks at 356.3 ps against sign-off's 334.3 ps), so its port slacks are not the budgets' own figures.
 
 The flat shift figures hold the scan enable at the flops' SE pins, because OpenSTA passes no edge through a clock gate whose test enable is held at 1 (a flat run of run PE read +10.1 ps with every gated flop untimed).
 Flat timing reads the SDC with the case on the flops from the start (``ee7cf7c``).
+In shift mode it reads one hold miss, -0.55 ps at fast from ``rst_n`` into the D pin of the compute reset synchronizer's first flop (``reset/reset_sync/meta``).
+Sign-off times no hold path from ``rst_n`` in either mode, because the constraints give ``rst_n`` a maximum delay and no port budget, while flat timing gives it a budget against its own reference arrival and checks the D pin. In shift mode the flop takes its scan input, so the D pin's hold has no effect on shifting.
+The miss has no pending row, so ``make -k flat-timing`` stops that run on it and writes no summary.
 
 Run PE's flat run had found more hold miss at the tile boundary than its views showed (-14.0 ps at fast against -4.9 ps, with 99 of the 100 worst hold paths across a boundary).
 That gap came from the way the views were written (the run record "Tile views against flat timing").
 ``write_timing_model`` gives each tile output one clock-to-output arc from the latest arrival, which the top also read for hold, it computes the input checks without the tile's derates, and the tile's SDC drove every input through a BUFx2.
 The views written by the flow since ``054f47c`` carry an early arc beside the late one, the tile's own derates in the input checks, and edge bounds at the pins, and on run PE they read every boundary path within 0.1 ps of flat timing or pessimistic, for hold and setup at both corners.
-Run U's views are written the same way, one corner a session from the final tile, with the early arcs also set at the port load (``d112916``).
-On run U every boundary path we compared reads pessimistic through the views, from 0.3 ps on the count rows' hold (tile 2's ``lc_data[62]`` at fast, tile 3's ``lc_data[6]`` at slow) to 48 ps on the matrix broadcast's setup.
+Run V's tile views are run U's, written the same way, one corner a session from the final tile, with the early arcs also set at the port load (``d112916``).
+Among the ten worst paths through the tile ports in each flat run of run V, every one between the top's flops and a tile that sign-off also times reads pessimistic through the views, from 0.3 ps on the count rows' hold (tile 3's ``lc_data[6]`` at slow) to 24.1 ps on the matrix broadcast's setup (``mx_data[23]`` and ``mx_data[16]`` into tile 4 at fast).
 
 The scan paths from ``scan_in[k]`` into a tile's ``scan_in`` pin are the exception.
 Their timing exception cannot reach the insertion delay inside the view's check, so flat timing stays the check for them.
-On run U the view reads ``scan_in[0]`` into tile 0 at +6.0 ps of hold at FF in shift mode, and flat timing reads +6.6 ps into tile 0's first scan flop.
-At slow the views read some of these paths better than flat timing does, for example ``scan_in[1]`` at +52.1 ps against +49.6 ps.
+On run V the view reads ``scan_in[0]`` into tile 0 at +10.9 ps of hold at FF in shift mode, and flat timing reads +17.6 ps into tile 0's first scan flop.
+In functional mode at slow the views read these paths far better than flat timing does, for example ``scan_in[1]`` at +322.5 ps of setup against +69.2 ps.
 
 Scan
 ----
 
 There are ten chains: ``scan_in[k]`` to ``scan_out[k]`` through tile ``k`` (0 to 7), chain 8 through the top's ``clk`` flops and chain 9 through its ``reg_clk`` flops.
 Every clock gate's test enable is ``scan_en``, so every gate is open in shift.
-On run U's final netlists ``make gatesim`` shifts every chain at 100 MHz, and each returns its pattern after its own length (47,382 flops in all, 4,664 in each tile chain, 10,012 in chain 8 and 58 in chain 9).
-The gate-level simulations of run U's whole sign-off run pass 24 of 24 items.
+On run V's final netlists ``make gatesim`` shifts every chain at 100 MHz, and each returns its pattern after its own length (47,382 flops in all, 4,664 in each tile chain, 10,012 in chain 8 and 58 in chain 9).
+The gate-level simulations of run V's whole sign-off run pass 24 of 24 items.
 
 Cell counts
 -----------
@@ -347,7 +353,7 @@ The top's plan is now 35,000 cells as synthesized, with a ceiling of 70,000, bec
 Note that sign-off's size check takes the figure in each limits file (54,000 and 70,000) as its planned count and passes up to 1.5 times that (81,000 and 105,000 cells), so the ceilings are kept by the tables below rather than by that check.
 The logic cell totals of the tables below, 35,463 at the top and 28,325 at the tile, are the figures that sign-off's size check reads.
 
-The tables count the synthesized netlists of run U, both built by ``make`` from an empty build folder: the top's from the RTL of ``3b2d079``, and the tile's from tile RTL unchanged since ``0342696``.
+The tables count the synthesized netlists of run U, which run V shares, both built by ``make`` from an empty build folder: the top's from the RTL of ``3b2d079``, and the tile's from tile RTL unchanged since ``0342696``.
 Logic cells leave out buffers and ties, as sign-off's size check does.
 The top's netlist keeps its hierarchy, so its split is exact.
 The tile's netlist is flat, so each cell is charged to the unit that its own name or its output net names, and an unnamed cell to the unit that most of its loads belong to, which makes the tile's split an attribution and its total exact.
@@ -475,30 +481,26 @@ The survivor state and the distance array came out at a third and a half of thei
 What is still open
 ------------------
 
-Run U's tile passes its whole sign-off run with 28 checks passed.
-Run U's top ends its whole sign-off run SIGNOFF FAIL with 26 checks passed.
-The slack and clocks checks fail and the electrical check stays open on the results below, which are listed with flat timing's on the same layout:
+Run V's tile passes its whole sign-off run with 28 checks passed.
+Run V's top ends its whole sign-off run SIGNOFF OPEN with 27 checks passed.
+Hold is met at every corner in both modes (+2.4 ps at FF, +5.0 ps at SS), and the clocks check passes.
+The slack and electrical checks stay open on the results below, which are listed with flat timing's on the same layout:
 
 .. list-table::
    :header-rows: 1
    :widths: 22 78
 
    * - check
-     - run U
-   * - hold
-     - -36.4 ps at FF on 6 endpoints, -34.3 ps at TT and -26.5 ps at SS on 2, in both modes, failing with no pending row. The worst runs from ``combiner/sum/column[134]`` into ``combiner/sum/partial[33]``, the second endpoint at every corner is ``combiner/sum/partial[31]``, and at FF ``combiner/sum/partial[30]`` and the register read's ``port_clk_side/read_data[17]``, ``[10]`` and ``[16]`` miss as well
-   * - clock pin slew
-     - 180.1 ps against 60 ps at TT on 10 of 10,070 clock pins, all on one leaf net of the combiner's count row 2 (worst ``combiner/count[2].data[64]``), failing
+     - run V
    * - setup
-     - -125.2 ps at SS on 20 endpoints (TNS -555.7 ps), TT and FF met, the worst from holding 2's entry flag into ``sequencer/out_gate/gate/ENA``, open on its pending row
+     - -141.6 ps at SS on 19 endpoints (TNS -548.4 ps) in functional mode, TT and FF met, open on its pending row. The worst runs from holding 2's entry flag into ``sequencer/out_gate/gate/ENA``, and the others end at two clones of that gate, at eleven of the holdings' due flags (from the sequencer's ``load_seq[0]``), at ``sequencer/load_seq[2]``, ``[4]``, ``[5]`` and ``[6]`` and at ``feeder/open_valid``
    * - slew
-     - 13 pins over 200 ps at SS (worst 245 ps), 11 at TT and 11 at FF, in both modes, all on clock nets in the north strip, open on its pending row
+     - 16 pins over 200 ps at SS (worst 325.8 ps), 14 at TT and 13 at FF, in both modes, open on its pending row. All sit on six signal nets in the north strip, four driven by the cell ECO's slew repeaters (worst ``combiner/eco_cells_slewnet_943853``) and two feeding its repeaters and slew repeaters
    * - flat timing
-     - hold -26.5 ps at slow (2 endpoints) and -36.4 ps at fast (7 endpoints) in both modes, on the paths of sign-off's hold misses, with no pending row. Setup -125.2 ps at slow (17 endpoints), open on its pending row
+     - setup -141.6 ps at slow on 19 endpoints, the sign-off setup paths, open on its pending row. Hold met in functional mode (+5.0 ps at slow, +0.55 ps at fast) and in shift mode at slow, and -0.55 ps at fast in shift mode on one endpoint, from ``rst_n`` into ``reset/reset_sync/meta``, with no pending row
 
 The pending rows give each open miss with its cause and the repairs tried so far.
-No path that misses in sign-off starts or ends at a port, and neither does any of flat timing's hold misses.
-The hold misses stay inside the combiner's sum and the register read.
-The setup misses end in the sequencer (its output gate's enable and its flops), in the combiner's partial sums, at one feeder flop and at the matrix inputs of tiles 0 and 4.
-No miss therefore reaches the chip's own timing, and none changes the pins, the outline or the supply grid above.
-The hold misses do not scale with the clock period, though, so the chip cannot relieve them by running the block slower.
+No path that misses in sign-off starts or ends at a port.
+The setup misses end in the sequencer (its output gate's enable, the holdings' due flags and ``load_seq``) and at one feeder flop.
+Flat timing's hold miss starts at ``rst_n``, but only in shift mode and at a D pin that its flop does not use in shift (Tile views and flat timing).
+No sign-off miss therefore reaches the chip's own timing, and none changes the pins, the outline or the supply grid above.

@@ -22,7 +22,7 @@ Moving the pins to a new net of the same name gave new guides, and the clock wir
 The other four nets came back without a detour.
 
 ===================================================  ==========  ===========  ===========
-clock net                                            pins apart  run U wire   run V wire
+clock net                                            half perim  run U wire   run V wire
 ===================================================  ==========  ===========  ===========
 leaf below ``combiner/count[2].gate/gate_clone10``   19.9 um     238.5 um     42.0 um
 ``combiner/sum/column_gate/gate_clone49`` root       50.0 um     290.8 um     112.0 um

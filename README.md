@@ -67,7 +67,7 @@ The SRAM has a typical-only view (derated 10%), so its paths are estimates.
 
 Closed: the tile's whole run (SIGNOFF PASS); on the top, every check of run V's whole run but slack (setup) and electrical (slew), and the project's checks named in the table but flat timing.
 
-Failed, with no row: flat timing's hold in the shift mode at the fast corner, -0.55 ps from `rst_n` into the reset synchronizer's first flop. Sign-off times `rst_n` by its maximum delay alone, with no port budget, so it reads no hold check there, while flat timing's shift constraints give the port a budget against its own mean clock arrival, which counts the tiles' registers too.
+Failed, with no row: flat timing's hold in the shift mode at the fast corner, -0.55 ps from `rst_n` into the reset synchronizer's first flop. Sign-off times `rst_n` by its maximum delay alone, with no port budget, so it reads no hold check there, while flat timing's shift constraints give the port a budget against its own mean clock arrival, which counts the tiles' registers too. In shift mode that flop takes its scan input, so the D pin's hold has no effect on shifting.
 
 Open, each with its row in `signoff/pending`: the top's setup and slew misses.
 
