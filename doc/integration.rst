@@ -322,7 +322,7 @@ The flat shift figures hold the scan enable at the flops' SE pins, because OpenS
 Flat timing reads the SDC with the case on the flops from the start (``ee7cf7c``).
 In shift mode it reads one hold miss, -0.55 ps at fast from ``rst_n`` into the D pin of the compute reset synchronizer's first flop (``reset/reset_sync/meta``).
 Sign-off times no hold path from ``rst_n`` in either mode, because the constraints give ``rst_n`` a maximum delay and no port budget, while flat timing gives it a budget against its own reference arrival and checks the D pin. In shift mode the flop takes its scan input, so the D pin's hold has no effect on shifting.
-The miss has no pending row, so ``make -k flat-timing`` stops that run on it and writes no summary.
+The miss stands open on its pending row, ``flat-timing/hold/shift/fast``.
 
 Run PE's flat run had found more hold miss at the tile boundary than its views showed (-14.0 ps at fast against -4.9 ps, with 99 of the 100 worst hold paths across a boundary).
 That gap came from the way the views were written (the run record "Tile views against flat timing").
@@ -497,7 +497,7 @@ The slack and electrical checks stay open on the results below, which are listed
    * - slew
      - 16 pins over 200 ps at SS (worst 325.8 ps), 14 at TT and 13 at FF, in both modes, open on its pending row. All sit on six signal nets in the north strip, four driven by the cell ECO's slew repeaters (worst ``combiner/eco_cells_slewnet_943853``) and two feeding its repeaters and slew repeaters
    * - flat timing
-     - setup -141.6 ps at slow on 19 endpoints, the sign-off setup paths, open on its pending row. Hold met in functional mode (+5.0 ps at slow, +0.55 ps at fast) and in shift mode at slow, and -0.55 ps at fast in shift mode on one endpoint, from ``rst_n`` into ``reset/reset_sync/meta``, with no pending row
+     - setup -141.6 ps at slow on 19 endpoints, the sign-off setup paths, open on its pending row. Hold met in functional mode (+5.0 ps at slow, +0.55 ps at fast) and in shift mode at slow, and -0.55 ps at fast in shift mode on one endpoint, from ``rst_n`` into ``reset/reset_sync/meta``, open on its pending row
 
 The pending rows give each open miss with its cause and the repairs tried so far.
 No path that misses in sign-off starts or ends at a port.

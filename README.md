@@ -19,7 +19,8 @@ Two items stand open on their rows in `signoff/pending`:
 - setup -141.6 ps at SS on 19 endpoints (TNS -548.4 ps), the worst from holding 2's entry flag into the sequencer's output gate enable;
 - slew: 16 pins over 200 ps at SS (worst 325.8 ps), 14 at TT and 13 at FF, all on nets that the cell ECO made in the north-strip window.
 
-Both are worse than the best figures on their rows, run E's setup -26.9 ps on 2 endpoints and 1 slew pin at 234.9 ps, and worse than run U's -125.2 ps and 13 pins at 245 ps.
+Flat timing across the hierarchy misses hold by 0.55 ps in the shift mode at the fast corner, from `rst_n` into the reset synchronizer's first flop, open on its row too.
+The two sign-off items are worse than the best figures on their rows, run E's setup -26.9 ps on 2 endpoints and 1 slew pin at 234.9 ps, and worse than run U's -125.2 ps and 13 pins at 245 ps.
 Release 1.2 is run V with its hand-off (`make handoff`).
 The [Top-level run history](runs/top_history.rst) and the records of runs C to U keep the figures of earlier runs.
 
@@ -54,7 +55,7 @@ The tile's rows are run V's tile (byte for byte run F's), the top's rows run V (
 | top IR drop at full rate | 2% | VSS 1.72% (12.0 mV), VDD 1.50% (10.5 mV) | same |
 | top LVS, DRC, routing | clean | pass: no short or open, 0 router violations, 0 DRC violations in 217 of 1,083 windows | same |
 | top power at full rate (sign-off, typical) | | 250.9 mW in the full-rate window, each tile at its run's 27.96 mW | same |
-| flat timing across the hierarchy | met | func slow: setup -141.62 ps on 19 endpoints (the sign-off paths, open on its row), hold +5.03 ps; func fast: setup and hold met (hold +0.55 ps, inside tile 7); shift slow met; shift fast: hold -0.55 ps on 1 endpoint, `rst_n` into `reset/reset_sync/meta`, which has no row, so that run stops there (miss, fails) | `make -k flat-timing` on run V's final netlists |
+| flat timing across the hierarchy | met | func slow: setup -141.62 ps on 19 endpoints (the sign-off paths, open on its row), hold +5.03 ps; func fast: setup and hold met (hold +0.55 ps, inside tile 7); shift slow met; shift fast: hold -0.55 ps on 1 endpoint, `rst_n` into `reset/reset_sync/meta` (miss, open on its row) | `make -k flat-timing` on run V's final netlists |
 | scan shift, every chain; four-state reset | every chain returns its pattern; no control output unknown | 10 of 10 chains (47,382 flops) at the top, 1 of 1 in the tile; no control output unknown at either level; the check's damaged cases fail as they should | `make gatesim` on run V's final netlists |
 | idle power | at most 15% of full load | 10.05% (budget 8%), of 168.35 mW at full load | `make power` on run V's final netlists |
 | half-rate power | at most 55% of full load | 54.07% (budget 54%) | same |
@@ -67,9 +68,7 @@ The SRAM has a typical-only view (derated 10%), so its paths are estimates.
 
 Closed: the tile's whole run (SIGNOFF PASS); on the top, every check of run V's whole run but slack (setup) and electrical (slew), and the project's checks named in the table but flat timing.
 
-Failed, with no row: flat timing's hold in the shift mode at the fast corner, -0.55 ps from `rst_n` into the reset synchronizer's first flop. Sign-off times `rst_n` by its maximum delay alone, with no port budget, so it reads no hold check there, while flat timing's shift constraints give the port a budget against its own mean clock arrival, which counts the tiles' registers too. In shift mode that flop takes its scan input, so the D pin's hold has no effect on shifting.
-
-Open, each with its row in `signoff/pending`: the top's setup and slew misses.
+Open, each with its row in `signoff/pending`: the top's setup and slew misses, and flat timing's hold in the shift mode at the fast corner, -0.55 ps from `rst_n` into the reset synchronizer's first flop. Sign-off times `rst_n` by its maximum delay alone, with no port budget, so it reads no hold check there, while flat timing's shift constraints give the port a budget against its own mean clock arrival, which counts the tiles' registers too. In shift mode that flop takes its scan input, so the D pin's hold has no effect on shifting.
 
 Known weaknesses, each described in the run records or the [Top-level run history](runs/top_history.rst):
 
