@@ -164,46 +164,54 @@ REPORT_SELFTEST_FLAT = MODE=func CORNER=slow SDC=$(FLAT_SDC_func) ESTIMATE=$(FLA
 reports-selftest: $(FLAT_TILE_NETLIST) $(FLAT_TOP_NETLIST) $(call flat_spef,$(FLAT_TILE_SPEF),SS) \
     $(call flat_spef,$(FLAT_TOP_SPEF),SS) $(FLAT_SCRIPTS) $(METRICS_SCRIPTS) $(METRICS_ODB_mld_tile) \
     scripts/damage_vt.tcl
-	rm -rf $(REPORT_SELFTEST_DIR)
-	mkdir -p $(REPORT_SELFTEST_DIR)
-	! $(REPORT_SELFTEST_FLAT) SKIP_TILE_SPEF='tiles[3].tile' REPORT=$(REPORT_SELFTEST_DIR)/skipped_spef.rpt \
+	@rm -rf $(REPORT_SELFTEST_DIR)
+	@mkdir -p $(REPORT_SELFTEST_DIR)
+	@echo "reports self-test: skipped_spef: one tile copy without its SPEF, must be refused"
+	@! $(REPORT_SELFTEST_FLAT) SKIP_TILE_SPEF='tiles[3].tile' REPORT=$(REPORT_SELFTEST_DIR)/skipped_spef.rpt \
 	  $(REPORT_STA) scripts/flat_timing.tcl > $(REPORT_SELFTEST_DIR)/skipped_spef.log 2>&1
-	grep -q -F 'loaded drivers without parasitics, first tiles[3].tile/' $(REPORT_SELFTEST_DIR)/skipped_spef.log
-	test ! -e $(REPORT_SELFTEST_DIR)/skipped_spef.rpt
-	echo 'module mld_spare (input a, output y); assign y = a; endmodule' > $(REPORT_SELFTEST_DIR)/no_tile.v
-	! $(REPORT_SELFTEST_FLAT) TILE_NETLIST=$(REPORT_SELFTEST_DIR)/no_tile.v REPORT=$(REPORT_SELFTEST_DIR)/no_tile.rpt \
+	@grep -q -F 'loaded drivers without parasitics, first tiles[3].tile/' $(REPORT_SELFTEST_DIR)/skipped_spef.log
+	@test ! -e $(REPORT_SELFTEST_DIR)/skipped_spef.rpt
+	@echo 'module mld_spare (input a, output y); assign y = a; endmodule' > $(REPORT_SELFTEST_DIR)/no_tile.v
+	@echo "reports self-test: no_tile: a tile netlist that lacks mld_tile, must be refused"
+	@! $(REPORT_SELFTEST_FLAT) TILE_NETLIST=$(REPORT_SELFTEST_DIR)/no_tile.v REPORT=$(REPORT_SELFTEST_DIR)/no_tile.rpt \
 	  $(REPORT_STA) scripts/flat_timing.tcl > $(REPORT_SELFTEST_DIR)/no_tile.log 2>&1
-	grep -q 'module mld_tile not found' $(REPORT_SELFTEST_DIR)/no_tile.log
-	grep -q 'mld_top did not link' $(REPORT_SELFTEST_DIR)/no_tile.log
-	test ! -e $(REPORT_SELFTEST_DIR)/no_tile.rpt
-	sed 's/\bscan_out\b/scan_tail/g' $(FLAT_TILE_NETLIST) > $(REPORT_SELFTEST_DIR)/renamed_port.v
-	! $(REPORT_SELFTEST_FLAT) TILE_NETLIST=$(REPORT_SELFTEST_DIR)/renamed_port.v REPORT=$(REPORT_SELFTEST_DIR)/renamed_port.rpt \
+	@grep -q 'module mld_tile not found' $(REPORT_SELFTEST_DIR)/no_tile.log
+	@grep -q 'mld_top did not link' $(REPORT_SELFTEST_DIR)/no_tile.log
+	@test ! -e $(REPORT_SELFTEST_DIR)/no_tile.rpt
+	@sed 's/\bscan_out\b/scan_tail/g' $(FLAT_TILE_NETLIST) > $(REPORT_SELFTEST_DIR)/renamed_port.v
+	@echo "reports self-test: renamed_port: a tile port renamed in the tile netlist only, must be refused"
+	@! $(REPORT_SELFTEST_FLAT) TILE_NETLIST=$(REPORT_SELFTEST_DIR)/renamed_port.v REPORT=$(REPORT_SELFTEST_DIR)/renamed_port.rpt \
 	  $(REPORT_STA) scripts/flat_timing.tcl > $(REPORT_SELFTEST_DIR)/renamed_port.log 2>&1
-	grep -q -F 'tile ports unconnected in the top, first tiles[0].tile/scan_tail' $(REPORT_SELFTEST_DIR)/renamed_port.log
-	! $(REPORT_SELFTEST_FLAT) TOP_SPEF=$(REPORT_SELFTEST_DIR)/absent.spef REPORT=$(REPORT_SELFTEST_DIR)/absent_spef.rpt \
+	@grep -q -F 'tile ports unconnected in the top, first tiles[0].tile/scan_tail' $(REPORT_SELFTEST_DIR)/renamed_port.log
+	@echo "reports self-test: absent_spef: a missing SPEF, must be refused"
+	@! $(REPORT_SELFTEST_FLAT) TOP_SPEF=$(REPORT_SELFTEST_DIR)/absent.spef REPORT=$(REPORT_SELFTEST_DIR)/absent_spef.rpt \
 	  $(REPORT_STA) scripts/flat_timing.tcl > $(REPORT_SELFTEST_DIR)/absent_spef.log 2>&1
-	grep -q 'missing $(REPORT_SELFTEST_DIR)/absent.spef' $(REPORT_SELFTEST_DIR)/absent_spef.log
-	sed '/set_case_analysis.*scan_en/d' $(FLAT_SDC_func) > $(REPORT_SELFTEST_DIR)/no_scan_case.sdc
-	! $(REPORT_SELFTEST_FLAT) SDC=$(REPORT_SELFTEST_DIR)/no_scan_case.sdc REPORT=$(REPORT_SELFTEST_DIR)/no_scan_case.rpt \
+	@grep -q 'missing $(REPORT_SELFTEST_DIR)/absent.spef' $(REPORT_SELFTEST_DIR)/absent_spef.log
+	@sed '/set_case_analysis.*scan_en/d' $(FLAT_SDC_func) > $(REPORT_SELFTEST_DIR)/no_scan_case.sdc
+	@echo "reports self-test: no_scan_case: constraints without the case on scan_en, must be refused"
+	@! $(REPORT_SELFTEST_FLAT) SDC=$(REPORT_SELFTEST_DIR)/no_scan_case.sdc REPORT=$(REPORT_SELFTEST_DIR)/no_scan_case.rpt \
 	  $(REPORT_STA) scripts/flat_timing.tcl > $(REPORT_SELFTEST_DIR)/no_scan_case.log 2>&1
-	grep -q '0 case analyses on scan_en in $(REPORT_SELFTEST_DIR)/no_scan_case.sdc, expected one' \
+	@grep -q '0 case analyses on scan_en in $(REPORT_SELFTEST_DIR)/no_scan_case.sdc, expected one' \
 	  $(REPORT_SELFTEST_DIR)/no_scan_case.log
-	test ! -e $(REPORT_SELFTEST_DIR)/no_scan_case.rpt
-	! LEVEL=mld_tile CORNER=slow ODB=$(REPORT_SELFTEST_DIR)/absent.odb SDC=$(METRICS_SDC_mld_tile) \
+	@test ! -e $(REPORT_SELFTEST_DIR)/no_scan_case.rpt
+	@echo "reports self-test: absent_odb: a missing database, must be refused"
+	@! LEVEL=mld_tile CORNER=slow ODB=$(REPORT_SELFTEST_DIR)/absent.odb SDC=$(METRICS_SDC_mld_tile) \
 	  REPORT=$(REPORT_SELFTEST_DIR)/absent_odb.rpt $(REPORT_OPENROAD) scripts/level_metrics.tcl > $(REPORT_SELFTEST_DIR)/absent_odb.log 2>&1
-	grep -q 'missing $(REPORT_SELFTEST_DIR)/absent.odb' $(REPORT_SELFTEST_DIR)/absent_odb.log
-	grep -v -e '^flat-timing' -e '^level-metrics' $(PENDING) > $(REPORT_SELFTEST_DIR)/pending
-	sed '/-from \[get_ports {scan_in\[\*\]}\]/s/^set_max_delay 888.8 /set_max_delay 100 /' $(FLAT_SDC_func) \
+	@grep -q 'missing $(REPORT_SELFTEST_DIR)/absent.odb' $(REPORT_SELFTEST_DIR)/absent_odb.log
+	@grep -v -e '^flat-timing' -e '^level-metrics' $(PENDING) > $(REPORT_SELFTEST_DIR)/pending
+	@sed '/-from \[get_ports {scan_in\[\*\]}\]/s/^set_max_delay 888.8 /set_max_delay 100 /' $(FLAT_SDC_func) \
 	  > $(REPORT_SELFTEST_DIR)/scan_delay.sdc
-	grep -q '^set_max_delay 100 ' $(REPORT_SELFTEST_DIR)/scan_delay.sdc
-	! $(REPORT_SELFTEST_FLAT) SDC=$(REPORT_SELFTEST_DIR)/scan_delay.sdc PENDING=$(REPORT_SELFTEST_DIR)/pending \
+	@grep -q '^set_max_delay 100 ' $(REPORT_SELFTEST_DIR)/scan_delay.sdc
+	@echo "reports self-test: scan_delay: a setup miss without its pending row, must be refused"
+	@! $(REPORT_SELFTEST_FLAT) SDC=$(REPORT_SELFTEST_DIR)/scan_delay.sdc PENDING=$(REPORT_SELFTEST_DIR)/pending \
 	  REPORT=$(REPORT_SELFTEST_DIR)/scan_delay.rpt $(REPORT_STA) scripts/flat_timing.tcl > $(REPORT_SELFTEST_DIR)/scan_delay.log 2>&1
-	grep -q -F 'and $(REPORT_SELFTEST_DIR)/pending has no row flat-timing/setup/func/slow' $(REPORT_SELFTEST_DIR)/scan_delay.log
-	test ! -e $(REPORT_SELFTEST_DIR)/scan_delay.rpt
-	ODB=$(METRICS_ODB_mld_tile) BAD_ODB=$(REPORT_SELFTEST_DIR)/slvt.odb \
+	@grep -q -F 'and $(REPORT_SELFTEST_DIR)/pending has no row flat-timing/setup/func/slow' $(REPORT_SELFTEST_DIR)/scan_delay.log
+	@test ! -e $(REPORT_SELFTEST_DIR)/scan_delay.rpt
+	@ODB=$(METRICS_ODB_mld_tile) BAD_ODB=$(REPORT_SELFTEST_DIR)/slvt.odb \
 	  $(REPORT_OPENROAD) scripts/damage_vt.tcl > $(REPORT_SELFTEST_DIR)/slvt_odb.log 2>&1
-	! LEVEL=mld_tile CORNER=slow ODB=$(REPORT_SELFTEST_DIR)/slvt.odb SDC=$(METRICS_SDC_mld_tile) PENDING=$(REPORT_SELFTEST_DIR)/pending \
+	@echo "reports self-test: slvt: an SLVT share over its limit without its pending row, must be refused"
+	@! LEVEL=mld_tile CORNER=slow ODB=$(REPORT_SELFTEST_DIR)/slvt.odb SDC=$(METRICS_SDC_mld_tile) PENDING=$(REPORT_SELFTEST_DIR)/pending \
 	  REPORT=$(REPORT_SELFTEST_DIR)/slvt.rpt $(REPORT_OPENROAD) scripts/level_metrics.tcl > $(REPORT_SELFTEST_DIR)/slvt.log 2>&1
-	grep -q -F 'and $(REPORT_SELFTEST_DIR)/pending has no row level-metrics/slvt/mld_tile' $(REPORT_SELFTEST_DIR)/slvt.log
-	test ! -e $(REPORT_SELFTEST_DIR)/slvt.rpt
-	@echo "reports self-test: every damaged input and every miss without its row stops its run"
+	@grep -q -F 'and $(REPORT_SELFTEST_DIR)/pending has no row level-metrics/slvt/mld_tile' $(REPORT_SELFTEST_DIR)/slvt.log
+	@test ! -e $(REPORT_SELFTEST_DIR)/slvt.rpt
+	@echo "reports self-test: every damaged input and every miss without its row was refused, as expected; the logs are in $(REPORT_SELFTEST_DIR)"

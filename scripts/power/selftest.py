@@ -1,5 +1,9 @@
 #!/usr/bin/env python3
-"""Self-test of the power check: each damaged input must be refused, and the undamaged ones accepted."""
+"""Self-test of the power check: each damaged input must be refused, and the undamaged ones accepted.
+
+The console shows one line a case, in which a damaged input's refusal reads
+"refused ... as expected", so that only a wrong outcome prints FAIL or an
+error. The report file also quotes the refusal from each case's log."""
 
 import argparse
 import os
@@ -119,7 +123,7 @@ def main():
             found = re.findall(r"(?:FAIL|Error|error)[: ].*", text)
             reason = found[-1][:110] if found else "exit %d" % result.returncode
         rows.append((name, "accepted" if expect_pass else "refused", "accepted" if passed else "refused",
-                     "%.0f s" % (time.time() - started), "PASS" if good else "FAIL", note, reason))
+                     "%.0f s" % (time.time() - started), "as expected" if good else "WRONG", note, reason))
         return good
 
     replay = [sys.executable, os.path.join(HERE, "tile_replay.py")]
@@ -231,23 +235,26 @@ def main():
     case("report-limit", report + stand_in_figures(work, {"workload": 100.0, "half": 50.0, "idle": 92.0}), False,
          r"idle 92\.00% of full load, limit 15%, and \S+ has no row power/idle", note="idle at 92% of full load")
 
-    widths = [18, 9, 9, 6, 7]
-    lines = ["Power self-test", "tile netlist  %s" % arguments.tile_netlist, "top netlist   %s" % arguments.top_netlist,
-             "window        %s" % window, ""]
-    lines.append("  ".join(text.ljust(width) for text, width in
-                           zip(("case", "expected", "got", "time", "result"), widths)) + "  input")
-    for name, expected, got, seconds, result, note, reason in rows:
-        lines.append("  ".join(text.ljust(width) for text, width in zip((name, expected, got, seconds, result), widths))
-                     + "  " + note)
+    widths = [18, 9, 9, 6, 12]
+    summary = ["Power self-test", "tile netlist  %s" % arguments.tile_netlist, "top netlist   %s" % arguments.top_netlist,
+               "window        %s" % window,
+               "Each step must accept the inputs as built and refuse each input damaged on purpose.", ""]
+    summary.append("  ".join(text.ljust(width) for text, width in
+                             zip(("case", "expected", "got", "time", "outcome"), widths)) + "  input")
+    refusals = ["", "Refusals in the case logs under %s (for a damaged input the expected outcome)" % work]
+    for name, expected, got, seconds, outcome, note, reason in rows:
+        summary.append("  ".join(text.ljust(width) for text, width in zip((name, expected, got, seconds, outcome), widths))
+                       + "  " + note)
         if reason:
-            lines.append(" " * 20 + reason)
-    failed = [row for row in rows if row[4] != "PASS"]
-    lines.append("")
-    lines.append("cases %d, as expected %d" % (len(rows), len(rows) - len(failed)))
-    lines.append("RESULT %s" % ("FAIL" if failed else "PASS"))
+            refusals.append("%-18s %-11s | %s" % (name, outcome, reason))
+            if expected == "accepted" or outcome != "as expected":
+                summary.append(" " * 20 + "refused: " + reason)
+    failed = [row for row in rows if row[4] != "as expected"]
+    ending = ["", "cases %d, as expected %d" % (len(rows), len(rows) - len(failed)),
+              "RESULT %s" % ("FAIL" if failed else "PASS")]
     with open(arguments.report, "w") as handle:
-        handle.write("\n".join(lines) + "\n")
-    print("\n".join(lines))
+        handle.write("\n".join(summary + refusals + ending) + "\n")
+    print("\n".join(summary + ending + ["report        %s" % arguments.report]))
     sys.exit(1 if failed else 0)
 
 

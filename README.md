@@ -109,6 +109,7 @@ The project needs the machine's installed tools: OpenROAD-flow-scripts in `$FLOW
 
 Each flow stage depends on a stamp of its inputs' checksums under `build/stamps/`, so a stage reruns when the content of its inputs changes and never because of a file's date.
 The project's own checks each have a self-test target (`gatesim-selftest`, `power-selftest`, `reports-selftest`) that damages an input and expects the check to fail.
+Each self-test prints one line a case on the console. A damaged input that the check refuses for the expected cause reads `as expected` (gate-level and power) or `must be refused` followed by no error (reports); the checks' own words on the damaged inputs stay in the self-test's report or logs, so a FAIL or an error in a self-test's console output is a real one.
 The per-unit cell counts of the integration notes come from `scripts/unit_cells.py` on each level's synthesized netlist.
 
 `build/` holds every result and is not committed, so a clean checkout rebuilds everything from the committed files.
